@@ -1,0 +1,259 @@
+Tiree-GWI interface
+===================
+
+Tiree-GWI is seen from outside through two valid/ready streams on clk_acq,
+four clock inputs, a rate select, two resets and the scan pins. Everything
+that the block does is requested by packets on the input stream, and every
+result leaves as an image on the output stream.
+
+Ports
+-----
+
+=================  =====  ======  =========  ==================================================
+Port               Dir    Width   Clock      Function
+=================  =====  ======  =========  ==================================================
+``clk_hi``         in     1                  full-mode source, 82.5 MHz
+``clk_lo``         in     1                  monitor-mode source, 25 MHz
+``clk_acq``        in     1                  stream clock, 40 MHz
+``scan_clk``       in     1                  scan shift clock, 20 MHz
+``rate_sel``       in     1       async      1 selects clk_hi, 0 selects clk_lo
+``rst_core_n``     in     1       async      core reset, active low
+``rst_acq_n``      in     1       async      stream-side reset, active low
+``in_valid``       in     1       clk_acq    input beat valid
+``in_ready``       out    1       clk_acq    input beat accepted when both are high
+``in_data``        in     64      clk_acq    input beat
+``in_last``        in     1       clk_acq    last beat of a packet
+``out_valid``      out    1       clk_acq    output beat valid
+``out_ready``      in     1       clk_acq    output beat taken when both are high
+``out_data``       out    32      clk_acq    output beat
+``out_last``       out    1       clk_acq    last beat of an image (the status beat)
+``test_mode``      in     1       static     1 in every test mode, 0 in operation
+``scan_en``        in     1       scan_clk   1 shifts the scan chains
+``scan_in``        in     8       scan_clk   chain inputs
+``scan_out``       out    8       scan_clk   chain outputs
+=================  =====  ======  =========  ==================================================
+
+A beat is transferred at a rising edge of clk_acq at which valid and ready
+are both high. ``in_valid``, ``in_data``, ``in_last``, ``in_ready``,
+``out_valid``, ``out_data`` and ``out_last`` are registered at the pins.
+``out_ready`` is not: it enables the output registers in the same cycle, so
+that a beat is never repeated or lost whatever the receiver does. A valid
+beat on the output is held, with its data, until it is taken. In operation
+``test_mode`` and ``scan_en`` are low.
+
+Word formats
+------------
+
+A sample is a signed 16-bit two's complement integer. A complex word in a
+buffer memory holds the imaginary part in bits 31:16 and the real part in
+bits 15:0.
+
+Packets
+-------
+
+Every packet starts with a header beat and ends with the beat on which
+``in_last`` is high. The header type is ``in_data[63:56]``.
+
+=====  ============  ==============  ================================================
+Type   Packet        Beats in all    Header fields
+=====  ============  ==============  ================================================
+0x00   null          1               none
+0x01   trace         129             ``[8]`` first of frame, ``[7:4]`` rx, ``[3:0]`` tx
+0x02   register      1               ``[47:40]`` register address, ``[31:0]`` value
+0x03   table load    1 + N           ``[1:0]`` table (see below)
+=====  ============  ==============  ================================================
+
+Header bits that are not listed are ignored. A trace carries 512 samples in
+128 data beats: sample ``4b + i`` of the trace is ``in_data[16i+15:16i]`` of
+data beat ``b`` (``i`` from 0 to 3). A table load always writes a whole table
+from word 0. Data beat ``b`` carries word ``2b`` in ``in_data[31:0]`` and word
+``2b+1`` in ``in_data[63:32]``.
+
+========  =================  =====  =========
+Table     Memory             N      Words
+========  =================  =====  =========
+0         dispersion         256    512
+1         path length        216    432
+2         twiddle            128    256
+========  =================  =====  =========
+
+Table code 3 is not a table, and such a packet is treated as an unknown type.
+
+Packet errors
+^^^^^^^^^^^^^
+
+A packet whose ``in_last`` is not on the beat that its header type implies
+is dropped. When ``in_last`` comes early, the packet ends at that beat. When
+it is missing on the expected last beat, the parser discards every beat up
+to and including the next beat with ``in_last``. A header of an unknown type
+(0x04 to 0xFF, or a table load of table 3) is handled the same way: the
+packet is discarded through its ``in_last``. Each such packet adds one to the
+error count. A dropped packet has no effect at all: a register is not
+written, a table keeps every old word, and a trace does not enter a frame.
+
+Start-up after a reset
+^^^^^^^^^^^^^^^^^^^^^^
+
+After either reset, and at power-on, the parser discards every beat up to
+and including the first beat with ``in_last``, without counting it as an
+error. The controller therefore sends one null packet after each reset,
+before its first real packet. This rule exists because a reset can cut a
+packet, and the rest of that packet must never be read as a header.
+
+Configuration registers
+-----------------------
+
+========  =================  ======  =======  ============================================
+Address   Register           Bits    Reset    Function
+========  =================  ======  =======  ============================================
+0x00      PAIRS_PER_FRAME    7:0     136      a frame ends once it holds at least this many pairs
+0x01      FWD_SCALE          8:0     0x1FF    bit s halves the outputs of forward FFT stage s
+0x02      INV_SCALE          8:0     0x000    bit s halves the outputs of inverse FFT stage s
+========  =================  ======  =======  ============================================
+
+Value bits above a register's width are ignored, and a write to any other
+address is accepted and has no effect. The registers are reset by
+``rst_core_n`` and cannot be read back. The three tables are held in SRAM,
+are not reset, and hold unknown values until loaded. The twiddle table must
+be loaded before the first trace, and the dispersion and path-length tables
+before the first frame whose image is used.
+
+Table contents
+^^^^^^^^^^^^^^
+
+Twiddle word k (0 to 255): real part ``round(32767 cos(2 pi k / 512))``,
+imaginary part ``round(-32767 sin(2 pi k / 512))``, in the complex word
+format. Other values are accepted and used as given.
+
+Dispersion word k (0 to 511), for output bin k of the warp:
+
+=======  ========  ============================================
+Bits     Field     Meaning
+=======  ========  ============================================
+8:0      source    source bin s
+15:9     fraction  f, in units of 1/128
+31:16    gain      g, unsigned, in units of 1/16384
+=======  ========  ============================================
+
+Path-length table: the one-way length from ring element e to pixel (column
+c, row z) is entry ``d * 96 + z``, where ``d = min(|c - e|, 16 - |c - e|)``
+(0 to 8). Entry n is the low half (bits 15:0) of word ``n / 2`` when n is
+even and the high half when n is odd. An entry is an unsigned length in
+samples with 9 integer and 7 fraction bits.
+
+Frames and images
+-----------------
+
+A frame starts with an accepted trace whose first-of-frame bit is set. Each
+accepted trace of the frame is one transmit-receive pair. The frame ends
+when:
+
+- the number of pairs in it reaches PAIRS_PER_FRAME (compared as at least),
+- a configuration packet (register write or table load) arrives, or
+- another trace with the first-of-frame bit arrives, which starts the next
+  frame.
+
+A trace without the first-of-frame bit that arrives while no frame is open
+is discarded and adds one to the error count. So does every trace after a
+reset or after a dropped trace, until the next first-of-frame trace. A null
+packet changes nothing.
+
+When a frame ends, its image is sent once the last pair of the frame has
+been summed. An image is 1,537 beats: 1,536 pixel beats, then a status
+beat with ``out_last`` high.
+
+=============  ==================================================================
+Beat           ``out_data``
+=============  ==================================================================
+0 to 1535      accumulator of pixel p, sign-extended from 24 to 32 bits
+1536           ``[31:16]`` error count, ``[15:0]`` pairs summed in this frame
+=============  ==================================================================
+
+Pixel p is column ``c = p mod 16`` and row ``z = p / 16`` (row 0 to 95),
+so pixels are sent row by row. The error count is the number of dropped
+packets and discarded traces since the previous image's frame ended,
+saturating at 65,535, and is cleared when a frame ends. A frame that lost
+a trace still sends its image, and the status beat shows the loss.
+
+Pair arithmetic
+^^^^^^^^^^^^^^^
+
+The result of each pair is defined bit for bit in the specification (FFT,
+warp, inverse FFT and delay-and-sum), and the reference model computes it.
+A pair with ``tx`` not equal to ``rx`` is added twice, for the reciprocal
+pair that is not sent. The first pair of a frame writes every pixel, with
+zero where its path is out of range, so no pixel keeps the previous frame's
+sum. Each accumulator saturates at -8,388,608 and 8,388,607.
+
+Throughput
+^^^^^^^^^^
+
+With two FFT engines and no stall at either stream, one pair is taken
+every 4,800 clk_core cycles or fewer. The input accepts one sample per
+clk_core cycle, so ``in_ready`` is low for part of every trace.
+
+Ordering where requests meet
+----------------------------
+
+============================================  ==================================================================
+Requests                                      Outcome
+============================================  ==================================================================
+configuration packet against pairs in flight  the packet waits at the parser until every accepted pair has been summed, then applies; it ends the open frame
+table load against the table's readers        no pair is in flight while a table is written, so every pair uses one set of tables
+table load cut short or with a wrong length   the table keeps every old word (the load is staged and copied only after a correct ``in_last``)
+first pair of a frame against image readout   the first pair's writes trail the readout address, so the old image is read before it is overwritten
+two images                                    sent in frame order, each complete, never interleaved
+register write against a frame                a register write ends the frame first, so a frame uses one configuration
+``rst_core_n`` alone                          see Resets below
+``rst_acq_n`` alone                           see Resets below
+rate change against traffic                   no beat is lost or repeated; processing pauses during the hand-over
+============================================  ==================================================================
+
+Resets
+------
+
+Both resets are asynchronous, active low, and must be held low for at
+least 400 ns (10 clk_lo periods). Within 3 rising edges of clk_acq after
+either reset is asserted, ``in_ready`` and ``out_valid`` are low. They
+change only on clk_acq edges, and stay low while either reset is held.
+Beats accepted on the input in that window are discarded.
+
+============  ==========================================================================================
+Reset         Effect
+============  ==========================================================================================
+rst_core_n    Resets the core: registers to their reset values, all pairs in flight and the open frame
+              are lost, a readout in progress stops, the error count clears. Both clock-crossing FIFOs
+              are emptied. The tables and the image memories keep their contents. clk_core restarts
+              from clk_lo and then follows ``rate_sel``.
+rst_acq_n     Resets the stream side: both clock-crossing FIFOs are emptied, the packet being received
+              is lost, a readout in progress stops and its remaining beats are lost. Pairs already
+              accepted and the open frame continue. The registers keep their values.
+both          As ``rst_core_n``.
+============  ==========================================================================================
+
+After either reset the parser waits for the first ``in_last`` (see Start-up
+after a reset), and traces are discarded until the next first-of-frame
+trace. An image cut short by a reset has no status beat, and the controller
+discards it. ``in_ready`` rises again at most 8 clk_acq cycles plus 8
+clk_core cycles after the later reset is released.
+
+Rate changes
+------------
+
+``rate_sel`` is asynchronous. After it changes, clk_core stops for at most
+about 150 ns and then runs from the newly selected source; the change is
+complete within 200 ns (5 clk_lo periods). No phase of clk_core is shorter
+than a clk_hi phase (6.06 ns). ``rate_sel`` must stay stable for 200 ns
+after each change; a sooner reversal still gives no short phase, but the
+change may take longer. clk_hi must run from before ``rate_sel`` rises
+until 200 ns after it falls. Traffic continues across a change at the
+new rate.
+
+Test mode
+---------
+
+With ``test_mode`` high, scan_clk clocks every register, the internal
+resets are held released, and the clock gates are enabled by ``scan_en``.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: seven on the
+clk_core tree and one on the clk_acq tree. The registers of the clk_core
+multiplexer are on no chain. In operation ``scan_out`` carries no meaning.

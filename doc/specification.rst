@@ -1,0 +1,313 @@
+Tiree-GWI specification
+=======================
+
+Tiree-GWI is the imaging engine of a guided-wave pipe and plate screening
+instrument. It takes full-matrix-capture traces from the acquisition
+controller one transmit-receive pair at a time, compensates each trace for
+dispersion in the wavenumber domain, and adds it by delay-and-sum into a
+16 x 96 unrolled-wall image, which is streamed back to the controller at the
+end of each frame. It is one flat level, ``tiree_gwi``, in sky130
+(sky130_fd_sc_hd cells and ten OpenRAM SRAM macros), closed in the modes
+full, monitor and shift on one layout. What is seen at the ports is given in
+the interface document (Tiree-GWI interface); this document gives the
+arithmetic, the structure and the physical plan.
+
+Data flow
+---------
+
+A frame is up to 136 pairs (tx <= rx over 16 ring elements, by
+reciprocity). A trace is 512 real samples. Every pair passes through the
+units below in order.
+
+=================  ===============  ==============================================================  ===================
+Unit               Instance         Work per pair                                                   clk_core cycles
+=================  ===============  ==============================================================  ===================
+Stream input       ``u_input``      clock-crossing FIFO, parser, registers, table loader; writes    512
+                                    the trace into a free forward buffer in bit-reversed order
+Forward FFT        ``u_fft_fwd``    512-point radix-2 decimation in time, in place                  4,608 plus latency
+Wavenumber warp    ``u_warp``       one output bin per cycle, from the dispersion table             512 plus latency
+Inverse FFT        ``u_fft_inv``    the same engine with conjugate twiddles                         4,608 plus latency
+Delay-and-sum      ``u_das``        one pixel per cycle, read-modify-write of the accumulator       1,536 plus latency
+Image output       ``u_output``     reads 1,536 accumulators and sends them with a status beat      1,537 clk_acq beats
+Sequencer          ``u_sequencer``  buffer ownership, frame tracking, unit starts, clock-gate
+                                    enables
+Clocks and resets  ``u_clocks``     clk_core multiplexer, test clock multiplexers, reset
+                                    synchronizers and flush requests
+=================  ===============  ==============================================================  ===================
+
+The forward and inverse engines run at the same time on different pairs,
+so the pair interval in steady state is one FFT pass: 9 stages of 256
+butterflies at one butterfly every two cycles, 4,608 cycles, plus the
+pipeline latency of about 12 cycles, which is well inside the 4,800-cycle
+budget (652,800 cycles for a 136-pair frame). No stall is needed between
+stages, because an address that stage s+1 reads was written by stage s at
+least 128 butterflies earlier, which is far more than the pipeline depth.
+
+The warp of pair k runs once the forward transform of pair k ends, while the
+forward engine starts pair k+1 on the other forward buffer. The input fills
+the freed forward buffer after the warp, in 512 cycles, which leaves more
+than 3,700 cycles before the forward engine needs it. The delay-and-sum of
+pair k reads one inverse buffer while the inverse engine works on pair k+1
+in the other.
+
+The parameter ``FFT_ENGINES`` (default 2) sets the number of FFT engines.
+With 1, ``u_fft_fwd`` performs both transforms in turn and a pair takes about
+9,800 cycles.
+
+Buffer ownership
+^^^^^^^^^^^^^^^^
+
+Each of the four trace buffers belongs to one unit at a time, and the
+sequencer passes it on in this order:
+
+- forward buffer: free, filled by the input, forward FFT, warp read, free;
+- inverse buffer: free, warp write, inverse FFT, delay-and-sum read, free.
+
+Buffers are used in turn (0, 1, 0, ...), so pairs stay in order through
+the whole pipeline. Each pair carries tx, rx and its first-of-frame bit
+with its buffer. A configuration packet is applied only when all four
+buffers are free; a table load then uses forward buffer 0 to stage its
+data.
+
+Memories
+--------
+
+Every macro is 1RW+1R. An access is requested in one cycle and its data is
+captured in a register at the macro's dout pins at the next rising edge, so
+read data is available to the logic two cycles after the address
+(the macro samples the address at the first edge and gives data after the
+falling edge).
+
+=====================  ======================================  ==========================================  ==========================================
+Instance               Macro                                   Port 0 (RW)                                 Port 1 (R)
+=====================  ======================================  ==========================================  ==========================================
+``u_fwd_buf0``, ``1``  sky130_sram_2kbyte_1rw1r_32x512_8        input writes, FFT writes, warp reads s+1    FFT reads, warp reads s, staged copy
+``u_disp_table``       sky130_sram_2kbyte_1rw1r_32x512_8        table load                                  warp reads
+``u_inv_buf0``, ``1``  sky130_sram_2kbyte_1rw1r_32x512_8        warp writes, FFT writes, DAS reads i         FFT reads, DAS reads i+1
+``u_path_table``       sky130_sram_2kbyte_1rw1r_32x512_8        table load, DAS reads (tx)                  DAS reads (rx)
+``u_image0`` to ``2``  sky130_sram_2kbyte_1rw1r_32x512_8        DAS writes                                  DAS reads, image readout
+``u_twiddle``          sky130_sram_1kbyte_1rw1r_32x256_8        table load, forward FFT reads               inverse FFT reads
+=====================  ======================================  ==========================================  ==========================================
+
+A unit never reads an address on one port in the cycle in which the other
+port writes it. Pixel p is word ``p mod 512`` of image memory ``p / 512``.
+An accumulator word holds its 24-bit value sign-extended to 32 bits. Each
+macro's two clock pins are gated with the enables of their ports.
+
+Arithmetic
+----------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right,
+``sat16`` clamps to -32,768 and 32,767, ``sat24`` to -8,388,608 and
+8,388,607, and ``bitrev9`` reverses the nine bits of an index.
+
+Input
+^^^^^
+
+Sample n of a trace (0 to 511) is written as the word
+``{16'h0000, sample}`` at address ``bitrev9(n)`` of the forward buffer.
+
+FFT
+^^^
+
+The engine is radix-2 decimation in time, in place, with bit-reversed input
+and natural-order output. Stage s (0 to 8) has butterflies i = 0 to 255,
+issued in that order. With ``h = 2^s`` and ``j = i mod h``:
+
+- addresses ``a = (i / h) * 2h + j`` and ``b = a + h``;
+- twiddle ``W = T[j * 2^(8-s)]``, conjugated (imaginary part negated) in
+  the inverse engine;
+- ``A = X[a]``, ``B = X[b]``.
+
+The butterfly, on 16-bit parts with ``sc`` the stage's scale bit:
+
+::
+
+   pr = B.re * W.re - B.im * W.im
+   pi = B.re * W.im + B.im * W.re
+   tr = (pr + 2^14) >>> 15
+   ti = (pi + 2^14) >>> 15
+   xr = A.re + tr      yr = A.re - tr
+   xi = A.im + ti      yi = A.im - ti
+   if sc: each of xr, xi, yr, yi becomes (v + 1) >>> 1
+   X[a] = (sat16(xr), sat16(xi))
+   X[b] = (sat16(yr), sat16(yi))
+
+The forward engine uses FWD_SCALE and the inverse engine INV_SCALE. With
+the reset values the forward transform is scaled by 1/512 and cannot
+overflow, and the inverse is unscaled, so a unit gain returns the input.
+
+Warp
+^^^^
+
+For output bin k (0 to 511), with dispersion word D[k] giving s, f and g:
+
+::
+
+   P = X[s]            Q = X[(s + 1) mod 512]
+   ur = (128 - f) * P.re + f * Q.re
+   ui = (128 - f) * P.im + f * Q.im
+   vr = (ur + 64) >>> 7
+   vi = (ui + 64) >>> 7
+   Y[bitrev9(k)] = (sat16((vr * g + 2^13) >>> 14), sat16((vi * g + 2^13) >>> 14))
+
+X is the forward buffer after the forward FFT and Y the inverse buffer.
+The output is bit-reversed so that the inverse FFT gives natural order.
+
+Delay-and-sum
+^^^^^^^^^^^^^
+
+y is the inverse buffer after the inverse FFT. For pixel p (0 to 1535),
+with c = p mod 16 and z = p / 16:
+
+::
+
+   dt = min(|c - tx|, 16 - |c - tx|)      dr = min(|c - rx|, 16 - |c - rx|)
+   L  = P[dt * 96 + z] + P[dr * 96 + z]   (17 bits, 7 fraction bits)
+   i  = L >> 7                             f = L mod 128
+   if i >= 511:  v = 0, out of range
+   else:         v = ((128 - f) * y[i].re + f * y[i+1].re + 64) >>> 7
+   w  = 2 if tx != rx else 1
+   first pair:   acc[p] = w * v            (zero when out of range)
+   other pairs:  acc[p] = sat24(acc[p] + w * v)
+
+v lies within 16 bits, because it interpolates between two 16-bit values.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+``model/tiree_model.py`` computes all of the above bit for bit, for a whole
+frame, and writes the bench's stimulus and expected images.
+
+Clocks
+------
+
+============  ===========  =============================  =====================  =============================================
+Clock         Source pin   Period                         Setup / hold margin    Domain
+============  ===========  =============================  =====================  =============================================
+clk_hi        clk_hi       12.12 ns                       0.364 / 0.05 ns        the multiplexer's full side
+clk_lo        clk_lo       40 ns                          1.2 / 0.05 ns          the multiplexer's monitor side
+clk_core      multiplexer  12.12 ns full, 40 ns monitor   as its source          everything but the acquisition side
+clk_acq       clk_acq      25 ns                          0.75 / 0.05 ns         stream pins and the FIFOs' acquisition side
+scan_clk      scan_clk     50 ns                          1.5 / 0.05 ns          every scan register in shift
+============  ===========  =============================  =====================  =============================================
+
+All sources are asynchronous to each other.
+
+clk_core multiplexer
+^^^^^^^^^^^^^^^^^^^^
+
+clk_core is the OR of clk_hi and clk_lo, each gated by an integrated clock
+gate whose latch follows its enable only while that clock is low, so a gate
+never cuts a phase. The right to drive clk_core is a token that is held by
+exactly one side. Each side has, in its own clock domain:
+
+- a two-register synchronizer for ``rate_sel``;
+- a two-register synchronizer for the other side's token bit;
+- a token bit, which it toggles to pass the token on;
+- an enable register, set while it holds the token and ``rate_sel`` selects
+  it.
+
+The monitor side holds the token when the two token bits are equal, the
+full side when they differ. A side that holds the token but is no longer
+selected first clears its enable; at the next rising edge of its clock,
+with its gate already shut, it toggles its token bit. The other side sees
+the new token bit through its synchronizer and then, if selected, opens its
+gate. If it is not selected, because ``rate_sel`` has turned back, it passes
+the token straight back. So the two gates are never open together, and a
+reversal of ``rate_sel`` at any time gives no short phase. After
+``rst_core_n`` the monitor side holds the token.
+
+A change from full to monitor takes two clk_hi cycles to see ``rate_sel``,
+one to shut the gate and pass the token, two clk_lo cycles to see the
+token and half a clk_lo cycle to open the gate: at most about 150 ns. The
+other direction is at most about 140 ns. Both are within 200 ns (5 clk_lo
+periods). The last phase before the change and the first after it are
+whole phases of their sources, so no phase of clk_core is shorter than
+6.06 ns. ``rate_sel`` must be held for 200 ns after a change, and clk_hi must
+run from before ``rate_sel`` rises until 200 ns after it falls, because the
+full side cannot pass the token on without its clock.
+
+The multiplexer's registers make the functional clock, so they are on no
+scan chain. A test multiplexer after it selects scan_clk when ``test_mode``
+is high; a second one does the same for clk_acq.
+
+Clock gates
+^^^^^^^^^^^
+
+Each unit (input datapath, forward FFT, inverse FFT, warp, delay-and-sum,
+image output, configuration registers) has a sky130_fd_sc_hd__sdlclkp gate at
+the top of its subtree, with ``scan_en`` on its test enable. Its enable
+comes straight from a register in the sequencer, on the ungated clock, with
+no logic after it. The gate is about 1 ns into the tree while that
+register sees the full insertion delay, so the enable path has about
+12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget. Left running at idle are
+the multiplexer, the synchronizers, the FIFO pointers, the parser's idle
+state and the sequencer.
+
+Resets
+------
+
+There are two reset pins, ``rst_core_n`` and ``rst_acq_n``. Each domain is
+reset asynchronously and released through a two-register synchronizer on
+its own clock. A reset of one domain reaches the other as a synchronized
+flush request, never as an asynchronous clear. The registers that drive
+ports are not reset asynchronously; they are cleared by the synchronized
+reset, so they change only on clk_acq edges.
+
+Minimum reset length
+^^^^^^^^^^^^^^^^^^^^
+
+Each reset must be held for 400 ns. The longest chain that a reset must
+clear is the flush request into clk_core in monitor mode during a rate
+change: up to 200 ns with no clk_core edge, then three clk_core cycles of
+40 ns for the synchronizer and the flush register, 320 ns in all. The
+flush into clk_acq takes three clk_acq cycles, 75 ns. The FIFO pointers of
+the reset side are cleared at once, and those of the other side within the
+same windows. 400 ns covers all of these with 80 ns to spare.
+
+``test_mode`` holds every internal reset released during test.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle (wider than tall) sized to 45% utilization,
+where utilization is standard cells and taps plus macros over the core area.
+The nine 2-kbyte macros are 683.1 x 416.5 um and the twiddle macro
+479.8 x 397.5 um, 2.75 mm2 in all. With about 0.5 mm2 of cells the core is
+about 7.2 mm2, about 3,300 x 2,200 um.
+
+::
+
+    north edge
+    +--------+------------------------------------------------------------+
+    |        |  north band: second DAS reads, image readout                |
+    |        |  [image0 N]  [image1 N]  [image2 N]  [path_table N]   row 3 |
+    | stream |  band B: inverse FFT (west), delay-and-sum (east)           |
+    | band   |  [twiddle N]    (logic)   [inv_buf0 N] [inv_buf1 N]   row 2 |
+    |        |  band A: forward FFT (west), warp (east)                    |
+    |        |  [fwd_buf0 FS] [fwd_buf1 FS] (trunk) [disp_table N]  row 1 |
+    |        |  south band: forward read capture, clock and reset roots    |
+    +--------+----------------------------+-------------------------------+
+                    clock, control and test pins at the south middle
+
+Data flows west to east through rows 1 and 2 and returns east to west
+through row 3 to the stream band. Each macro is oriented so that the port
+used by its main engine faces that engine's band. Vertical channels of at
+least 60 um separate the macros. Stream pins are on the west edge (input in
+the lower half, output in the upper half); clock, control and test pins at
+the middle of the south edge. Signals route on met1 to met4; the grid is
+met1 rails with met4 and met5 straps, met5 crossing the macros' met4 rings,
+and the block's supply pins are its met5 straps.
+
+Timing budgets
+--------------
+
+At ss, 1.60 V, 100 C a full adder or a mux4 takes about 1.2 ns. With 0.364 ns
+of uncertainty, 5% derate and about 0.6 ns of register overhead, a stage at
+12.12 ns holds about 8 full-adder delays, so every 16 x 16 multiplier is
+pipelined over at least two stages. SRAM read data is valid about 6.7 ns
+after the rising edge (the falling edge plus the derated access), which
+leaves about 4.9 ns to the capture register at the dout pins. Address and
+write data need about 0.11 ns of setup, so a registered address can cross
+the die in one cycle.
