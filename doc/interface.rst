@@ -149,7 +149,7 @@ accepted trace of the frame is one transmit-receive pair. The frame ends
 when:
 
 - the number of pairs in it reaches PAIRS_PER_FRAME (compared as at least),
-- a configuration packet (register write or table load) arrives, or
+- a configuration packet (register write or table load) is applied, or
 - another trace with the first-of-frame bit arrives, which starts the next
   frame.
 
@@ -172,8 +172,12 @@ Beat           ``out_data``
 Pixel p is column ``c = p mod 16`` and row ``z = p / 16`` (row 0 to 95),
 so pixels are sent row by row. The error count is the number of dropped
 packets and discarded traces since the previous image's frame ended,
-saturating at 65,535, and is cleared when a frame ends. A frame that lost
-a trace still sends its image, and the status beat shows the loss.
+saturating at 65,535. Errors are counted in packet order: the count is
+taken and cleared by the packet that ends the frame, and errors of later
+packets belong to the next frame even when they arrive before the image
+is sent. A frame that lost a trace still sends its image, and the status
+beat shows the loss. A configuration packet that is dropped for its length
+does not end the frame.
 
 Pair arithmetic
 ^^^^^^^^^^^^^^^
@@ -203,7 +207,7 @@ table load against the table's readers        no pair is in flight while a table
 table load cut short or with a wrong length   the table keeps every old word (the load is staged and copied only after a correct ``in_last``)
 first pair of a frame against image readout   the first pair's writes trail the readout address, so the old image is read before it is overwritten
 two images                                    sent in frame order, each complete, never interleaved
-register write against a frame                a register write ends the frame first, so a frame uses one configuration
+register write against a frame                an applied register write ends the frame, so a frame uses one configuration
 ``rst_core_n`` alone                          see Resets below
 ``rst_acq_n`` alone                           see Resets below
 rate change against traffic                   no beat is lost or repeated; processing pauses during the hand-over

@@ -135,7 +135,13 @@ The butterfly, on 16-bit parts with ``sc`` the stage's scale bit:
 
 The forward engine uses FWD_SCALE and the inverse engine INV_SCALE. With
 the reset values the forward transform is scaled by 1/512 and cannot
-overflow, and the inverse is unscaled, so a unit gain returns the input.
+overflow, and the inverse is unscaled, so a unit gain returns the input
+apart from rounding. The round-half-up steps leave a bias of about half a
+unit in every forward bin, which returns as about +256 at sample 0, with
+a short tail over the next 15 samples and about 13 units RMS elsewhere.
+With the path-length table of the tables document (Tiree-GWI tables) the
+delay-and-sum never reads below sample 62, so the images do not see
+it.
 
 Warp
 ^^^^
