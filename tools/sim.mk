@@ -1,0 +1,59 @@
+# testbench runs: poppy for day-to-day work, Verilator as the sign-off runs it
+
+SIM_BUILD ?= /var/cache/tiree_gwi/tb
+SIM_THREADS ?= 2
+CLK_HI_PERIOD ?= 12.12
+
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_RTL ?= $(or $(RTL_FILES),$(wildcard rtl/*.sv))
+BENCH_LIBS = $(wildcard tb/models/*.v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+BENCH_DEFINES = -DFUNCTIONAL -DUNIT_DELAY=
+BENCH_SOURCES = tb/tiree_gwi_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
+RATE_SOURCES = tests/rate_switch/tiree_gwi_rate_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
+
+BENCH_RUNS = workload frame monitor rate_switch config stalls malformed idle reset_core reset_acq reset_sweep
+RUN_ARGS_stalls = +seed=1
+
+# a run passes when the simulator exits with 0 and its last line, past the simulator's own trailer
+# (Verilator's lines start with "- ", poppy's with "poppy: "), is BENCH PASS
+bench_verdict = @status=$$(cat $(1).status); \
+	last=$$(grep -v -e '^- ' -e '^poppy: ' $(1) | tail -n 1); \
+	if [ "$$status" != 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    grep -e '^ERROR' -e 'BENCH' $(1) | head -n 12; echo "FAILED (exit $$status): $(1)"; exit 1; fi
+
+.PHONY: sim bench bench-build rate-switch
+
+# poppy
+sim: $(addprefix sim-,$(BENCH_RUNS))
+
+sim-%:
+	@mkdir -p $(SIM_BUILD)/poppy
+	poppy sim $(BENCH_DEFINES) --timescale 1ns/1ps --top tiree_gwi_tb --threads $(SIM_THREADS) \
+	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(BENCH_SOURCES) \
+	    +test=$* $(RUN_ARGS_$*) +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/poppy/$*.log 2>&1; \
+	    echo $$? > $(SIM_BUILD)/poppy/$*.log.status
+	$(call bench_verdict,$(SIM_BUILD)/poppy/$*.log)
+
+# Verilator, with the options of the sign-off bench check
+VERILATOR_BENCH = $(SIM_BUILD)/verilator/bench/simv
+
+$(VERILATOR_BENCH): $(BENCH_SOURCES)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	    --build-jobs $(SIM_THREADS) $(BENCH_DEFINES) --top-module tiree_gwi_tb -Mdir $(dir $@) -o simv \
+	    $(BENCH_SOURCES) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+bench-build: $(VERILATOR_BENCH)
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+bench-%: $(VERILATOR_BENCH)
+	$(VERILATOR_BENCH) +test=$* $(RUN_ARGS_$*) +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/verilator/$*.log 2>&1; \
+	    echo $$? > $(SIM_BUILD)/verilator/$*.log.status
+	$(call bench_verdict,$(SIM_BUILD)/verilator/$*.log)
+
+# rate-change bench, which probes the clk_core multiplexer
+rate-switch:
+	sh tests/rate_switch/run.sh $(SIM_BUILD)/poppy/rate_switch_clock.log \
+	    poppy sim $(BENCH_DEFINES) --timescale 1ns/1ps --top tiree_gwi_rate_tb --threads $(SIM_THREADS) \
+	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(RATE_SOURCES) +period_ns=$(CLK_HI_PERIOD)
