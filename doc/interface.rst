@@ -235,6 +235,11 @@ rst_acq_n     Resets the stream side: both clock-crossing FIFOs are emptied, the
 both          As ``rst_core_n``.
 ============  ==========================================================================================
 
+A table load whose ``in_last`` has arrived is copied from its staging
+buffer to the table in 512 cycles or fewer. ``rst_acq_n`` does not stop the
+copy, but ``rst_core_n`` does, and that table is then partly written and
+must be loaded again.
+
 After either reset the parser waits for the first ``in_last`` (see Start-up
 after a reset), and traces are discarded until the next first-of-frame
 trace. An image cut short by a reset has no status beat, and the controller
