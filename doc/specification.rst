@@ -222,7 +222,8 @@ the new token bit through its synchronizer and then, if selected, opens its
 gate. If it is not selected, because ``rate_sel`` has turned back, it passes
 the token straight back. So the two gates are never open together, and a
 reversal of ``rate_sel`` at any time gives no short phase. After
-``rst_core_n`` the monitor side holds the token.
+``rst_core_n`` the monitor side holds the token, and its gate is open
+while the reset is held, so clk_core runs from clk_lo during reset.
 
 A change from full to monitor takes two clk_hi cycles to see ``rate_sel``,
 one to shut the gate and pass the token, two clk_lo cycles to see the
@@ -247,7 +248,10 @@ the top of its subtree, with ``scan_en`` on its test enable. Its enable
 comes straight from a register in the sequencer, on the ungated clock, with
 no logic after it. The gate is about 1 ns into the tree while that
 register sees the full insertion delay, so the enable path has about
-12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget. Left running at idle are
+12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget. Every enable register
+is set while the core is held in reset, so that each register behind a
+gate sees clock edges with its reset asserted, whatever state it powered
+up in. Left running at idle are
 the multiplexer, the synchronizers, the FIFO pointers, the parser's idle
 state and the sequencer.
 

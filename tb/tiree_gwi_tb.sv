@@ -24,8 +24,8 @@ module tiree_gwi_tb;
     logic clk_acq = 1'b0;
     logic scan_clk = 1'b0;
     logic rate_sel = 1'b1;
-    logic rst_core_n = 1'b0;
-    logic rst_acq_n = 1'b0;
+    logic rst_core_n = 1'b1;
+    logic rst_acq_n = 1'b1;
     logic in_valid = 1'b0;
     logic [63:0] in_data = 64'd0;
     logic in_last = 1'b0;
@@ -627,6 +627,9 @@ module tiree_gwi_tb;
     // starts from an arbitrary state
     task automatic power_on();
         real hold;
+        // the resets start high and fall after half a nanosecond, so that a two-state simulator sees
+        // the falling edge that fires every asynchronous reset
+        #0.5;
         if (test_name == "reset_sweep") begin
             #(RESET_NS);
             rst_core_n = 1'b1;
