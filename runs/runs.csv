@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+place-standin-1,2026-12-22,fcc38cc (work tree),6_detail_place,-12.957,-5874.268,0.158,12,not run,449197,45783,stand-in netlist of 28662 cells with unpipelined logic; channels 80 um; east margin 60 um
+place-rtl-1,2026-12-22,11e97d6 (work tree),1_floorplan,,,,,not run,,,RTL netlist of 13034 cells; stopped at the floorplan: trunk channel 61.9 um narrower than the 80 um channels
+place-rtl-2,2026-12-22,11e97d6 (work tree),6_detail_place,0.194,0.000,0.393,1,not run,245445,22020,channels 64 um; east margin 50 um; die exactly 3:2
+place-rtl-3,2026-12-22,11e97d6 (work tree),6_detail_place,-1.007,-5.602,0.394,7,not run,218628,16984,placer repair off; not kept
+place-rtl-4,2026-12-22,11e97d6 (work tree),6_detail_place,-0.148,-0.148,0.394,1,not run,245692,22071,south pins within the trunk channel
+place-rtl-5,2026-12-22,11e97d6 (work tree),6_detail_place,-0.441,-0.644,0.377,0,not run,245574,21994,soft blockages in the trunk channel; layout picture
