@@ -15,7 +15,9 @@ $(BUILD)/hash/%.sha: FORCE
 FORCE:
 
 include tools/tools.mk
+include tools/backend.mk
 include flow/flow.mk
+include flow/backend.mk
 
 test: ci
 

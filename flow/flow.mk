@@ -76,4 +76,4 @@ picture: $(PNR_RESULTS)/6_detail_place.odb
 route_estimate: $(PNR_RESULTS)/6_detail_place.odb
 	taskset -c $(PNR_CPUS) $(call pnr_stage,flow/route_estimate.tcl,$(PNR_LOGS)/route_estimate.log) > /dev/null \
 		|| { tail -n 30 $(PNR_LOGS)/route_estimate.log; exit 1; }
-	@grep -h "GRT-9010\|GRT-0096\|overflow" $(PNR_LOGS)/route_estimate.log | tail -n 5
+	@grep -hi "overflow" $(PNR_LOGS)/route_estimate.log | tail -n 5

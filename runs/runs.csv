@@ -5,3 +5,7 @@ place-rtl-2,2026-12-22,11e97d6 (work tree),6_detail_place,0.194,0.000,0.393,1,no
 place-rtl-3,2026-12-22,11e97d6 (work tree),6_detail_place,-1.007,-5.602,0.394,7,not run,218628,16984,placer repair off; not kept
 place-rtl-4,2026-12-22,11e97d6 (work tree),6_detail_place,-0.148,-0.148,0.394,1,not run,245692,22071,south pins within the trunk channel
 place-rtl-5,2026-12-22,11e97d6 (work tree),6_detail_place,-0.441,-0.644,0.377,0,not run,245574,21994,soft blockages in the trunk channel; layout picture
+route-rtl-1,2026-12-22,a3f77b0 (work tree),7_cts,1.308,0.000,0.150,,not run,,,placement of place-rtl-5; trees from their own roots; placement estimates
+route-rtl-1,2026-12-22,a3f77b0 (work tree),8_1_global_route,1.068,0.000,0.127,0,not run,,,165 tracks over the adjusted capacity on 160 edges and none over the real one; 65 diodes
+route-rtl-1,2026-12-22,a3f77b0 (work tree),9_final,1.001,0.000,0.117,0,0,250219,22190,router's count; extracted with max and min RC; clk_core insertion 4.52 ns at ss
+route-rtl-1,2026-12-22,a3f77b0 (work tree),10_eco,1.001,0.000,0.131,0,0,250222,22191,ECO on the stage's own extraction in place of sign-off's parasitics; 1 hold buffer

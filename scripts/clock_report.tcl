@@ -1,0 +1,124 @@
+# Each mode and corner is timed in a session of its own, because a generated clock's
+# latency mixes corners when several are loaded together.
+
+set modes {full monitor}
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set limits {core_skew 0.6 core_insertion 3.5 acq_skew 0.5 acq_insertion 3.0}
+
+proc measure {mode corner netlist spef_prefix} {
+    set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
+    foreach view [glob $::env(MACRO_VIEWS)/*.lib] {
+        read_liberty $view
+    }
+    read_verilog $netlist
+    link_design tiree_gwi
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef_prefix.$corner.spef
+
+    # Clock gates are latches and stay out; memory clock pins count as sinks.
+    foreach {name clock} {core clk_core acq clk_acq} {
+        set pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+        if {[llength $pins] == 0} {
+            error "no sinks on $clock"
+        }
+        set memories 0
+        set arrivals {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -digits 3 $pin]
+            if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                error "no rising arrival of $clock at [get_full_name $pin]"
+            }
+            if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr memories
+            }
+            lappend arrivals [list $late [get_full_name $pin]]
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] first first_pin
+        lassign [lindex $arrivals end] last last_pin
+        puts [format "figure %s %s %s sinks=%d memories=%d insertion=%.3f skew=%.3f earliest=%s latest=%s" \
+            $mode $corner $name [llength $pins] $memories $last [expr {$last - $first}] $first_pin $last_pin]
+    }
+}
+
+if {[info exists ::env(CLOCK_REPORT_SCENE)]} {
+    lassign $::env(CLOCK_REPORT_SCENE) mode corner netlist spef_prefix
+    if {[catch {measure $mode $corner $netlist $spef_prefix} message]} {
+        puts "unread: $message"
+        exit 2
+    }
+    exit 0
+}
+
+if {[llength $argv] < 3} {
+    puts stderr "usage: tclsh scripts/clock_report.tcl NETLIST SPEF_PREFIX REPORT \[name=limit ...\]"
+    exit 2
+}
+lassign $argv netlist spef_prefix report
+foreach setting [lrange $argv 3 end] {
+    lassign [split $setting =] name value
+    if {![dict exists $limits $name] || ![string is double -strict $value]} {
+        puts stderr "clock report: unknown limit $setting"
+        exit 2
+    }
+    dict set limits $name $value
+}
+foreach file [list $netlist $spef_prefix.[lindex $corners 0].spef] {
+    if {![file readable $file]} {
+        puts stderr "clock report: cannot read $file"
+        exit 2
+    }
+}
+
+set lines {}
+set misses 0
+set unread 0
+foreach mode $modes {
+    foreach corner $corners {
+        set ::env(CLOCK_REPORT_SCENE) [list $mode $corner $netlist $spef_prefix]
+        catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output
+        set found {}
+        foreach line [split $output \n] {
+            if {[regexp {^figure (\S+) (\S+) (\S+) sinks=(\d+) memories=(\d+) insertion=(\S+) skew=(\S+) earliest=(\S+) latest=(\S+)} \
+                    $line -> _ _ name sinks memories insertion skew earliest latest]} {
+                dict set found $name [list $sinks $memories $insertion $skew $earliest $latest]
+            }
+        }
+        foreach name {core acq} {
+            if {![dict exists $found $name]} {
+                lappend lines [format "%-8s %-13s %-4s unread (%s)" $mode $corner $name \
+                    [lindex [lsearch -inline -all [split $output \n] unread:*] 0]]
+                incr unread
+                continue
+            }
+            lassign [dict get $found $name] sinks memories insertion skew earliest latest
+            set verdict pass
+            if {$insertion > [dict get $limits ${name}_insertion] || $skew > [dict get $limits ${name}_skew]} {
+                set verdict MISS
+                incr misses
+            }
+            lappend lines [format "%-8s %-13s %-4s %5d %3d %9.3f %7.3f  %-4s  %s .. %s" \
+                $mode $corner $name $sinks $memories $insertion $skew $verdict $earliest $latest]
+        }
+    }
+}
+
+set header [format "%-8s %-13s %-4s %5s %3s %9s %7s  %s" mode corner tree sinks mem insertion skew verdict]
+set limit_line "limits: [join [lmap {name value} $limits {format %s=%s $name $value}] {, }] (ns, late arrivals from the source pin)"
+set text [join [concat [list $limit_line $header] $lines] \n]
+puts $text
+set handle [open $report w]
+puts $handle $text
+close $handle
+
+if {$unread} {
+    puts "clock report: $unread figures unread"
+    exit 2
+}
+if {$misses} {
+    puts "clock report: $misses figures over their limits"
+    exit 1
+}
+puts "clock report: every figure within its limit"
