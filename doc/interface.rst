@@ -244,7 +244,10 @@ After either reset the parser waits for the first ``in_last`` (see Start-up
 after a reset), and traces are discarded until the next first-of-frame
 trace. An image cut short by a reset has no status beat, and the controller
 discards it. ``in_ready`` rises again at most 8 clk_acq cycles plus 8
-clk_core cycles after the later reset is released.
+clk_core cycles after the later reset is released. After ``rst_core_n`` is
+released it stays low for at least 100 ns, because it waits until the core
+is out of reset (three clk_lo edges, since clk_core restarts from clk_lo)
+and that is seen through a synchronizer on clk_acq.
 
 Rate changes
 ------------
