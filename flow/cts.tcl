@@ -27,17 +27,70 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# clock gate placement
+# The placer keeps each unit gate beside the sequencer register that enables it, up to
+# 1.4 mm from its registers. Each gate is moved to the middle of its registers, and each
+# memory port gate beside the clock pin it drives, so that no branch doubles back.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set core [$block getCoreArea]
+set halo_x [expr {round(([lindex $macro_halo 0] + 2) * $dbu)}]
+set halo_y [expr {round(([lindex $macro_halo 1] + 2) * $dbu)}]
+foreach gate [get_cells -hierarchical *u_icg] {
+    set inst [$block findInst [get_full_name $gate]]
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    # a point inside a macro goes to its nearest edge, beyond the row cut
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $halo_x && $x < $x1 + $halo_x && $y > $y0 - $halo_y && $y < $y1 + $halo_y} {
+            set moves [list [list [expr {$x - $x0 + $halo_x}] [expr {$x0 - $halo_x}] $y] \
+                [list [expr {$x1 + $halo_x - $x}] [expr {$x1 + $halo_x}] $y] \
+                [list [expr {$y - $y0 + $halo_y}] $x [expr {$y0 - $halo_y}]] \
+                [list [expr {$y1 + $halo_y - $y}] $x [expr {$y1 + $halo_y}]]]
+            set moves [lsort -integer -index 0 [lmap move $moves {
+                lassign $move cost mx my
+                if {$mx < [$core xMin] || $mx > [$core xMax] || $my < [$core yMin] || $my > [$core yMax]} {
+                    continue
+                }
+                set move
+            }]]
+            lassign [lindex $moves 0] cost x y
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # tree roots
 # Seen from clk_hi, clk_core lies behind the multiplexer's own registers, and the builder
 # delays those registers by the whole clk_core tree. Each tree is therefore built from its
-# own root, and the real clocks are restored afterwards.
+# own root, and the real clocks are restored afterwards. clk_hi and clk_lo get no tree,
+# because their few registers sit at the pins and two buffers there add 0.2 ns to clk_core.
 set core_period [get_property [get_clocks clk_core] period]
 set acq_period [get_property [get_clocks clk_acq] period]
-set lo_period [get_property [get_clocks clk_lo] period]
 delete_generated_clock -all
 delete_clock -all
-create_clock -name clk_hi -period $core_period [get_ports clk_hi]
-create_clock -name clk_lo -period $lo_period [get_ports clk_lo]
 create_clock -name core_tree -period $core_period [get_pins u_clocks.u_core_test_mux.u_mux/X]
 create_clock -name acq_tree -period $acq_period [get_pins u_clocks.u_acq_test_mux.u_mux/X]
 set_disable_timing [get_cells u_clocks.u_core_mux.u_or]
