@@ -49,6 +49,23 @@ module das (
     end
   end
 
+  // readout position
+  // The readout state is taken one cycle late, because it comes from the far side of the
+  // die. The count only rises while a readout runs, so a late count holds a pixel back
+  // longer and never lets it pass early.
+  logic        readout_seen;
+  logic [10:0] readout_seen_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_seen <= 1'b0;
+      readout_seen_count <= 11'd0;
+    end else begin
+      readout_seen <= readout_active;
+      readout_seen_count <= readout_count;
+    end
+  end
+
   // pixel issue
   // a first pair writes over the previous image, so it issues pixel p only once the readout
   // has requested it
@@ -56,10 +73,10 @@ module das (
   logic [10:0] pixel;
   logic        advance;
 
-  assign advance = issuing && (!first_pair || !readout_active || readout_count > pixel);
+  assign advance = issuing && (!first_pair || !readout_seen || readout_seen_count > pixel);
 
-  logic [9:1] valid;
-  logic [8:4] in_range;
+  logic [12:1] valid;
+  logic [11:5] in_range;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,7 +91,7 @@ module das (
       end else if (done) begin
         busy <= 1'b0;
       end
-      done <= valid[9] && iw_addr == LastPixel;
+      done <= valid[12] && iw_addr == LastPixel;
       if (start && !busy) begin
         issuing <= 1'b1;
       end else if (advance && pixel == LastPixel) begin
@@ -83,7 +100,7 @@ module das (
       if (advance) begin
         pixel <= pixel == LastPixel ? 11'd0 : pixel + 11'd1;
       end
-      valid <= {valid[8:1], advance};
+      valid <= {valid[11:1], advance};
     end
   end
 
@@ -118,7 +135,12 @@ module das (
 
   assign transmit_length = odd_row[3] ? pa_data[31:16] : pa_data[15:0];
   assign receive_length = odd_row[3] ? pb_data[31:16] : pb_data[15:0];
-  assign length = {1'b0, transmit_length} + {1'b0, receive_length};
+
+  always_ff @(posedge clk) begin
+    length <= {1'b0, transmit_length} + {1'b0, receive_length};
+  end
+
+  // sample requests
   assign reachable = !length[16] && length[15:7] != 9'h1ff;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,18 +149,18 @@ module das (
       yb_en <= 1'b0;
       in_range <= '0;
     end else begin
-      ya_en <= valid[3] && reachable;
-      yb_en <= valid[3] && reachable;
-      in_range <= {in_range[7:4], reachable};
+      ya_en <= valid[4] && reachable;
+      yb_en <= valid[4] && reachable;
+      in_range <= {in_range[10:5], reachable};
     end
   end
 
-  logic [7:4][6:0] fraction;
+  logic [8:5][6:0] fraction;
 
   always_ff @(posedge clk) begin
     ya_addr <= length[15:7];
     yb_addr <= length[15:7] + 9'd1;
-    fraction <= {fraction[6:4], length[6:0]};
+    fraction <= {fraction[7:5], length[6:0]};
   end
 
   // interpolation on the real parts
@@ -151,6 +173,13 @@ module das (
   end
 
   logic signed [23:0] step;
+  logic signed [15:0] base_late;
+
+  always_ff @(posedge clk) begin
+    step <= $signed({1'b0, fraction[8]}) * difference;
+    base_late <= base;
+  end
+
   // the rounding shift drops the low bits
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] interpolated;
@@ -158,12 +187,11 @@ module das (
   logic signed [15:0] value;
   logic signed [16:0] weighted;
 
-  assign step = $signed({1'b0, fraction[7]}) * difference;
-  assign interpolated = {base[15], base, 7'd0} + step + 24'sd64;
+  assign interpolated = {base_late[15], base_late, 7'd0} + step + 24'sd64;
   assign value = interpolated[22:7];
 
   always_ff @(posedge clk) begin
-    if (!in_range[7]) begin
+    if (!in_range[9]) begin
       weighted <= 17'sd0;
     end else if (doubled) begin
       weighted <= {value, 1'b0};
@@ -178,19 +206,25 @@ module das (
       ir_en <= 1'b0;
       ir_addr <= LastPixel;
     end else begin
-      ir_en <= valid[5] && in_range[5] && !first_pair;
-      if (valid[5]) begin
+      ir_en <= valid[7] && in_range[7] && !first_pair;
+      if (valid[7]) begin
         ir_addr <= ir_addr == LastPixel ? 11'd0 : ir_addr + 11'd1;
       end
     end
   end
 
   // accumulate and write
+  // a first pair adds to zero, since it reads no accumulator
+  logic signed [23:0] previous;
   logic signed [24:0] sum;
   logic signed [23:0] accumulated;
   logic signed [23:0] stored;
 
-  assign sum = {ir_data[23], ir_data[23:0]} + {{8{weighted[16]}}, weighted};
+  assign previous = first_pair ? 24'sd0 : ir_data[23:0];
+
+  always_ff @(posedge clk) begin
+    sum <= {previous[23], previous} + {{8{weighted[16]}}, weighted};
+  end
 
   always_comb begin
     if (sum[24] == sum[23]) begin
@@ -203,7 +237,7 @@ module das (
   end
 
   always_ff @(posedge clk) begin
-    stored <= first_pair ? {{7{weighted[16]}}, weighted} : accumulated;
+    stored <= accumulated;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,8 +245,8 @@ module das (
       iw_en <= 1'b0;
       iw_addr <= LastPixel;
     end else begin
-      iw_en <= valid[8] && (first_pair || in_range[8]);
-      if (valid[8]) begin
+      iw_en <= valid[11] && (first_pair || in_range[11]);
+      if (valid[11]) begin
         iw_addr <= iw_addr == LastPixel ? 11'd0 : iw_addr + 11'd1;
       end
     end

@@ -14,7 +14,7 @@ module fft_complex_multiplier (
 
   // operands
   // both parts of the product share one tree, so load comes at most every second cycle
-  // and the real part leaves three cycles after it, the imaginary part four
+  // and the real part leaves four cycles after it, the imaginary part five
   logic [15:0] sample_real;
   logic [15:0] sample_imaginary;
   logic [15:0] factor_first;
@@ -149,13 +149,25 @@ module fft_complex_multiplier (
   end
 
   // final addition
-  // the low 15 bits only matter for their carry into bit 15
-  logic round_carry;
-
-  assign round_carry = partial_sum[14:0] > ~partial_carry[14:0];
+  // The low 15 bits only matter for their carry into bit 15. That carry, the middle nine
+  // bits and the upper nine bits are summed apart and joined a cycle later by increments,
+  // so that no carry chain is longer than 15 bits.
+  logic       round_carry;
+  logic [9:0] middle_sum;
+  logic [8:0] upper_sum;
+  logic [9:0] middle_rounded;
 
   always_ff @(posedge clk) begin
-    product <= partial_sum[32:15] + partial_carry[32:15] + 18'(round_carry);
+    round_carry <= partial_sum[14:0] > ~partial_carry[14:0];
+    middle_sum <= {1'b0, partial_sum[23:15]} + {1'b0, partial_carry[23:15]};
+    upper_sum <= partial_sum[32:24] + partial_carry[32:24];
+  end
+
+  // the middle sum is at most 3fe, so at most one of its two carries is set
+  assign middle_rounded = {1'b0, middle_sum[8:0]} + 10'(round_carry);
+
+  always_ff @(posedge clk) begin
+    product <= {upper_sum + 9'(middle_sum[9] | middle_rounded[9]), middle_rounded[8:0]};
   end
 
 endmodule

@@ -18,8 +18,8 @@ module fft_engine (
 );
 
   // Butterfly k of a pass reads A in cycle c = 2k + 1 after start and B in c + 1,
-  // and writes X[a] in c + 8 and X[b] in c + 9.
-  localparam int WRITE_LAG = 8;
+  // and writes X[a] in c + 10 and X[b] in c + 11.
+  localparam int WRITE_LAG = 10;
 
   localparam logic [3:0] LAST_STAGE = 4'd8;
 
@@ -161,18 +161,21 @@ module fft_engine (
   logic [31:0] top_first;
   logic [31:0] top_second;
   logic [15:0] top_part;
-  logic [2:0]  halve_delay;
+  logic [15:0] top_late;
+  logic [3:0]  halve_delay;
   logic        halve;
 
   always_ff @(posedge clk) begin
     if (!phase) begin
       top_first <= rd_data;
       top_second <= top_first;
-      halve_delay <= {halve_delay[1:0], scale_stage[0]};
+      halve_delay <= {halve_delay[2:0], scale_stage[0]};
     end
     top_part <= phase ? top_second[15:0] : top_second[31:16];
-    halve <= halve_delay[2];
+    top_late <= top_part;
   end
+
+  assign halve = halve_delay[3];
 
   // twiddle product
   logic [17:0] product;
@@ -187,7 +190,7 @@ module fft_engine (
   );
 
   // butterfly
-  // the real parts are formed in c + 6 and the imaginary parts in c + 7
+  // the real parts leave it in c + 8 and the imaginary parts in c + 9
   logic [15:0] sum;
   logic [15:0] difference;
   logic [15:0] sum_real;
@@ -195,7 +198,8 @@ module fft_engine (
   logic [15:0] difference_imaginary;
 
   fft_butterfly u_butterfly (
-    .top        (top_part),
+    .clk        (clk),
+    .top        (top_late),
     .product    (product),
     .halve      (halve),
     .sum        (sum),

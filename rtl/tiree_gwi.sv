@@ -168,6 +168,18 @@ module tiree_gwi #(
     logic [1:0] inv_das;
     logic       image_readout;
 
+    // owners as the memory multiplexers see them
+    logic [1:0] fwd_fft_select;
+    logic [1:0] fwd_warp_select;
+    logic [1:0] inv_fft_select;
+    logic [1:0] inv_warp_select;
+    logic [1:0] inv_das_select;
+    logic       image_readout_select;
+    logic       fwd_engine_source;
+    logic       inv_engine_source;
+    logic       warp_source;
+    logic       das_source;
+
     // memory ports
     logic [1:0]  fwd_p0_en;
     logic [1:0]  fwd_p0_we;
@@ -288,6 +300,37 @@ module tiree_gwi #(
         .cg_das_en(cg_das_en),
         .cg_output_en(cg_output_en)
     );
+
+    // owner selects
+    // Every multiplexer takes its owner from a register of its own, one cycle after the
+    // sequencer, so that the owner states do not fan out across the die. Ownership changes
+    // only at a unit start, which comes at least two cycles after the change, and after a
+    // done, which comes after the unit's last request and the return of its last read.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            fwd_fft_select <= 2'b00;
+            fwd_warp_select <= 2'b00;
+            inv_fft_select <= 2'b00;
+            inv_warp_select <= 2'b00;
+            inv_das_select <= 2'b00;
+            image_readout_select <= 1'b0;
+            fwd_engine_source <= 1'b0;
+            inv_engine_source <= 1'b0;
+            warp_source <= 1'b0;
+            das_source <= 1'b0;
+        end else begin
+            fwd_fft_select <= fwd_fft;
+            fwd_warp_select <= fwd_warp;
+            inv_fft_select <= inv_fft;
+            inv_warp_select <= inv_warp;
+            inv_das_select <= inv_das;
+            image_readout_select <= image_readout;
+            fwd_engine_source <= fwd_fft[1];
+            inv_engine_source <= inv_fft[1];
+            warp_source <= fwd_warp[1];
+            das_source <= inv_das[1];
+        end
+    end
 
     // unit clock gates
     clock_gate u_cg_input (
@@ -414,7 +457,7 @@ module tiree_gwi #(
         .done(fft_inv_done),
         .rd_en(inv_unit_rd_en),
         .rd_addr(inv_unit_rd_addr),
-        .rd_data(inv_fft[1] ? inv_p1_rdata[1] : inv_p1_rdata[0]),
+        .rd_data(inv_engine_source ? inv_p1_rdata[1] : inv_p1_rdata[0]),
         .wr_en(inv_unit_wr_en),
         .wr_addr(inv_unit_wr_addr),
         .wr_data(inv_unit_wr_data),
@@ -431,7 +474,7 @@ module tiree_gwi #(
         assign inv_engine_wr_data = inv_unit_wr_data;
         assign inv_engine_tw_en = inv_unit_tw_en;
         assign inv_engine_tw_addr = inv_unit_tw_addr;
-        assign fwd_engine_rd_data = fwd_fft[1] ? fwd_p1_rdata[1] : fwd_p1_rdata[0];
+        assign fwd_engine_rd_data = fwd_engine_source ? fwd_p1_rdata[1] : fwd_p1_rdata[0];
     end else begin : g_one_engine
         logic        unused_inv_unit_rd_en;
         logic [8:0]  unused_inv_unit_rd_addr;
@@ -440,6 +483,7 @@ module tiree_gwi #(
         logic [31:0] unused_inv_unit_wr_data;
         logic        unused_inv_unit_tw_en;
         logic [7:0]  unused_inv_unit_tw_addr;
+        logic        unused_fwd_engine_source;
 
         assign unused_inv_unit_rd_en = inv_unit_rd_en;
         assign unused_inv_unit_rd_addr = inv_unit_rd_addr;
@@ -448,6 +492,7 @@ module tiree_gwi #(
         assign unused_inv_unit_wr_data = inv_unit_wr_data;
         assign unused_inv_unit_tw_en = inv_unit_tw_en;
         assign unused_inv_unit_tw_addr = inv_unit_tw_addr;
+        assign unused_fwd_engine_source = fwd_engine_source;
 
         // the forward engine serves the inverse buffers too
         assign inv_engine_rd_en = fwd_engine_rd_en;
@@ -459,11 +504,11 @@ module tiree_gwi #(
         assign inv_engine_tw_addr = '0;
 
         always_comb begin
-            if (fwd_fft[0]) begin
+            if (fwd_fft_select[0]) begin
                 fwd_engine_rd_data = fwd_p1_rdata[0];
-            end else if (fwd_fft[1]) begin
+            end else if (fwd_fft_select[1]) begin
                 fwd_engine_rd_data = fwd_p1_rdata[1];
-            end else if (inv_fft[1]) begin
+            end else if (inv_fft_select[1]) begin
                 fwd_engine_rd_data = inv_p1_rdata[1];
             end else begin
                 fwd_engine_rd_data = inv_p1_rdata[0];
@@ -506,8 +551,8 @@ module tiree_gwi #(
         s_data <= s_data_far;
     end
 
-    assign s_data_far = fwd_warp[1] ? fwd_p1_rdata[1] : fwd_p1_rdata[0];
-    assign t_data = fwd_warp[1] ? fwd_p0_rdata[1] : fwd_p0_rdata[0];
+    assign s_data_far = warp_source ? fwd_p1_rdata[1] : fwd_p1_rdata[0];
+    assign t_data = warp_source ? fwd_p0_rdata[1] : fwd_p0_rdata[0];
 
     das u_das (
         .clk(clk_das),
@@ -540,8 +585,8 @@ module tiree_gwi #(
         .iw_data(iw_data)
     );
 
-    assign ya_data = inv_das[1] ? inv_p0_rdata[1] : inv_p0_rdata[0];
-    assign yb_data = inv_das[1] ? inv_p1_rdata[1] : inv_p1_rdata[0];
+    assign ya_data = das_source ? inv_p0_rdata[1] : inv_p0_rdata[0];
+    assign yb_data = das_source ? inv_p1_rdata[1] : inv_p1_rdata[0];
 
     output_unit u_output (
         .clk(clk_output),
@@ -570,11 +615,11 @@ module tiree_gwi #(
     // forward buffers
     always_comb begin
         for (int buffer = 0; buffer < 2; buffer++) begin
-            if (fwd_fft[buffer]) begin
+            if (fwd_fft_select[buffer]) begin
                 fwd_p0_en[buffer] = fwd_engine_wr_en;
                 fwd_p0_we[buffer] = 1'b1;
                 fwd_p0_addr[buffer] = fwd_engine_wr_addr;
-            end else if (fwd_warp[buffer]) begin
+            end else if (fwd_warp_select[buffer]) begin
                 fwd_p0_en[buffer] = t_en;
                 fwd_p0_we[buffer] = 1'b0;
                 fwd_p0_addr[buffer] = t_addr;
@@ -583,12 +628,12 @@ module tiree_gwi #(
                 fwd_p0_we[buffer] = 1'b1;
                 fwd_p0_addr[buffer] = fw_addr;
             end
-            fwd_p0_wdata[buffer] = fwd_fft[buffer] ? fwd_engine_wr_data : fw_data;
+            fwd_p0_wdata[buffer] = fwd_fft_select[buffer] ? fwd_engine_wr_data : fw_data;
 
-            if (fwd_fft[buffer]) begin
+            if (fwd_fft_select[buffer]) begin
                 fwd_p1_en[buffer] = fwd_engine_rd_en;
                 fwd_p1_addr[buffer] = fwd_engine_rd_addr;
-            end else if (fwd_warp[buffer]) begin
+            end else if (fwd_warp_select[buffer]) begin
                 fwd_p1_en[buffer] = s_en_far;
                 fwd_p1_addr[buffer] = s_addr_far;
             end else begin
@@ -629,26 +674,26 @@ module tiree_gwi #(
     // inverse buffers
     always_comb begin
         for (int buffer = 0; buffer < 2; buffer++) begin
-            if (inv_warp[buffer]) begin
+            if (inv_warp_select[buffer]) begin
                 inv_p0_en[buffer] = warp_wr_en;
                 inv_p0_we[buffer] = 1'b1;
                 inv_p0_addr[buffer] = warp_wr_addr;
-            end else if (inv_fft[buffer]) begin
+            end else if (inv_fft_select[buffer]) begin
                 inv_p0_en[buffer] = inv_engine_wr_en;
                 inv_p0_we[buffer] = 1'b1;
                 inv_p0_addr[buffer] = inv_engine_wr_addr;
             end else begin
-                inv_p0_en[buffer] = ya_en && inv_das[buffer];
+                inv_p0_en[buffer] = ya_en && inv_das_select[buffer];
                 inv_p0_we[buffer] = 1'b0;
                 inv_p0_addr[buffer] = ya_addr;
             end
-            inv_p0_wdata[buffer] = inv_warp[buffer] ? warp_wr_data : inv_engine_wr_data;
+            inv_p0_wdata[buffer] = inv_warp_select[buffer] ? warp_wr_data : inv_engine_wr_data;
 
-            if (inv_fft[buffer]) begin
+            if (inv_fft_select[buffer]) begin
                 inv_p1_en[buffer] = inv_engine_rd_en;
                 inv_p1_addr[buffer] = inv_engine_rd_addr;
             end else begin
-                inv_p1_en[buffer] = yb_en && inv_das[buffer];
+                inv_p1_en[buffer] = yb_en && inv_das_select[buffer];
                 inv_p1_addr[buffer] = yb_addr;
             end
         end
@@ -742,7 +787,7 @@ module tiree_gwi #(
     always_comb begin
         for (int image = 0; image < 3; image++) begin
             image_p0_en[image] = iw_en && iw_addr[10:9] == 2'(image);
-            if (image_readout) begin
+            if (image_readout_select) begin
                 image_p1_en[image] = or_en && or_image == 2'(image);
             end else begin
                 image_p1_en[image] = ir_en && ir_image == 2'(image);
@@ -750,7 +795,7 @@ module tiree_gwi #(
         end
     end
 
-    assign image_p1_addr = image_readout ? or_addr[8:0] : ir_addr[8:0];
+    assign image_p1_addr = image_readout_select ? or_addr[8:0] : ir_addr[8:0];
 
     sram_512x32 u_image0 (
         .clk(clk_core),

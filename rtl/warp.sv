@@ -19,7 +19,7 @@ module warp (
 );
 
   // control
-  logic [11:1] valid;
+  logic [13:1] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,13 +43,13 @@ module warp (
       if (d_en) begin
         d_addr <= d_addr + 9'd1;
       end
-      valid <= {valid[10:1], d_en};
+      valid <= {valid[12:1], d_en};
     end
   end
 
   assign s_en = valid[3];
   assign t_en = valid[5];
-  assign wr_en = valid[11];
+  assign wr_en = valid[13];
 
   // source bins
   // the s + 1 request goes out two cycles after the s request, because the s port has two
@@ -63,11 +63,11 @@ module warp (
   end
 
   // fraction and gain delay
-  logic [8:3][6:0]  fraction;
+  logic [7:3][6:0]  fraction;
   logic [9:3][15:0] gain;
 
   always_ff @(posedge clk) begin
-    fraction <= {fraction[7:3], d_data[15:9]};
+    fraction <= {fraction[6:3], d_data[15:9]};
     gain <= {gain[8:3], d_data[31:16]};
   end
 
@@ -79,7 +79,7 @@ module warp (
     .clk      (clk),
     .near     (s_data[15:0]),
     .far      (t_data[15:0]),
-    .fraction (fraction[8]),
+    .fraction (fraction[7]),
     .gain     (gain[9]),
     .result   (real_part)
   );
@@ -88,7 +88,7 @@ module warp (
     .clk      (clk),
     .near     (s_data[31:16]),
     .far      (t_data[31:16]),
-    .fraction (fraction[8]),
+    .fraction (fraction[7]),
     .gain     (gain[9]),
     .result   (imaginary_part)
   );
@@ -110,7 +110,7 @@ module warp (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_addr <= 9'h1ff;
-    end else if (valid[10]) begin
+    end else if (valid[12]) begin
       for (int i = 0; i < 9; i++) begin
         wr_addr[i] <= next_bin[8 - i];
       end

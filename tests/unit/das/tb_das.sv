@@ -222,7 +222,7 @@ module tb_das;
     end
     errors += mismatches;
     if (mode == 0 || mode == 4) begin
-      if (cycles != 1546) begin
+      if (cycles != 1549) begin
         $error("case %0d: %0d cycles without readout gating", index, cycles);
         errors++;
       end

@@ -2,7 +2,7 @@ module tb_fft_engine;
 
   localparam int CASE_WORDS = 1 + 256 + 512 + 512;
   localparam int MAX_CASES = 32;
-  localparam int PASS_CYCLES = 4617;
+  localparam int PASS_CYCLES = 4619;
   localparam int CYCLE_BUDGET = 4800;
   localparam int STAGES = 9;
 

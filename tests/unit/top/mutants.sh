@@ -15,6 +15,7 @@ mutants=(
     "sequencer.sv#s/assign config_applied = cfg_done \&\& !err_inc \&\& !core_flush;/assign config_applied = cfg_req;/#100#malformed"
     "sequencer.sv#s/? !head_ready \&\& !readout_pending : !output_running/? 1'b1 : !output_running/#10#$here/scenarios/single_pair_frames.json"
     "sequencer.sv#s/: !output_running);/: 1'b1);/#10#$here/scenarios/two_pair_frames.json"
+    "tiree_gwi.sv#s/das_source <= inv_das\[1\];/das_source <= inv_das[1] | das_source;/#10#$here/scenarios/two_pair_frames.json"
 )
 
 survivors=0

@@ -94,6 +94,91 @@ module tb_top #(
         end
     end
 
+    // owner selects
+    // The memory multiplexers see each owner one cycle late. No buffer may be requested by
+    // its old or its new owner in the cycle after an owner change, and no read may return
+    // while a reader's data select differs from the owner.
+    int select_errors = 0;
+
+    function automatic logic forward_requests(input int buffer, input logic fft, input logic warp);
+        if (fft) begin
+            return dut.fwd_engine_rd_en || dut.fwd_engine_wr_en;
+        end
+        if (warp) begin
+            return dut.t_en || dut.s_en_far;
+        end
+        return (dut.fw_en && dut.fw_buf == 1'(buffer)) || (dut.fr_en && buffer == 0);
+    endfunction
+
+    function automatic logic inverse_requests(input logic warp, input logic fft, input logic das);
+        if (warp) begin
+            return dut.warp_wr_en;
+        end
+        if (fft) begin
+            return dut.inv_engine_rd_en || dut.inv_engine_wr_en;
+        end
+        return das && (dut.ya_en || dut.yb_en);
+    endfunction
+
+    logic [1:0] fwd_read_returns;
+    logic [1:0] inv_read_returns;
+    logic [1:0] s_read_returns;
+    logic [1:0] t_read_returns;
+    logic [1:0] das_read_returns;
+
+    always_ff @(posedge dut.clk_core) begin
+        fwd_read_returns <= {fwd_read_returns[0], dut.fwd_engine_rd_en};
+        inv_read_returns <= {inv_read_returns[0], dut.inv_engine_rd_en};
+        s_read_returns <= {s_read_returns[0], dut.s_en_far};
+        t_read_returns <= {t_read_returns[0], dut.t_en};
+        das_read_returns <= {das_read_returns[0], dut.ya_en || dut.yb_en};
+    end
+
+    always_ff @(posedge dut.clk_core) begin
+        if (dut.core_rst_n) begin
+            for (int buffer = 0; buffer < 2; buffer++) begin
+                if ((dut.fwd_fft_select[buffer] != dut.fwd_fft[buffer] || dut.fwd_warp_select[buffer] != dut.fwd_warp[buffer])
+                    && (forward_requests(buffer, dut.fwd_fft_select[buffer], dut.fwd_warp_select[buffer])
+                        || forward_requests(buffer, dut.fwd_fft[buffer], dut.fwd_warp[buffer]))) begin
+                    $display("forward buffer %0d requested in the cycle after an owner change at %0t", buffer, $time);
+                    select_errors <= select_errors + 1;
+                end
+                if ((dut.inv_warp_select[buffer] != dut.inv_warp[buffer] || dut.inv_fft_select[buffer] != dut.inv_fft[buffer]
+                     || dut.inv_das_select[buffer] != dut.inv_das[buffer])
+                    && (inverse_requests(dut.inv_warp_select[buffer], dut.inv_fft_select[buffer], dut.inv_das_select[buffer])
+                        || inverse_requests(dut.inv_warp[buffer], dut.inv_fft[buffer], dut.inv_das[buffer]))) begin
+                    $display("inverse buffer %0d requested in the cycle after an owner change at %0t", buffer, $time);
+                    select_errors <= select_errors + 1;
+                end
+            end
+            if (dut.image_readout_select != dut.image_readout && (dut.or_en || dut.ir_en)) begin
+                $display("image read requested in the cycle after an owner change at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+            if (FFT_ENGINES == 2 && fwd_read_returns[1] && dut.fwd_engine_source != dut.fwd_fft[1]) begin
+                $display("forward engine read returned through a stale select at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+            if (FFT_ENGINES == 1 && fwd_read_returns[1]
+                && (dut.fwd_fft_select != dut.fwd_fft || dut.inv_fft_select != dut.inv_fft)) begin
+                $display("engine read returned through a stale select at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+            if (inv_read_returns[1] && dut.inv_engine_source != dut.inv_fft[1]) begin
+                $display("inverse engine read returned through a stale select at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+            if ((s_read_returns[1] || t_read_returns[1]) && dut.warp_source != dut.fwd_warp[1]) begin
+                $display("warp read returned through a stale select at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+            if (das_read_returns[1] && dut.das_source != dut.inv_das[1]) begin
+                $display("delay-and-sum read returned through a stale select at %0t", $time);
+                select_errors <= select_errors + 1;
+            end
+        end
+    end
+
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) begin
             $fatal(1, "tb_top: no +case=DIR");
@@ -121,9 +206,9 @@ module tb_top #(
         join_any
         #20us;
 
-        $display("input beats %0d of %0d, output beats %0d of %0d, mismatches %0d at %0t",
-            in_index, lengths[0], out_index, lengths[1], mismatches, $time);
-        if (in_index != int'(lengths[0]) || out_index != int'(lengths[1]) || mismatches != 0) begin
+        $display("input beats %0d of %0d, output beats %0d of %0d, mismatches %0d, select errors %0d at %0t",
+            in_index, lengths[0], out_index, lengths[1], mismatches, select_errors, $time);
+        if (in_index != int'(lengths[0]) || out_index != int'(lengths[1]) || mismatches != 0 || select_errors != 0) begin
             $fatal(1, "tb_top: %s failed", case_dir);
         end
         $display("tb_top: %s 1 passed, 0 failed", case_dir);
