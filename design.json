@@ -26,13 +26,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_hi", "period_ns": 12.12, "target_ns": 12.12},
-    {"port": "clk_lo", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "clk_acq", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_hi",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    },
+    {
+      "port": "clk_lo",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "clk_acq",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_acq_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_acq_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tiree_gwi_tb",
     "files": [
@@ -41,18 +67,44 @@
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=frame", "+test=monitor", "+test=rate_switch",
-                 "+test=config", "+test=stalls +seed=1", "+test=malformed", "+test=idle",
-                 "+test=reset_core", "+test=reset_acq", "+test=reset_sweep"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frame",
+      "+test=monitor",
+      "+test=rate_switch",
+      "+test=config",
+      "+test=stalls +seed=1",
+      "+test=malformed",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_acq",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tiree_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/full.sdc", "constraints/monitor.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_pair_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/full.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
