@@ -6,6 +6,9 @@ module clock_mux_glitchfree (
     output logic clk_out
 );
 
+    logic hi_rst_n;
+    logic lo_rst_n;
+
     logic hi_selected;
     logic hi_seen_token_lo;
     logic hi_token;
@@ -20,21 +23,37 @@ module clock_mux_glitchfree (
     logic lo_enable;
     logic lo_gated;
 
+    // Each side leaves reset on its own clock, so that the first enable decision after the
+    // release cannot land close to that clock's edge.
+    reset_sync u_reset_hi (
+        .clk(clk_hi),
+        .rst_n_in(rst_n),
+        .test_mode(1'b0),
+        .rst_n_out(hi_rst_n)
+    );
+
+    reset_sync u_reset_lo (
+        .clk(clk_lo),
+        .rst_n_in(rst_n),
+        .test_mode(1'b0),
+        .rst_n_out(lo_rst_n)
+    );
+
     // full side
     sync_2ff #(
         .WIDTH(2),
         .RESET_VALUE(2'b00)
     ) u_sync_hi (
         .clk(clk_hi),
-        .rst_n(rst_n),
+        .rst_n(hi_rst_n),
         .d({rate_sel, lo_token}),
         .q({hi_selected, hi_seen_token_lo})
     );
 
     assign hi_owns = hi_token ^ hi_seen_token_lo;
 
-    always_ff @(posedge clk_hi or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk_hi or negedge hi_rst_n) begin
+        if (!hi_rst_n) begin
             hi_token <= 1'b0;
         end else if (hi_owns && !hi_selected) begin
             hi_token <= ~hi_token;
@@ -44,8 +63,8 @@ module clock_mux_glitchfree (
     // The enable register runs on the falling edge, so the gate opens and shuts half a cycle
     // after the decision and a hand-over fits in 200 ns. The token moves one rising edge after
     // the enable falls, when the gate is already shut.
-    always_ff @(negedge clk_hi or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(negedge clk_hi or negedge hi_rst_n) begin
+        if (!hi_rst_n) begin
             hi_enable <= 1'b0;
         end else begin
             hi_enable <= hi_owns & hi_selected;
@@ -64,15 +83,15 @@ module clock_mux_glitchfree (
         .RESET_VALUE(2'b00)
     ) u_sync_lo (
         .clk(clk_lo),
-        .rst_n(rst_n),
+        .rst_n(lo_rst_n),
         .d({rate_sel, hi_token}),
         .q({lo_rate_sel, lo_seen_token_hi})
     );
 
     assign lo_owns = ~(lo_token ^ lo_seen_token_hi);
 
-    always_ff @(posedge clk_lo or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk_lo or negedge lo_rst_n) begin
+        if (!lo_rst_n) begin
             lo_token <= 1'b0;
         end else if (lo_owns && lo_rate_sel) begin
             lo_token <= ~lo_token;
@@ -80,8 +99,8 @@ module clock_mux_glitchfree (
     end
 
     // clk_core runs from clk_lo while the core is held in reset
-    always_ff @(negedge clk_lo or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(negedge clk_lo or negedge lo_rst_n) begin
+        if (!lo_rst_n) begin
             lo_enable <= 1'b1;
         end else begin
             lo_enable <= lo_owns & ~lo_rate_sel;
