@@ -18,7 +18,9 @@ set_output_delay {*}$acq_outside -min 0.0 $stream_outputs
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set core_outside [at_mean_arrival clk_core]
-set core_budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
+# the generated clk_core has no period of its own until it is propagated, so the budget
+# takes its source's
+set core_budget [expr {0.4 * [get_property [get_clocks $core_source] period]}]
 set_input_delay {*}$core_outside -max $core_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_scan_outputs

@@ -17,4 +17,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints environment.tcl]
+set core_source clk_lo
 source [file join $constraints interfaces.tcl]
