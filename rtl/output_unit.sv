@@ -87,7 +87,10 @@ module output_unit (
     end
 
     always_ff @(posedge clk_acq) begin
-        if (take && fifo_valid) begin
+        if (acq_hold) begin
+            out_last <= 1'b0;
+            out_data <= '0;
+        end else if (take && fifo_valid) begin
             out_last <= fifo_data[32];
             out_data <= fifo_data[31:0];
         end
