@@ -1,3 +1,7 @@
+ifeq ($(strip $(call pnr_stage,x,y)),)
+$(error the place-and-route make include is missing)
+endif
+
 PNR_DIR = $(BUILD)/pnr
 PNR_RESULTS = $(PNR_DIR)/results
 PNR_REPORTS = $(PNR_DIR)/reports
