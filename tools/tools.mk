@@ -1,4 +1,4 @@
--include tools/pnr.mk tools/sim.mk
+-include tools/pnr.mk tools/sim.mk tools/checks.mk
 
 space := $(subst ,, )
 comma := ,
