@@ -1,8 +1,20 @@
 include = "signoff/tiree_gwi.limits.toml"
 design = "design.json"
 
+# the routed layout: 9_final from the flow, 10_eco after the ECO round (-D stage=10_eco)
+[vars]
+stage = "9_final"
+
 [files]
 synth = "build/synth/tiree_gwi.v"
+def = "build/pnr/results/$stage.def"
+gds = "build/pnr/results/$stage.gds"
+
+# power on the sustained workload's steady state, in full mode
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # modes, the main one first
 [[mode]]
