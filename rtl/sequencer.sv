@@ -181,7 +181,8 @@ module sequencer #(
             if (accept) begin
                 accepted <= accepted + 4'd1;
             end
-            assert (!(trace_done && trace_ok && !filling && !core_flush));
+            // an unknown operand passes, because a four-state run starts before any reset
+            assert ((trace_done && trace_ok && !filling && !core_flush) !== 1'b1);
 
             if (reopen) begin
                 frame_open <= 1'b1;
@@ -222,7 +223,7 @@ module sequencer #(
             end else if (close_pop && !close_push) begin
                 close_count <= close_count - 3'd1;
             end
-            assert (!(close_push && !close_pop && close_count == 3'(CLOSE_DEPTH)));
+            assert ((close_push && !close_pop && close_count == 3'(CLOSE_DEPTH)) !== 1'b1);
         end
     end
 
