@@ -39,7 +39,8 @@ Clock      Period    Notes
 =========  ========  ======================================================
 clk_hi     12.12 ns  taken from ``+period_ns``, which sign-off appends
 clk_lo     40 ns     first edge 0.37 ns after time zero
-clk_acq    25 ns     first rising edge at 7.77 ns
+clk_acq    25 ns     first rising edge at 7.77 ns, stopped through one reset
+                     of ``reset_acq``
 scan_clk   50 ns     runs in every run, with ``test_mode`` and ``scan_en`` low
 =========  ========  ======================================================
 
@@ -69,6 +70,7 @@ outputs move on clk_acq only         any change of a stream output away from a r
 outputs known                        ``in_ready`` or ``out_valid`` unknown outside a reset               Tiree-GWI interface, Ports
 reset response                       ``in_ready`` or ``out_valid`` high from the third clk_acq edge      Tiree-GWI interface, Resets
                                      after assertion while either reset is held
+core wake-up                         ``in_ready`` high within 100 ns of the release of ``rst_core_n``    Tiree-GWI interface, Resets
 recovery                             ``in_ready`` not high within 8 clk_acq cycles and 8 clk_lo cycles   Tiree-GWI interface, Resets
                                      of the later release, plus 200 ns after a core reset in full mode
                                      or after a rate change
@@ -78,7 +80,11 @@ case files                           a missing or short hex file, or a marks fil
 
 The recovery limit allows one rate change (200 ns) on top of the
 interface's 8 clk_acq and 8 clk_core cycles, because clk_core restarts from
-clk_lo after ``rst_core_n`` and then changes over to clk_hi. A run passes
+clk_lo after ``rst_core_n`` and then changes over to clk_hi. After a reset
+with clk_acq stopped, the limit is counted from the moment the clock
+returns. The wake-up check takes the first clk_acq edge at which
+``in_ready`` is seen high after the release, from power-on and from every
+reset that includes ``rst_core_n``. A run passes
 when its last line is ``BENCH PASS``. Any failed check prints ``ERROR`` with
 the time, and the run stops after eight of them with ``BENCH FAIL`` and
 ``$error`` (``+max_errors=N`` raises the limit while debugging).
@@ -100,23 +106,29 @@ Run              Plusargs                  What it checks                       
                                            0x1FE and INV_SCALE 0x001                                                 specification, FFT
 ``rate_switch``  ``+test=rate_switch``     two frames while ``rate_sel`` changes both ways (at least 12 changes);    Tiree-GWI interface, Rate changes
                                            every third change is reversed after 15 to 176 ns
-``config``       ``+test=config``          a register write, a table load (dispersion at half gain), a               Tiree-GWI interface, Frames and images and Ordering
-                                           first-of-frame trace and a write to an unused address each end a frame;  where requests meet
-                                           five images
-``stalls``       ``+test=stalls +seed=1``  random gaps on ``in_valid`` and back-pressure on ``out_ready``, with       Tiree-GWI interface, Ports and Ordering where requests
+``config``       ``+test=config``          a register write, a table load (dispersion at half gain) sent right       Tiree-GWI interface, Frames and images and Ordering where
+                                           behind the only pair of a frame, a first-of-frame trace and a write to    requests meet; Tiree-GWI specification, FFT
+                                           an unused address each end a frame; the last frame runs with FWD_SCALE
+                                           0, so the forward FFT saturates; six images
+``stalls``       ``+test=stalls +seed=1``  random gaps on ``in_valid`` and back-pressure on ``out_ready``, with      Tiree-GWI interface, Ports and Ordering where requests
                                            stalls of up to 320 cycles while the next frame's first pair is summed    meet
 ``malformed``    ``+test=malformed``       early and missing ``in_last`` on traces, a header-only trace, unknown     Tiree-GWI interface, Packet errors and Frames and images
                                            type, table code 3, cut twiddle and path-length loads with different
                                            data, a register write and a null without ``in_last``, a trace with no
                                            frame open; pair counts and error counts in four status beats
-``idle``         ``+test=idle``            200 us with the clocks running and no traffic, then a one-pair frame      Tiree-GWI specification, Clock gates
+``idle``         ``+test=idle``            200 us with the clocks running and no traffic, then six one-pair frames   Tiree-GWI specification, Clock gates; Tiree-GWI interface,
+                                           back to back, each ended by its own pair count while the earlier pairs    Frames and images
+                                           are still in flight, with dropped packets before two of them
 ``reset_core``   ``+test=reset_core``      ``rst_core_n`` with two pairs in flight and a packet cut in transfer,     Tiree-GWI interface, Resets and Start-up after a reset
-                                           then during a readout; registers and error count return to reset values
-``reset_acq``    ``+test=reset_acq``       ``rst_acq_n`` with two pairs in flight and a packet cut in transfer, then  Tiree-GWI interface, Resets
-                                           during a readout; the open frame and the registers survive
+                                           then during a readout; registers and error count return to reset values,
+                                           and register writes taken after assertion never apply
+``reset_acq``    ``+test=reset_acq``       ``rst_acq_n`` with two pairs in flight and a packet cut in transfer,      Tiree-GWI interface, Resets
+                                           then during a readout, then during a readout with clk_acq stopped; the
+                                           open frame and the registers survive
 ``reset_sweep``  ``+test=reset_sweep``     random beats from an arbitrary start state, then 24 resets (eight of      Tiree-GWI interface, Resets; Tiree-GWI specification,
                                            each kind) swept over clk_acq phases and cut packets, some during a rate  Minimum reset length
-                                           change; a one-pair frame after every third
+                                           change; a one-pair frame after every third, and register writes taken
+                                           after assertion never apply
 ===============  ========================  ========================================================================  ==========================================================
 
 Resets
@@ -134,7 +146,22 @@ is the same, and keeps the block busy where that is possible:
   image is dropped from the comparison;
 - with a cut packet on the input, a trace header without the first-of-frame
   bit and up to five data beats that the model never sees, asserted 0.3 to
-  197 ns after one of its beats is taken (``reset_sweep``).
+  197 ns after one of its beats is taken (``reset_sweep``);
+- during an image readout, after 900 beats, with clk_acq held low from the
+  falling edge 25 ns before the assertion of ``rst_acq_n`` until 25 ns after
+  its release (third event of ``reset_acq``).
+
+The last case relies on the interface's statement that both resets are
+asynchronous. With no clk_acq edge during the reset, only the asynchronous
+reset can empty the stream side, and the rest of the cut image must not
+appear when the clock returns.
+
+The beats offered from the first clk_acq edge after assertion until the
+null packet are register writes, each with ``in_last``, that set FWD_SCALE
+to 0 (every event of ``reset_core`` and ``reset_sweep``, and the second of
+``reset_acq``). The interface discards every beat taken in that window. One
+that applied would end the open frame or saturate the forward FFT of every
+later pair, so the image comparison catches it.
 
 Beats taken on the output while a reset is held are not compared, because
 the interface allows ``out_valid`` to stay high for up to 3 clk_acq edges
@@ -174,20 +201,20 @@ without a reversal.
 Figures
 -------
 
-==================  =====================================================  ==========  =========================================
-Figure              Definition                                             Limit       Printed by
-==================  =====================================================  ==========  =========================================
-``pair_cycles``     longest interval between the ``in_last`` transfers    4,800       ``workload``
-                    of consecutive traces, from the third trace on, in
-                    clk_hi periods
-``steady_start_ns``, start and end of the steady state, for power                      ``workload``
+====================  =====================================================  ==========  =========================================
+Figure                Definition                                             Limit       Printed by
+====================  =====================================================  ==========  =========================================
+``pair_cycles``       longest interval between the ``in_last`` transfers     4,800       ``workload``
+                      of consecutive traces, from the third trace on, in
+                      clk_hi periods
+``steady_start_ns``,  start and end of the steady state, for power                       ``workload``
 ``steady_end_ns``
-``idle_start_ns``,  start and end of the idle window, for power                        ``idle``
+``idle_start_ns``,    start and end of the idle window, for power                        ``idle``
 ``idle_end_ns``
-``switch_ns``       longest rate change without early reversal            200 ns      rate-change testbench
-``min_phase_ns``    narrowest high or low phase of clk_core                6.06 ns     rate-change testbench
-                                                                           (minimum)
-==================  =====================================================  ==========  =========================================
+``switch_ns``         longest rate change without early reversal             200 ns      rate-change testbench
+``min_phase_ns``      narrowest high or low phase of clk_core                6.06 ns     rate-change testbench
+                                                                             (minimum)
+====================  =====================================================  ==========  =========================================
 
 The pair interval is measured at the input because the interval of the
 pipeline cannot be seen at the ports. In steady state the input waits for a
@@ -212,55 +239,104 @@ Each check was seen to fail on a bad input, using a stand-in for the block
 kept outside the repository: a corrupted expected pixel, ``out_valid``
 dropped before its beat was taken, ``in_ready`` held high through a reset,
 ``out_last`` changed on a falling edge of clk_acq, and a case folder that
-does not exist.
+does not exist. The later additions were seen to fail on single-bit changes
+of the design from the sign-off mutation check, each in a build outside the
+repository:
+
+==================================================  ===================================================================  =================
+Addition                                            Change of the design                                                 Failing run
+==================================================  ===================================================================  =================
+core wake-up check                                  ``in_ready`` no longer waits for the core to leave reset             ``reset_core``,
+                                                                                                                         ``reset_sweep``
+reset with clk_acq stopped                          the stream-side reset never reaches its domain in operation          ``reset_acq``
+one-pair frames back to back                        frame ends waiting for their last pair are queued in wrong entries   ``idle``
+table load behind the only pair of a frame          a configuration packet waits for forward buffer 1 but not buffer 0   ``config``
+frame with FWD_SCALE 0                              the positive saturation of the forward butterfly is lost             ``config``
+==================================================  ===================================================================  =================
+
+The register writes taken after assertion were seen to fail with a
+testbench variant that offers them ten clk_acq edges before the assertion
+instead, where they are legitimately applied (``reset_acq`` and
+``reset_sweep`` fail, ``reset_core`` passes because the core reset restores
+the registers).
 
 Results
 -------
 
 The table gives the state of each run against the RTL in the repository when
-this section was written, from ``make bench`` (Verilator, as in sign-off)
-and ``make sim`` (the team's simulator, four-state, with the design's own
-assertions enabled). Both used the same case files.
+this section was written. The Verilator column comes from the sign-off bench
+check and the other from ``make sim`` (the team's simulator, four-state, with
+the design's own assertions enabled). Both used the same case files.
 
-===============  ======================================  ===================================================
-Run              Verilator                               Four-state simulator
-===============  ======================================  ===================================================
-``workload``     fails: image 0 pixel 0 onward           testbench passes, exit 1 (design assertions at
-                                                         6.06 ns, during the power-on reset)
-``frame``        fails: image 0 pixel 0 onward           as ``workload``
-``monitor``      fails: image 0 pixel 0 onward           as ``workload``
-``rate_switch``  fails: image 0 pixel 0 onward           as ``workload``
-``config``       fails: image 0 pixel 0 onward           as ``workload``
-``stalls``       fails: image 0 pixel 0 onward           as ``workload``
-``malformed``    fails: image 0 pixel 0 onward           as ``workload``
-``idle``         fails: image 0 pixel 0 onward           as ``workload``
-``reset_core``   passes                                  as ``workload``
-``reset_acq``    fails: image 0 pixel 0 onward           as ``workload``
-``reset_sweep``  passes                                  as ``workload``
-===============  ======================================  ===================================================
+===============  ==========  ==========================================================
+Run              Verilator   Four-state simulator
+===============  ==========  ==========================================================
+``workload``     passes      passes
+``frame``        passes      passes
+``monitor``      passes      passes
+``rate_switch``  passes      passes
+``config``       passes      passes
+``stalls``       passes      passes
+``malformed``    passes      passes
+``idle``         passes      passes
+``reset_core``   passes      passes
+``reset_acq``    passes      passes
+``reset_sweep``  passes      testbench passes, exit 1 (sequencer assertions from 6.06 ns
+                             to 2.07 us, while the run drives beats before its first
+                             reset)
+===============  ==========  ==========================================================
 
-The Verilator runs that pass are the two in which a core reset follows
-earlier traffic. Built with random initial values, the ``frame`` run passed
-from all ones and from one random start and stopped on the watchdog from
-another, so the design's result depends on state that the power-on reset
-does not set. Run to completion with every mismatch printed
-(``+max_errors=1000000``), the 11 Verilator runs took 15 s together, without
-the build.
+In the sign-off bench check the 11 Verilator runs took 12.1 s together,
+without the build. ``in_ready`` rose at the soonest 140.8 ns after a release
+of ``rst_core_n`` (``reset_sweep``) and at the latest 187.2 ns after the
+later release (``reset_sweep``).
 
 The figures came from these runs:
 
 ==================  ========  =====================================================================
 Figure              Value     Run
 ==================  ========  =====================================================================
-``pair_cycles``     4,620     ``workload`` on the four-state simulator, and the same from Verilator
-                              with ``+max_errors=1000000`` (with wrong images)
-``switch_ns``       147.3     rate-change testbench on the four-state simulator
-``min_phase_ns``    6.060     rate-change testbench on the four-state simulator
+``pair_cycles``     4,623     ``workload`` in the sign-off bench check
+``switch_ns``       147.3     rate-change testbench on the four-state simulator, which exits 1 on
+                              the sequencer assertions at 6.06 ns while its own checks pass
+``min_phase_ns``    6.060     the same run
 ==================  ========  =====================================================================
 
-The rate-change testbench also fails its run on the design's assertions,
-while its own checks pass (60 changes of ``rate_sel``, 39 measured without
-an early reversal, 12 after one, at most 150.7 ns).
+Mutation
+^^^^^^^^
+
+The sign-off mutation check drew 30 single-bit changes over all modules and
+20 in control logic, and the runs above caught 27 of the 30 and 15 of the 20.
+Each survivor was run through the 11 runs with every change of the stream
+outputs recorded, and the records were compared with those of the unchanged
+design. Further cases were tried where the table says so.
+
+==================================  ==============================================  ==========================================================
+Signal                              Change                                          Result at the ports
+==================================  ==============================================  ==========================================================
+``u_warp.busy``                     a start is taken while the warp is busy         no change
+``u_twiddle.p1_rdata``              bit 29 toggles while port 1 holds its data      no change
+``u_das.readout_seen_count``        bit 5 stuck at 0                                images unchanged, ``in_ready`` timing of ``stalls``
+                                                                                    changed, where back-pressure makes a readout slower
+                                                                                    than a pair
+``u_twiddle.p0_reading``            not reset                                       no change
+``u_input.u_parser.cfg_req``        not updated when a table load ends              no change, also with ``rst_acq_n`` during the table
+                                                                                    copy and a trace right behind it
+``u_input.u_parser.cfg_req``        not updated while a register write is applied   images unchanged, ``in_ready`` one clk_acq cycle sooner
+                                                                                    after some register writes in ``config`` and
+                                                                                    ``monitor``
+``u_input.u_fifo.write``            not blocked by the write-side flush             no change, also with register writes taken after
+                                                                                    assertion and whole packets queued in the FIFO at a
+                                                                                    core reset
+``u_output.u_readout.active``       not blocked by the stream flush                 no change, also with readouts cut from beat 5 to beat
+                                                                                    1,536, resets held for up to 150 us, output stalls and
+                                                                                    a stopped clk_acq
+==================================  ==============================================  ==========================================================
+
+The interface fixes neither the pair interval under back-pressure nor the
+cycle in which ``in_ready`` rises, so the two survivors that change the
+ports do not break a rule of the interface. The others may not be
+observable at the ports at all, but that was not proved.
 
 Limits
 ------
@@ -280,3 +356,7 @@ Limits
   A lost or repeated beat still moves the status beat, which is checked.
 - The pair interval is measured in full mode only, and the rate-change
   figures come from RTL simulation with zero-delay cell models.
+- The pair interval is not checked under back-pressure on ``out_ready``,
+  because the interface gives no limit there. A first pair that waits
+  longer than needed for the readout ahead of it is therefore not caught.
+- The reset with clk_acq stopped is applied once, to ``rst_acq_n`` alone.

@@ -14,6 +14,7 @@ module tiree_gwi_tb;
     localparam real DRIVE_DELAY = 2.0;
     localparam real RESET_NS = 400.0;
     localparam real SWITCH_NS = 200.0;
+    localparam real CORE_WAKE_NS = 100.0;
     localparam real STALL_LIMIT_NS = 2500000.0;
     localparam real RUN_LIMIT_NS = 30000000.0;
     localparam real TAIL_NS = 30000.0;
@@ -88,7 +89,7 @@ module tiree_gwi_tb;
     bit junk_mode = 1'b0;
     bit packet_open = 1'b0;
     logic [7:0] packet_type = 8'd0;
-    logic [63:0] inject_beats [0:7];
+    logic [64:0] inject_beats [0:7];
     int inject_count = 0;
     int inject_sent = 0;
 
@@ -111,16 +112,19 @@ module tiree_gwi_tb;
     real last_progress = 0.0;
     real reset_assert_time = 0.0;
     real reset_release_time = 0.0;
+    real core_release_time = 0.0;
     real rate_change_time = -1.0e9;
     int edges_since_assert = 0;
     bit reset_active = 1'b0;
     bit edge_checks = 1'b0;
     bit stream_checks = 1'b0;
     bit ready_watch = 1'b0;
+    bit wake_watch = 1'b0;
     real ready_bound = 0.0;
     int resets_done = 0;
     int rate_changes = 0;
     real worst_ready_ns = 0.0;
+    real first_wake_ns = 1.0e9;
 
     // figures
     real trace_end [0:MAX_TRACES-1];
@@ -140,6 +144,9 @@ module tiree_gwi_tb;
     real plan_hold = RESET_NS;
     real plan_stagger = 0.0;
     bit plan_rate_flip = 1'b0;
+    bit plan_window = 1'b0;
+    bit plan_stop = 1'b0;
+    bit acq_stopped = 1'b0;
 
     function automatic int unsigned next_random();
         random_state = random_state ^ (random_state << 13);
@@ -263,6 +270,8 @@ module tiree_gwi_tb;
             #(ACQ_PERIOD / 2.0 - DRIVE_DELAY);
             clk_acq = 1'b0;
             #(ACQ_PERIOD / 2.0 - SAMPLE_LEAD);
+            while (acq_stopped)
+                #(ACQ_PERIOD / 2.0);
         end
     endtask
 
@@ -288,6 +297,16 @@ module tiree_gwi_tb;
                 fail("in_ready is unknown");
             if (out_valid !== 1'b0 && out_valid !== 1'b1)
                 fail("out_valid is unknown");
+        end
+
+        // in_ready waits for the core to leave reset, seen through a synchronizer
+        if (wake_watch && in_ready === 1'b1) begin
+            wake_watch = 1'b0;
+            if (acq_rise - core_release_time < first_wake_ns)
+                first_wake_ns = acq_rise - core_release_time;
+            if (acq_rise - core_release_time < CORE_WAKE_NS)
+                fail($sformatf("in_ready rose %0.1f ns after rst_core_n release, before the core left reset",
+                               acq_rise - core_release_time));
         end
 
         if (ready_watch) begin
@@ -411,8 +430,8 @@ module tiree_gwi_tb;
         if (inject_sent < inject_count) begin
             offer_kind = 2;
             in_valid = 1'b1;
-            in_data = inject_beats[inject_sent];
-            in_last = 1'b0;
+            in_data = inject_beats[inject_sent][63:0];
+            in_last = inject_beats[inject_sent][64];
         end else if (in_index < in_limit && gap_cycles == 0) begin
             offer_kind = 1;
             in_valid = 1'b1;
@@ -479,6 +498,8 @@ module tiree_gwi_tb;
         plan_hold = RESET_NS;
         plan_stagger = 0.0;
         plan_rate_flip = 1'b0;
+        plan_window = 1'b0;
+        plan_stop = 1'b0;
         case (test_name)
             "reset_core": begin
                 // pairs in flight and a cut packet, then a readout cut at beat 700
@@ -494,6 +515,7 @@ module tiree_gwi_tb;
                     plan_inject = 2;
                     plan_after = 2;
                 end
+                plan_window = 1'b1;
             end
             "reset_acq": begin
                 // the trace must have left the clock-crossing FIFO before the reset, or it would be lost
@@ -504,9 +526,10 @@ module tiree_gwi_tb;
                     plan_phase = 11.9;
                 end else if (mark == 1) begin
                     plan_cut = 300;
+                    plan_window = 1'b1;
                 end else begin
-                    plan_inject = 2;
-                    plan_after = 2;
+                    plan_cut = 900;
+                    plan_stop = 1'b1;
                 end
             end
             "reset_sweep": begin
@@ -518,6 +541,7 @@ module tiree_gwi_tb;
                 if (kind == 3)
                     plan_stagger = mark % 3 == 0 ? 0.0 : (mark % 3 == 1 ? 130.0 : -170.0);
                 plan_rate_flip = mark == 5 || mark == 8 || mark == 17 || mark == 20;
+                plan_window = 1'b1;
             end
             default: ;
         endcase
@@ -557,9 +581,9 @@ module tiree_gwi_tb;
 
         // a partial trace that the reset cuts, unknown to the model
         if (plan_inject > 0) begin
-            inject_beats[0] = {8'h01, 48'd0, 8'(random_below(256))} & ~64'h100;
+            inject_beats[0] = {1'b0, 8'h01, 48'd0, 8'(random_below(256))} & ~65'h100;
             for (int i = 1; i < 8; i++)
-                inject_beats[i] = {next_random(), next_random()};
+                inject_beats[i] = {1'b0, next_random(), next_random()};
             inject_sent = 0;
             inject_count = plan_inject;
             while (inject_sent < plan_after)
@@ -573,11 +597,20 @@ module tiree_gwi_tb;
             #10.0;
         end
 
+        // clk_acq is parked low through the whole reset, so that only the asynchronous reset can
+        // clear the stream side
+        if (plan_stop) begin
+            acq_stopped = 1'b1;
+            @(negedge clk_acq);
+            #(ACQ_PERIOD);
+        end
+
         // assertion
         reset_active = 1'b1;
         edges_since_assert = 0;
         hold_pending = 1'b0;
         ready_watch = 1'b0;
+        wake_watch = 1'b0;
         reset_assert_time = $realtime;
         if (kind != 2)
             rst_core_n = 1'b0;
@@ -585,8 +618,27 @@ module tiree_gwi_tb;
             rst_acq_n = 1'b0;
         if (plan_cut >= 0)
             out_index = out_before;
+
+        // whole register writes (FWD_SCALE 0) taken after assertion must never apply
+        if (plan_window) begin
+            for (int i = 0; i < 8; i++)
+                inject_beats[i] = {1'b1, 8'h02, 8'h00, 8'h01, 8'h00, 32'h0000_0000};
+            inject_sent = 0;
+            inject_count = 4;
+            reoffer = 1'b1;
+        end
         $display("reset %0d (%s) asserted at %0.3f ns, input beat %0d, output beat %0d", mark,
                  reset_names[kind], $realtime, in_index, out_index);
+
+        // the clock returns one period after the release
+        if (plan_stop) begin
+            #(plan_hold);
+            rst_core_n = 1'b1;
+            rst_acq_n = 1'b1;
+            #(ACQ_PERIOD);
+            release_at = $realtime;
+            acq_stopped = 1'b0;
+        end
 
         // the null packet waits on the bus from the third edge, so the first cycle after release
         // is an access
@@ -598,19 +650,24 @@ module tiree_gwi_tb;
         reoffer = 1'b1;
 
         // release
-        release_at = reset_assert_time + plan_hold;
+        if (!plan_stop)
+            release_at = reset_assert_time + plan_hold;
         if ($realtime < release_at)
             #(release_at - $realtime);
         if (kind == 3 && plan_stagger > 0.0) begin
             rst_core_n = 1'b1;
+            core_release_time = $realtime;
             #(plan_stagger);
         end else if (kind == 3 && plan_stagger < 0.0) begin
             rst_acq_n = 1'b1;
             #(-plan_stagger);
         end
+        if (kind != 2 && rst_core_n === 1'b0)
+            core_release_time = $realtime;
         rst_core_n = 1'b1;
         rst_acq_n = 1'b1;
-        reset_release_time = $realtime;
+        reset_release_time = plan_stop ? release_at : $realtime;
+        wake_watch = kind != 2;
         reset_active = 1'b0;
         ready_bound = 8.0 * ACQ_PERIOD + 8.0 * LO_PERIOD;
         if (kind != 2 && rate_sel)
@@ -660,6 +717,8 @@ module tiree_gwi_tb;
         rst_core_n = 1'b1;
         rst_acq_n = 1'b1;
         reset_release_time = $realtime;
+        core_release_time = $realtime;
+        wake_watch = 1'b1;
         reset_active = 1'b0;
         ready_bound = 8.0 * ACQ_PERIOD + 8.0 * LO_PERIOD + (rate_sel ? SWITCH_NS : 0.0);
         ready_watch = 1'b1;
@@ -789,6 +848,7 @@ module tiree_gwi_tb;
             $display("%0d beats taken during resets or from cut images, not compared", discarded);
         if (resets_done > 0)
             $display("%0d resets, in_ready back at most %0.1f ns after release", resets_done, worst_ready_ns);
+        $display("in_ready first high %0.1f ns after a release of rst_core_n at the soonest", first_wake_ns);
         if (test_name == "workload")
             report_pair_interval();
         if (test_name == "rate_switch") begin
