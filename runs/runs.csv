@@ -12,3 +12,4 @@ route-rtl-1,2026-12-22,a3f77b0 (work tree),10_eco,1.001,0.000,0.131,0,0,250222,2
 route-rtl-2,2026-12-22,9f67941 (work tree),7_cts,1.213,0.000,0.151,,not run,,,placement of place-rtl-5; unit gates at the middle of their registers; memory port gates at their clock pins; no tree on clk_hi and clk_lo
 route-rtl-2,2026-12-22,9f67941 (work tree),9_final,1.101,0.000,0.126,0,0,,,router's count; extracted with max and min RC; clk_core insertion 4.03 ns and skew 0.270 ns at ss
 synth-rtl-1,2026-12-22,5e70081 (work tree),1_synth,-1.869,-23.822,,,not run,176499,13585,"full mode by ideal clocks before repair (monitor +3.578, shift +3.578); layout estimate +0.004 ns; 10 of the cells are memories; proved equal to the RTL"
+power-rtl-1,2026-12-22,3453086 (work tree),9_final,,,,,not run,,22000,"layout of route-rtl-2; standard cells at tt idle 11.126 mW and load 26.664 mW, idle/load 41.7 % against 15 % (ss 41.3 %); activity on all 76042 pins; memories left out"
