@@ -1,4 +1,4 @@
--include tools/pnr.mk tools/sim.mk tools/checks.mk
+-include tools/pnr.mk tools/sim.mk tools/checks.mk tools/power.mk
 
 space := $(subst ,, )
 comma := ,
