@@ -15,7 +15,8 @@ read_timing_setup
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # The constraints and the interface name these cells and their sizes, so the tree builder
-# and the repair must neither resize nor copy them.
+# and the repair must neither resize nor copy them. The unit gates are copied further down
+# by this stage itself.
 set clock_cells [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_gate_lo
     u_clocks.u_core_mux.u_or u_clocks.u_core_test_mux.u_mux u_clocks.u_acq_test_mux.u_mux *.u_icg}]
 set_dont_touch $clock_cells
@@ -95,10 +96,278 @@ create_clock -name core_tree -period $core_period [get_pins u_clocks.u_core_test
 create_clock -name acq_tree -period $acq_period [get_pins u_clocks.u_acq_test_mux.u_mux/X]
 set_disable_timing [get_cells u_clocks.u_core_mux.u_or]
 
-# clock tree
+# gate copies
+# Behind a unit gate of several hundred registers the builder needs two or three more levels,
+# which made the unit gates the latest branches. Each unit gate is copied for every group of
+# at most copy_limit registers in a tile and placed at the middle of its group. Every copy
+# takes its enable from the same sequencer register and scan_en on its test enable.
+proc split_group {members limit} {
+    if {[llength $members] <= $limit} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index 1 $members]
+    set size [expr {int(ceil([llength $members] / ceil([llength $members] / double($limit))))}]
+    set groups {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+    return $groups
+}
+
+proc group_loads {net tile limit} {
+    global core dbu
+    set tiles {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match *dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend tiles [list [expr {($x - [$core xMin]) / round([lindex $tile 0] * $dbu)}] \
+            [expr {($y - [$core yMin]) / round([lindex $tile 1] * $dbu)}]] [list $iterm $x $y]
+    }
+    set groups {}
+    foreach key [lsort [dict keys $tiles]] {
+        lappend groups {*}[split_group [dict get $tiles $key] $limit]
+    }
+    return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
+proc middle {members} {
+    set count [llength $members]
+    return [list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / $count}]]
+}
+
+set tree_nets {}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate [get_cells u_cg_*.u_icg] {
+    set name [get_full_name $gate]
+    set inst [$block findInst $name]
+    set net [[$inst findITerm GCLK] getNet]
+    set index 0
+    foreach members [group_loads $net $copy_tile $copy_limit] {
+        if {$index == 0} {
+            set copy $inst
+            set copy_net $net
+        } else {
+            set copy [odb::dbInst_create $block $gate_master ${name}_$index]
+            set copy_net [odb::dbNet_create $block ${name}_gclk_$index]
+            $copy_net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $members {
+                [lindex $member 0] disconnect
+                [lindex $member 0] connect $copy_net
+            }
+        }
+        lassign [middle $members] x y
+        $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+        $copy setPlacementStatus PLACED
+        lappend tree_nets [$copy_net getName]
+        incr index
+    }
+    puts "clock gate $name: $index copies"
+}
+
+# The enable nets now reach every copy of their gate.
+estimate_parasitics -placement
+repair_design
+
+# clock taps
+# The registers on the root net are gathered under one tap for each group of at most
+# tap_limit registers in a tile.
+set root_net [[[$block findInst u_clocks.u_core_test_mux.u_mux] findITerm X] getNet]
+set index 0
+foreach members [group_loads $root_net $tap_tile $tap_limit] {
+    lassign [middle $members] x y
+    set tap [insert_buffer -buffer_cell $tap_cell \
+        -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name core_tap_$index -net_name core_tap_$index]
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+    incr index
+}
+detailed_placement
+
+# clock tree below the taps and gates
+# The builder's own trunk for clk_core was 13 levels deep and padded every branch to the
+# slowest, about 3 ns from the test multiplexer. It now builds only the leaf levels of
+# clk_core and the whole clk_acq tree.
+lappend tree_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
 set tree_skew 0.3
-clock_tree_synthesis -max_skew $tree_skew -no_gate_clones
+clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
 report_cts -out_file $reports/7_cts.tree.rpt
+
+# clock trunk
+# Every tap and gate on the root net joins the group of the farthest one within trunk_radius,
+# up to trunk_group_limit loads. Each group gets its own chain of buf_16 from the
+# multiplexer, north in the trunk channel, along the nearest band and on to the group, with
+# one buffer for every trunk_spacing. Longer segments are faster, but at 1.8 mm their slew
+# passed the 0.5 ns limit of the constraints and the router's repair put buffers into them.
+# The clock cells are released meanwhile, because no buffer can be put ahead of a pin of a
+# cell under set_dont_touch.
+unset_dont_touch $clock_cells
+foreach {name row column orientation} $macro_plan {
+    set box [[$block findInst $name.u_macro] getBBox]
+    dict lappend row_bottoms $row [$box yMin]
+    dict lappend row_tops $row [$box yMax]
+    dict lappend column_wests $column [$box xMin]
+    dict lappend column_easts $column [$box xMax]
+}
+set spine_x [expr {([tcl::mathfunc::max {*}[dict get $column_easts 1]] + [tcl::mathfunc::min {*}[dict get $column_wests 2]]) / 2}]
+set band_y [list [expr {([$core yMin] + [tcl::mathfunc::min {*}[dict get $row_bottoms 1]]) / 2}]]
+foreach {lower upper} {1 2 2 3} {
+    lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops $lower]] + [tcl::mathfunc::min {*}[dict get $row_bottoms $upper]]) / 2}]
+}
+lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core yMax]) / 2}]
+
+set root_box [[$block findInst u_clocks.u_core_test_mux.u_mux] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [expr {[$root_box yMax] + 5 * $dbu}]
+set loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y \
+        [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+}
+set loads [lsort -integer -decreasing -index 3 $loads]
+
+set radius [expr {round($trunk_radius * $dbu)}]
+set spacing [expr {double($trunk_spacing) * $dbu}]
+set heads {}
+set chain 0
+while {[llength $loads]} {
+    lassign [lindex $loads 0] seed seed_x seed_y
+    set near {}
+    foreach load $loads {
+        lappend near [list [expr {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y)}] $load]
+    }
+    set near [lsort -integer -index 0 $near]
+    set members {}
+    set rest {}
+    foreach item $near {
+        lassign $item distance load
+        if {$distance <= $radius && [llength $members] < $trunk_group_limit} {
+            lappend members $load
+        } else {
+            lappend rest $load
+        }
+    }
+    set loads [lsort -integer -decreasing -index 3 $rest]
+
+    lassign [middle $members] x y
+    set band 0
+    for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
+        if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
+            set band $candidate
+        }
+    }
+    set path [list $spine_x $root_y $spine_x [lindex $band_y $band] $x [lindex $band_y $band] $x $y]
+    set length 0
+    set legs {}
+    foreach {from to} {0 2 2 4 4 6} {
+        lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
+        lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set count [expr {max(1, int(ceil($length / $spacing)))}]
+
+    set pins [lmap member $members {lindex $member 0}]
+    for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
+        set distance [expr {$length * $step / double($count)}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 leg_length
+            if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+                set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
+                set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
+                set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
+                break
+            }
+            set distance [expr {$distance - $leg_length}]
+        }
+        set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
+            -buffer_name core_trunk_${chain}_$step -net_name core_trunk_${chain}_$step]
+        set pins [list [get_pins [get_full_name $node]/A]]
+    }
+    puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
+    lappend heads [lindex $pins 0]
+    incr chain
+}
+
+# The multiplexer drives one buf_16 for every root_fanout chains.
+for {set first 0} {$first < [llength $heads]} {incr first $root_fanout} {
+    insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first [expr {$first + $root_fanout - 1}]] \
+        -location [list [expr {$root_x / $dbu + 6.0 * $first / $root_fanout}] [expr {$root_y / $dbu + 3.0}]] \
+        -buffer_name core_trunk_root -net_name core_trunk_root
+}
+detailed_placement
+
+# trunk balance
+# Each tap or gate whose registers are reached early gets the longest delay cell that fits
+# the gap to the latest register, in a few rounds.
+proc trunk_load {pin} {
+    for {set level 0} {$level < 64} {incr level} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {[string match core_trunk_* $inst] || $inst eq "u_clocks.u_core_test_mux.u_mux"} {
+            return [get_full_name $pin]
+        }
+        set pin [lindex [get_pins -quiet [list $inst/A $inst/CLK]] 0]
+    }
+    error "trunk balance: no trunk above [get_full_name $pin]"
+}
+
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set late [lmap {match value} [regexp -all -inline {\(core_tree \^\) r -?[0-9.]+:(-?[0-9.]+)} $text] {set value}]
+    if {$late eq ""} {
+        error "trunk balance: no arrival at $pin"
+    }
+    return [tcl::mathfunc::max {*}$late]
+}
+
+set sinks [all_registers -clock [get_clocks core_tree] -clock_pins -edge_triggered]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest {}
+    foreach sink $sinks {
+        set load [trunk_load $sink]
+        set arrival [late_arrival [get_full_name $sink]]
+        if {![dict exists $latest $load] || $arrival > [dict get $latest $load]} {
+            dict set latest $load $arrival
+        }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    puts [format "trunk balance %d: registers reached from %.3f to %.3f ns" $round \
+        [tcl::mathfunc::min {*}[dict values $latest]] $target]
+    set added 0
+    dict for {load arrival} $latest {
+        foreach {cell delay} $delay_cells {
+            if {$target - $arrival >= $delay} {
+                set box [[$block findInst [get_full_name [get_cells -of_objects [get_pins $load]]]] getBBox]
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name core_delay -net_name core_delay \
+                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+                incr added
+                break
+            }
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+}
+set_dont_touch $clock_cells
+set_dont_touch [get_cells -quiet {u_cg_*.u_icg_* core_trunk_* core_tap_* core_delay*}]
 
 delete_clock [get_clocks {core_tree acq_tree}]
 unset_disable_timing [get_cells u_clocks.u_core_mux.u_or]

@@ -58,6 +58,25 @@ set strap4_pitch 27.14
 set strap5_width 1.6
 set strap5_pitch 27.2
 
+# clock tree
+# Delay cells are listed with their delay at the slow corner and a light load, in ns.
+set tap_cell sky130_fd_sc_hd__clkbuf_16
+set tap_tile {300 260}
+set tap_limit 60
+set copy_tile {200 200}
+set copy_limit 40
+set trunk_cell sky130_fd_sc_hd__buf_16
+set trunk_radius 200
+set trunk_group_limit 6
+set trunk_spacing 1000
+set root_fanout 10
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1.0
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.7
+    sky130_fd_sc_hd__clkbuf_2 0.33
+}
+set balance_rounds 5
+
 # scan
 set scan_chains_core 7
 set scan_chains_acq 1

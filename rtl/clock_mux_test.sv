@@ -5,7 +5,7 @@ module clock_mux_test (
     output logic clk_out
 );
 
-    sky130_fd_sc_hd__mux2_4 u_mux (
+    sky130_fd_sc_hd__mux2_8 u_mux (
         .A0(clk_func),
         .A1(clk_test),
         .S(select),

@@ -13,3 +13,5 @@ route-rtl-2,2026-12-22,9f67941 (work tree),7_cts,1.213,0.000,0.151,,not run,,,pl
 route-rtl-2,2026-12-22,9f67941 (work tree),9_final,1.101,0.000,0.126,0,0,,,router's count; extracted with max and min RC; clk_core insertion 4.03 ns and skew 0.270 ns at ss
 synth-rtl-1,2026-12-22,5e70081 (work tree),1_synth,-1.869,-23.822,,,not run,176499,13585,"full mode by ideal clocks before repair (monitor +3.578, shift +3.578); layout estimate +0.004 ns; 10 of the cells are memories; proved equal to the RTL"
 power-rtl-1,2026-12-22,3453086 (work tree),9_final,,,,,not run,,22000,"layout of route-rtl-2; standard cells at tt idle 11.126 mW and load 26.664 mW, idle/load 41.7 % against 15 % (ss 41.3 %); activity on all 76042 pins; memories left out"
+route-rtl-3,2026-12-23,3453086 (work tree),7_cts,1.038,0.000,0.150,,not run,,,own placement; unit gates copied per 40 registers; clkbuf_16 taps; buf_16 chains from the multiplexer; delay cells for balance; placement estimates
+route-rtl-3,2026-12-23,3453086 (work tree),9_final,0.844,0.000,0.125,0,0,273295,22872,router's count; extracted with max and min RC; clk_core insertion 3.94 ns and skew 0.428 ns at ss; mux2_8 test multiplexers
