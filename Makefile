@@ -4,7 +4,7 @@ export THREADS
 
 RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all test check check-placed cases synth floorplan place signoff own-checks clean
+.PHONY: all test check check-placed cases synth floorplan place signoff own-checks views clean
 all: place
 
 # stage inputs are tracked by content: a stage reruns when the hash of its inputs changes
@@ -48,6 +48,18 @@ signoff: gds
 	$(MAKE) --no-print-directory eco
 	signoff run $(SIGNOFF_CONFIG) -D stage=$(FINAL_STAGE) -j $(THREADS) --out $(BUILD)/signoff/final; \
 	status=$$?; $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+# hand-off views of the final layout, one corner a session
+VIEW_DIR = $(BUILD)/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+views: $(PNR_RESULTS)/$(FINAL_STAGE).gds
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) VIEW_DIR=$(abspath $(VIEW_DIR)) taskset -c $(PNR_CPUS) \
+			$(call pnr_stage,flow/views.tcl,$(PNR_LOGS)/views_$$corner.log) > /dev/null \
+			|| { tail -n 20 $(PNR_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEW_DIR)
 
 own-checks: reset-x rate-switch
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(PNR_RESULTS)/$(FINAL_STAGE).def

@@ -21,7 +21,7 @@ define backend_run
 	echo "$(1) $$(( $$(date +%s) - start )) s $(PNR_THREADS) threads" >> $(PNR_LOGS)/stage_times.txt
 endef
 
-HASH_7_cts = $(FLOW_SDC_FILES) flow/settings.tcl flow/cts.tcl
+HASH_7_cts = $(FLOW_SDC_FILES) constraints/shift.sdc flow/settings.tcl flow/cts.tcl flow/shift_repair.tcl
 HASH_8_route = $(FLOW_SDC_FILES) flow/settings.tcl flow/route.tcl
 HASH_9_final = $(FLOW_SDC_FILES) flow/settings.tcl flow/finish.tcl
 HASH_10_eco = $(FLOW_SDC_FILES) flow/settings.tcl flow/eco.tcl flow/finish.tcl
@@ -29,6 +29,7 @@ HASH_10_eco = $(FLOW_SDC_FILES) flow/settings.tcl flow/eco.tcl flow/finish.tcl
 # clock tree and repair
 $(PNR_RESULTS)/7_cts.odb: $(BUILD)/hash/7_cts.sha $(PNR_RESULTS)/6_detail_place.odb
 	$(call backend_run,7_cts,flow/cts.tcl)
+	$(call backend_run,7_2_shift,flow/shift_repair.tcl)
 
 # global route, antennas, detailed route
 $(PNR_RESULTS)/8_2_detail_route.odb: $(BUILD)/hash/8_route.sha $(PNR_RESULTS)/7_cts.odb
