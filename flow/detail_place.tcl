@@ -29,6 +29,9 @@ foreach {port cell} {clk_hi clkbuf_16 clk_lo clkbuf_8 scan_clk clkbuf_8 rate_sel
         -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
 }
 
+# timing repair takes a lone buffer on a bounded path for a spare one and removes it
+set_dont_touch [get_cells *_pin_buffer*]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
