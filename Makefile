@@ -20,6 +20,8 @@ include flow/flow.mk
 include flow/backend.mk
 
 SIGNOFF_CONFIG = signoff/tiree_gwi.toml
+# extra options of the whole run, for example --record to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # the checks of every landing: model, bench with coverage and mutants, the flow through
 # placement with its own gates, the early sign-off on the placed layout and the
@@ -46,7 +48,7 @@ FINAL_STAGE = 10_eco
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/tiree_gwi
 	$(MAKE) --no-print-directory eco
-	signoff run $(SIGNOFF_CONFIG) -D stage=$(FINAL_STAGE) -j $(THREADS) --out $(BUILD)/signoff/final; \
+	signoff run $(SIGNOFF_CONFIG) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/final; \
 	status=$$?; $(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 

@@ -15,3 +15,6 @@ synth-rtl-1,2026-12-22,5e70081 (work tree),1_synth,-1.869,-23.822,,,not run,1764
 power-rtl-1,2026-12-22,3453086 (work tree),9_final,,,,,not run,,22000,"layout of route-rtl-2; standard cells at tt idle 11.126 mW and load 26.664 mW, idle/load 41.7 % against 15 % (ss 41.3 %); activity on all 76042 pins; memories left out"
 route-rtl-3,2026-12-23,3453086 (work tree),7_cts,1.038,0.000,0.150,,not run,,,own placement; unit gates copied per 40 registers; clkbuf_16 taps; buf_16 chains from the multiplexer; delay cells for balance; placement estimates
 route-rtl-3,2026-12-23,3453086 (work tree),9_final,0.844,0.000,0.125,0,0,273295,22872,router's count; extracted with max and min RC; clk_core insertion 3.94 ns and skew 0.428 ns at ss; mux2_8 test multiplexers
+power-rtl-2,2026-12-23,e71044c,9_final,1.075,0.000,0.124,,0,,23596,"control: RTL of e71044c on the committed flow; standard cells at tt idle 18.003 mW and load 34.527 mW, idle/load 52.1 % against 15 % (ss 52.3 %); 1915 of 3969 registers clocked at idle"
+power-rtl-2,2026-12-23,e71044c (work tree),9_final,0.217,0.000,0.072,,0,,25523,"gates on memory capture, FIFO words, stream and head registers and sequencer groups; memories behind one gate; tt idle 9.184 mW and load 28.778 mW, 31.9 % against 15 % (ss 32.6 %); 186 of 3970 registers clocked at idle; clk_core network latency up to 5.59 ns; proved equal to the RTL after synthesis"
+power-rtl-2,2026-12-23,e71044c (work tree),9_final,1.108,0.000,0.058,,0,,23781,"variant without the memories' gate, not kept; tt idle 10.468 mW and load 27.791 mW, 37.7 % (ss 38.9 %); clk_core network latency up to 3.87 ns"
