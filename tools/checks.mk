@@ -1,7 +1,7 @@
 # design checks on poppy: reset from X on the RTL and on the synthesized netlist, and scan
 # shift on the netlist written from the stitched layout
 
-CHECKS_BUILD ?= /var/cache/tiree_gwi/checks
+CHECKS_BUILD ?= $(BUILD_REAL)/checks
 CHECKS_THREADS ?= 2
 
 CHECK_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

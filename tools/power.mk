@@ -1,6 +1,6 @@
 # idle and sustained-load power of the routed netlist, from the bench run on poppy
 
-POWER_BUILD ?= /var/cache/tiree_gwi/power
+POWER_BUILD ?= $(BUILD_REAL)/power
 POWER_RESULTS ?= $(BUILD)/pnr/results
 POWER_STAGE ?= 9_final
 POWER_NETLIST = $(POWER_RESULTS)/$(POWER_STAGE).v

@@ -1,6 +1,6 @@
 # testbench runs: poppy for day-to-day work, Verilator as the sign-off runs it
 
-SIM_BUILD ?= /var/cache/tiree_gwi/tb
+SIM_BUILD ?= $(BUILD_REAL)/sim
 SIM_THREADS ?= 2
 CLK_HI_PERIOD ?= 12.12
 

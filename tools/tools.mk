@@ -1,3 +1,6 @@
+# the simulator's own build folders, by their real path so that checkouts side by side stay apart
+BUILD_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+
 -include tools/pnr.mk tools/sim.mk tools/checks.mk tools/power.mk
 
 space := $(subst ,, )
