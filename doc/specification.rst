@@ -255,6 +255,16 @@ up in. Left running at idle are
 the multiplexer, the synchronizers, the FIFO pointers, the parser's idle
 state and the sequencer.
 
+The layout copies each unit gate once for every group of up to 40 of its
+registers that lie close together, and places the copy in the middle of its
+group. Every copy takes the same enable register and ``scan_en``, so the
+copies of one gate open and close in the same cycle and the unit behaves as
+if it had one gate. The copies keep the branches below a gate short, which
+keeps the gated branches from being the latest ones in the tree.
+
+In Full mode with clocks running and no traces, standard-cell power must be
+at most 15% of its value under sustained load, with the memories left out.
+
 Resets
 ------
 

@@ -4,7 +4,7 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $::env(MACRO_VIEWS)/*.lef] {
     read_lef $lef
 }
-read_def $::env(PNR_RESULTS)/6_detail_place.def
+read_def $::env(PICTURE_DEF)
 
 # The grid and the taps are left out, because at this scale they cover the placement.
 # Cells are drawn only in the detailed view.
