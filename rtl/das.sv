@@ -128,16 +128,18 @@ module das (
   end
 
   // total path length
-  logic [15:0] transmit_length;
-  logic [15:0] receive_length;
+  // Both halves are added and the row parity picks a sum, because buffering the parity
+  // out to 32 selects ahead of the adder missed the period at placement.
+  logic [16:0] even_length;
+  logic [16:0] odd_length;
   logic [16:0] length;
   logic        reachable;
 
-  assign transmit_length = odd_row[3] ? pa_data[31:16] : pa_data[15:0];
-  assign receive_length = odd_row[3] ? pb_data[31:16] : pb_data[15:0];
+  assign even_length = {1'b0, pa_data[15:0]} + {1'b0, pb_data[15:0]};
+  assign odd_length = {1'b0, pa_data[31:16]} + {1'b0, pb_data[31:16]};
 
   always_ff @(posedge clk) begin
-    length <= {1'b0, transmit_length} + {1'b0, receive_length};
+    length <= odd_row[3] ? odd_length : even_length;
   end
 
   // sample requests

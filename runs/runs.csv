@@ -19,3 +19,4 @@ power-rtl-2,2026-12-23,e71044c,9_final,1.075,0.000,0.124,,0,,23596,"control: RTL
 power-rtl-2,2026-12-23,e71044c (work tree),9_final,0.217,0.000,0.072,,0,,25523,"gates on memory capture, FIFO words, stream and head registers and sequencer groups; memories behind one gate; tt idle 9.184 mW and load 28.778 mW, 31.9 % against 15 % (ss 32.6 %); 186 of 3970 registers clocked at idle; clk_core network latency up to 5.59 ns; proved equal to the RTL after synthesis"
 power-rtl-2,2026-12-23,e71044c (work tree),9_final,1.108,0.000,0.058,,0,,23781,"variant without the memories' gate, not kept; tt idle 10.468 mW and load 27.791 mW, 37.7 % (ss 38.9 %); clk_core network latency up to 3.87 ns"
 route-rtl-4,2026-12-23,dc25055 (work tree),10_eco,1.466,0.000,0.122,,0,,,"trunk nets dont-touch through the repair on global routes and the ECO round; clk_core skew 0.373 ns and insertion 3.973 ns at ss (was 0.626 and 4.201)"
+place-rtl-6,2026-12-23,d755f4f (work tree),6_detail_place,0.129,0.000,-0.087,,not run,,,"delay-and-sum adds both path-table halves and selects the sum; full-mode placed WNS -0.833 to +0.129 ns; monitor +2.713, shift +3.665"
