@@ -244,16 +244,58 @@ Clock gates
 
 Each unit (input datapath, forward FFT, inverse FFT, warp, delay-and-sum,
 image output, configuration registers) has a sky130_fd_sc_hd__sdlclkp gate at
-the top of its subtree, with ``scan_en`` on its test enable. Its enable
-comes straight from a register in the sequencer, on the ungated clock, with
-no logic after it. The gate is about 1 ns into the tree while that
-register sees the full insertion delay, so the enable path has about
-12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget. Every enable register
-is set while the core is held in reset, so that each register behind a
-gate sees clock edges with its reset asserted, whatever state it powered
-up in. Left running at idle are
-the multiplexer, the synchronizers, the FIFO pointers, the parser's idle
-state and the sequencer.
+the top of its subtree, with ``scan_en`` on its test enable. One more gate
+of the same kind, ``u_cg_memory``, clocks the ten memory wrappers. It is
+open while any unit that uses a memory is clocked and for one cycle after,
+which covers the capture of the last read and the idle clock after the last
+write. Each of these enables comes straight from a register in the
+sequencer, on the ungated clock, with no logic after it. The gate is about
+1 ns into the tree while that register sees the full insertion delay, so
+the enable path has about 12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget.
+Every enable register is set while the core is held in reset, so that each
+register behind a gate sees clock edges with its reset asserted, whatever
+state it powered up in.
+
+A register group that loads only on an event has a gate of its own, enabled
+by that event, and holds its value without a multiplexer. These enables are
+combinational, and each gate is placed among its registers.
+
+================================  =================================================  ==========================================
+Registers                         Gate                                               Enabled by
+================================  =================================================  ==========================================
+memory read capture, per port     ``u_cg_capture0``, ``u_cg_capture1`` in a wrapper  a read request of the previous cycle
+FIFO word i, both FIFOs           ``u_fifo.g_word[i].u_cg_word``                     a write to word i
+input beat registers              ``u_input.u_cg_pins``                              ``in_valid``
+input head beat                   ``u_input.u_cg_head``                              a FIFO read that returns a beat
+output port registers             ``u_output.u_cg_port``                             a clear, or a beat taken from the FIFO
+status beat of the readout        ``u_output.u_readout.u_cg_status``                 a readout start
+error and pair counts             ``u_sequencer.u_cg_count``                         an accepted trace, an error or a close
+pending frame closes              ``u_sequencer.u_cg_close``                         a close or a readout start
+pair fields of the buffers        ``u_sequencer.u_cg_fwd_pair``, ``u_cg_inv_pair``   an accepted trace, a warp start
+pair fields of the delay-and-sum  ``u_sequencer.u_cg_das_pair``                      a delay-and-sum start
+status of the next image          ``u_sequencer.u_cg_status``                        a readout start
+================================  =================================================  ==========================================
+
+With the clocks running in full mode and no traffic, the standard cells must
+take at most 15 % of the power that they take under sustained load, at the
+typical corner. At idle every gate above is shut, and only these registers
+are clocked:
+
+- the registers of the multiplexer and of the reset and flush
+  synchronizers;
+- the FIFO pointers and their synchronizers, and the ``core_up`` level
+  with its synchronizer;
+- the stream valid and ready registers and ``out_valid``;
+- the parser's state, its handshake flags and the head-valid flag;
+- the phase of the image readout;
+- the sequencer's buffer states, pointers, flags, small counters and gate
+  enables;
+- the owner selects of the memory multiplexers.
+
+The ungated clk_core tree must therefore reach only these registers and the
+clock pins of the gates. ``u_cg_memory`` and the unit gates are placed near
+the root of the tree, so that their branches across the die are silent at
+idle.
 
 The layout copies each unit gate once for every group of up to 40 of its
 registers that lie close together, and places the copy in the middle of its

@@ -4,6 +4,8 @@ module fifo_async #(
     localparam int ADDRESS_WIDTH = $clog2(DEPTH),
     localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1
 ) (
+    input  logic                     scan_en,
+
     input  logic                     wr_clk,
     input  logic                     wr_rst_n,
     input  logic                     wr_flush,
@@ -19,7 +21,10 @@ module fifo_async #(
     output logic [WIDTH-1:0]         rd_data
 );
 
+    // each word is written by a block of its own on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [WIDTH-1:0]         storage [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic                     write;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_next;
@@ -37,9 +42,18 @@ module fifo_async #(
     assign write = wr_en & ~wr_flush;
     assign write_next = write_pointer + 1'b1;
 
-    always_ff @(posedge wr_clk) begin
-        if (write) begin
-            storage[write_pointer[ADDRESS_WIDTH-1:0]] <= wr_data;
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+        logic clk_word;
+
+        clock_gate u_cg_word (
+            .clk(wr_clk),
+            .enable(write && write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(word)),
+            .scan_en(scan_en),
+            .gclk(clk_word)
+        );
+
+        always_ff @(posedge clk_word) begin
+            storage[word] <= wr_data;
         end
     end
 

@@ -6,6 +6,7 @@ module image_readout #(
     input  logic                   clk_core_free,
     input  logic                   rst_n,
     input  logic                   flush,
+    input  logic                   scan_en,
     output logic                   cg_req,
 
     input  logic                   start,
@@ -33,6 +34,7 @@ module image_readout #(
     } phase_t;
 
     phase_t      phase;
+    logic        clk_status;
     logic [31:0] status_word;
     logic        active;
     logic [10:0] next_pixel;
@@ -66,10 +68,15 @@ module image_readout #(
         end
     end
 
-    always_ff @(posedge clk_core_free) begin
-        if (phase == IDLE && start) begin
-            status_word <= status;
-        end
+    clock_gate u_cg_status (
+        .clk(clk_core_free),
+        .enable(phase == IDLE && start),
+        .scan_en(scan_en),
+        .gclk(clk_status)
+    );
+
+    always_ff @(posedge clk_status) begin
+        status_word <= status;
     end
 
     assign busy = phase != IDLE;

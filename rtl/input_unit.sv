@@ -7,6 +7,7 @@ module input_unit (
     input  logic        rst_n,
     input  logic        acq_hold,
     input  logic        core_flush,
+    input  logic        scan_en,
     output logic        data_cg_req,
     output logic        cfg_cg_req,
 
@@ -46,6 +47,8 @@ module input_unit (
 
     localparam int DEPTH = 8;
 
+    logic        clk_pins;
+    logic        clk_head;
     logic        pin_valid;
     logic        pin_accepted;
     logic [63:0] pin_data;
@@ -67,7 +70,16 @@ module input_unit (
     logic [8:0]  reg_value;
 
     // stream pins
-    always_ff @(posedge clk_acq) begin
+    // The beat registers take a clock edge only with in_valid high. A beat left in them
+    // otherwise is never written to the FIFO, because pin_valid is then low.
+    clock_gate u_cg_pins (
+        .clk(clk_acq),
+        .enable(in_valid),
+        .scan_en(scan_en),
+        .gclk(clk_pins)
+    );
+
+    always_ff @(posedge clk_pins) begin
         pin_data <= in_data;
         pin_last <= in_last;
     end
@@ -113,6 +125,7 @@ module input_unit (
         .WIDTH(65),
         .DEPTH(DEPTH)
     ) u_fifo (
+        .scan_en(scan_en),
         .wr_clk(clk_acq),
         .wr_rst_n(acq_rst_n),
         .wr_flush(acq_hold),
@@ -140,10 +153,15 @@ module input_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fifo_read && fifo_valid) begin
-            head <= fifo_data;
-        end
+    clock_gate u_cg_head (
+        .clk(clk),
+        .enable(fifo_read & fifo_valid),
+        .scan_en(scan_en),
+        .gclk(clk_head)
+    );
+
+    always_ff @(posedge clk_head) begin
+        head <= fifo_data;
     end
 
     assign beat_valid = head_valid & ~core_flush;

@@ -6,6 +6,7 @@ module output_unit (
     input  logic        acq_rst_n,
     input  logic        acq_hold,
     input  logic        core_flush,
+    input  logic        scan_en,
     output logic        cg_req,
 
     input  logic        start,
@@ -27,6 +28,7 @@ module output_unit (
 
     localparam int DEPTH = 8;
 
+    logic        clk_port;
     logic [3:0]  fifo_count;
     logic        fifo_write;
     logic [32:0] fifo_write_data;
@@ -41,6 +43,7 @@ module output_unit (
         .clk_core_free(clk_core_free),
         .rst_n(rst_n),
         .flush(core_flush),
+        .scan_en(scan_en),
         .cg_req(cg_req),
         .start(start),
         .status(status),
@@ -60,6 +63,7 @@ module output_unit (
         .WIDTH(33),
         .DEPTH(DEPTH)
     ) u_fifo (
+        .scan_en(scan_en),
         .wr_clk(clk_core_free),
         .wr_rst_n(rst_n),
         .wr_flush(core_flush),
@@ -86,11 +90,18 @@ module output_unit (
         end
     end
 
-    always_ff @(posedge clk_acq) begin
+    clock_gate u_cg_port (
+        .clk(clk_acq),
+        .enable(acq_hold | (take & fifo_valid)),
+        .scan_en(scan_en),
+        .gclk(clk_port)
+    );
+
+    always_ff @(posedge clk_port) begin
         if (acq_hold) begin
             out_last <= 1'b0;
             out_data <= '0;
-        end else if (take && fifo_valid) begin
+        end else begin
             out_last <= fifo_data[32];
             out_data <= fifo_data[31:0];
         end

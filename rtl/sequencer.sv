@@ -4,6 +4,7 @@ module sequencer #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        core_flush,
+    input  logic        scan_en,
 
     // input unit
     output logic        fill_ready,
@@ -58,7 +59,8 @@ module sequencer #(
     output logic        cg_fft_inv_en,
     output logic        cg_warp_en,
     output logic        cg_das_en,
-    output logic        cg_output_en
+    output logic        cg_output_en,
+    output logic        cg_memory_en
 );
 
     typedef enum logic [2:0] {
@@ -145,6 +147,22 @@ module sequencer #(
     close_t     close_entry;
     logic       head_ready;
 
+    logic       clk_count;
+    logic       clk_close;
+    logic       clk_fwd_pair;
+    logic       clk_inv_pair;
+    logic       clk_das_pair;
+    logic       clk_status;
+
+    logic       cg_input_next;
+    logic       cg_fft_fwd_next;
+    logic       cg_fft_inv_next;
+    logic       cg_warp_next;
+    logic       cg_das_next;
+    logic       cg_output_next;
+    logic       units_clocked;
+    logic       units_clocked_next;
+
     // input side
     assign filling = fwd_state[fill_ptr] == FWD_FILLING;
     assign fill_ready = fwd_state[fill_ptr] == FWD_FREE && !core_flush;
@@ -174,6 +192,34 @@ module sequencer #(
         if (!rst_n) begin
             frame_open <= 1'b0;
             lost <= 1'b1;
+        end else begin
+            // an unknown operand passes, because a four-state run starts before any reset
+            assert ((trace_done && trace_ok && !filling && !core_flush) !== 1'b1);
+
+            if (reopen) begin
+                frame_open <= 1'b1;
+            end else if (close_frame) begin
+                frame_open <= 1'b0;
+            end
+
+            if (reopen) begin
+                lost <= 1'b0;
+            end else if (dropped || core_flush) begin
+                lost <= 1'b1;
+            end
+        end
+    end
+
+    // the counts move only on a trace, an error or a close
+    clock_gate u_cg_count (
+        .clk(clk),
+        .enable(accept | close_frame | err_inc | discard),
+        .scan_en(scan_en),
+        .gclk(clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+        if (!rst_n) begin
             pair_count <= '0;
             errors <= '0;
             accepted <= '0;
@@ -181,23 +227,13 @@ module sequencer #(
             if (accept) begin
                 accepted <= accepted + 4'd1;
             end
-            // an unknown operand passes, because a four-state run starts before any reset
-            assert ((trace_done && trace_ok && !filling && !core_flush) !== 1'b1);
 
             if (reopen) begin
-                frame_open <= 1'b1;
                 pair_count <= 8'd1;
             end else if (close_frame) begin
-                frame_open <= 1'b0;
                 pair_count <= '0;
             end else if (accept) begin
                 pair_count <= pair_count + 8'd1;
-            end
-
-            if (reopen) begin
-                lost <= 1'b0;
-            end else if (dropped || core_flush) begin
-                lost <= 1'b1;
             end
 
             if (close_frame) begin
@@ -227,7 +263,14 @@ module sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_close (
+        .clk(clk),
+        .enable(close_push | close_pop),
+        .scan_en(scan_en),
+        .gclk(clk_close)
+    );
+
+    always_ff @(posedge clk_close) begin
         for (int slot = 0; slot < CLOSE_DEPTH; slot++) begin
             if (close_pop) begin
                 if (close_push && 3'(slot + 1) == close_count) begin
@@ -302,10 +345,15 @@ module sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            fwd_pair[fill_ptr] <= '{tx: trace_tx, rx: trace_rx, first: trace_first};
-        end
+    clock_gate u_cg_fwd_pair (
+        .clk(clk),
+        .enable(accept),
+        .scan_en(scan_en),
+        .gclk(clk_fwd_pair)
+    );
+
+    always_ff @(posedge clk_fwd_pair) begin
+        fwd_pair[fill_ptr] <= '{tx: trace_tx, rx: trace_rx, first: trace_first};
     end
 
     // inverse buffers
@@ -369,10 +417,15 @@ module sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (warp_go) begin
-            inv_pair[warp_dst_ptr] <= fwd_pair[warp_src_ptr];
-        end
+    clock_gate u_cg_inv_pair (
+        .clk(clk),
+        .enable(warp_go),
+        .scan_en(scan_en),
+        .gclk(clk_inv_pair)
+    );
+
+    always_ff @(posedge clk_inv_pair) begin
+        inv_pair[warp_dst_ptr] <= fwd_pair[warp_src_ptr];
     end
 
     // transforms
@@ -417,13 +470,16 @@ module sequencer #(
         assign fft_fwd_inverse = 1'b0;
 
         // gate enables, open while the core is held in reset
+        assign cg_fft_fwd_next = fwd_fft_go | (fwd_running & ~fft_fwd_done);
+        assign cg_fft_inv_next = inv_fft_go | (inv_running & ~fft_inv_done);
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 cg_fft_fwd_en <= 1'b1;
                 cg_fft_inv_en <= 1'b1;
             end else begin
-                cg_fft_fwd_en <= fwd_fft_go | (fwd_running & ~fft_fwd_done);
-                cg_fft_inv_en <= inv_fft_go | (inv_running & ~fft_inv_done);
+                cg_fft_fwd_en <= cg_fft_fwd_next;
+                cg_fft_inv_en <= cg_fft_inv_next;
             end
         end
     end else if (FFT_ENGINES == 1) begin : g_one_engine
@@ -465,12 +521,14 @@ module sequencer #(
         assign unused_inverse_done = fft_inv_done;
         assign fft_inv_start = 1'b0;
         assign cg_fft_inv_en = 1'b0;
+        assign cg_fft_inv_next = 1'b0;
+        assign cg_fft_fwd_next = fwd_fft_go | inv_fft_go | (running & ~fft_fwd_done);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 cg_fft_fwd_en <= 1'b1;
             end else begin
-                cg_fft_fwd_en <= fwd_fft_go | inv_fft_go | (running & ~fft_fwd_done);
+                cg_fft_fwd_en <= cg_fft_fwd_next;
             end
         end
     end else begin : g_bad_engine_count
@@ -518,12 +576,17 @@ module sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (das_go) begin
-            das_tx <= inv_pair[das_ptr].tx;
-            das_rx <= inv_pair[das_ptr].rx;
-            das_first <= inv_pair[das_ptr].first;
-        end
+    clock_gate u_cg_das_pair (
+        .clk(clk),
+        .enable(das_go),
+        .scan_en(scan_en),
+        .gclk(clk_das_pair)
+    );
+
+    always_ff @(posedge clk_das_pair) begin
+        das_tx <= inv_pair[das_ptr].tx;
+        das_rx <= inv_pair[das_ptr].rx;
+        das_first <= inv_pair[das_ptr].first;
     end
 
     // readout
@@ -551,10 +614,15 @@ module sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_go) begin
-            output_status <= {close_queue[0].errors, 8'd0, close_queue[0].pairs};
-        end
+    clock_gate u_cg_status (
+        .clk(clk),
+        .enable(output_go),
+        .scan_en(scan_en),
+        .gclk(clk_status)
+    );
+
+    always_ff @(posedge clk_status) begin
+        output_status <= {close_queue[0].errors, 8'd0, close_queue[0].pairs};
     end
 
     // configuration waits for an empty pipeline
@@ -578,6 +646,18 @@ module sequencer #(
 
     assign image_readout = output_running;
 
+    // unit gate enables
+    assign cg_warp_next = warp_go | (warp_running & ~warp_done);
+    assign cg_das_next = das_go | (das_running & ~das_done);
+    assign cg_input_next = data_cg_req | core_flush;
+    assign cg_output_next = output_go | (output_running & ~output_done) | output_cg_req | core_flush;
+
+    // The memories' gate is open while any unit that uses them is clocked and for one cycle
+    // after, which takes the last read's capture and the idle clock after the last write.
+    assign units_clocked = cg_input_en | cg_fft_fwd_en | cg_fft_inv_en | cg_warp_en | cg_das_en | cg_output_en;
+    assign units_clocked_next = cg_input_next | cg_fft_fwd_next | cg_fft_inv_next | cg_warp_next | cg_das_next
+        | cg_output_next;
+
     // Every gate is open while the core is held in reset, so that each register behind a gate
     // sees clock edges with its reset asserted, whatever state it powered up in.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -587,12 +667,14 @@ module sequencer #(
             cg_output_en <= 1'b1;
             cg_warp_en <= 1'b1;
             cg_das_en <= 1'b1;
+            cg_memory_en <= 1'b1;
         end else begin
-            cg_warp_en <= warp_go | (warp_running & ~warp_done);
-            cg_das_en <= das_go | (das_running & ~das_done);
-            cg_input_en <= data_cg_req | core_flush;
+            cg_warp_en <= cg_warp_next;
+            cg_das_en <= cg_das_next;
+            cg_input_en <= cg_input_next;
             cg_config_en <= cfg_cg_req;
-            cg_output_en <= output_go | (output_running & ~output_done) | output_cg_req | core_flush;
+            cg_output_en <= cg_output_next;
+            cg_memory_en <= units_clocked_next | units_clocked;
         end
     end
 

@@ -14,6 +14,8 @@ module sram_512x32 (
 
     logic        clk0;
     logic        clk1;
+    logic        clk_capture0;
+    logic        clk_capture1;
     logic [31:0] dout0;
     logic [31:0] dout1;
     logic        p0_reading;
@@ -51,6 +53,22 @@ module sram_512x32 (
         .dout1(dout1)
     );
 
+    // The capture registers of each port have a gate of their own, open only in the cycle
+    // in which that port's read data arrives.
+    clock_gate u_cg_capture0 (
+        .clk(clk),
+        .enable(p0_reading),
+        .scan_en(scan_en),
+        .gclk(clk_capture0)
+    );
+
+    clock_gate u_cg_capture1 (
+        .clk(clk),
+        .enable(p1_reading),
+        .scan_en(scan_en),
+        .gclk(clk_capture1)
+    );
+
     // read data capture at the dout pins
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,16 +82,12 @@ module sram_512x32 (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (p0_reading) begin
-            p0_rdata <= dout0;
-        end
+    always_ff @(posedge clk_capture0) begin
+        p0_rdata <= dout0;
     end
 
-    always_ff @(posedge clk) begin
-        if (p1_reading) begin
-            p1_rdata <= dout1;
-        end
+    always_ff @(posedge clk_capture1) begin
+        p1_rdata <= dout1;
     end
 
 endmodule

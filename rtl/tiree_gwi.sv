@@ -38,6 +38,7 @@ module tiree_gwi #(
     logic clk_warp;
     logic clk_das;
     logic clk_output;
+    logic clk_memory;
     logic cg_input_en;
     logic cg_config_en;
     logic cg_fft_fwd_en;
@@ -45,6 +46,7 @@ module tiree_gwi #(
     logic cg_warp_en;
     logic cg_das_en;
     logic cg_output_en;
+    logic cg_memory_en;
 
     // input unit
     logic        data_cg_req;
@@ -254,6 +256,7 @@ module tiree_gwi #(
         .clk(clk_core),
         .rst_n(core_rst_n),
         .core_flush(core_flush),
+        .scan_en(scan_en),
         .fill_ready(fill_ready),
         .fill_buf(fill_buf),
         .fill_start(fill_start),
@@ -298,7 +301,8 @@ module tiree_gwi #(
         .cg_fft_inv_en(cg_fft_inv_en),
         .cg_warp_en(cg_warp_en),
         .cg_das_en(cg_das_en),
-        .cg_output_en(cg_output_en)
+        .cg_output_en(cg_output_en),
+        .cg_memory_en(cg_memory_en)
     );
 
     // owner selects
@@ -375,6 +379,14 @@ module tiree_gwi #(
         .gclk(clk_output)
     );
 
+    // every memory wrapper, with its port and capture gates, is behind this one
+    clock_gate u_cg_memory (
+        .clk(clk_core),
+        .enable(cg_memory_en),
+        .scan_en(scan_en),
+        .gclk(clk_memory)
+    );
+
     // units
     input_unit u_input (
         .clk_acq(clk_acq_int),
@@ -385,6 +397,7 @@ module tiree_gwi #(
         .rst_n(core_rst_n),
         .acq_hold(acq_hold),
         .core_flush(core_flush),
+        .scan_en(scan_en),
         .data_cg_req(data_cg_req),
         .cfg_cg_req(cfg_cg_req),
         .in_valid(in_valid),
@@ -596,6 +609,7 @@ module tiree_gwi #(
         .acq_rst_n(acq_rst_n),
         .acq_hold(acq_hold),
         .core_flush(core_flush),
+        .scan_en(scan_en),
         .cg_req(output_cg_req),
         .start(output_start),
         .status(output_status),
@@ -644,7 +658,7 @@ module tiree_gwi #(
     end
 
     sram_512x32 u_fwd_buf0 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(fwd_p0_en[0]),
@@ -658,7 +672,7 @@ module tiree_gwi #(
     );
 
     sram_512x32 u_fwd_buf1 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(fwd_p0_en[1]),
@@ -700,7 +714,7 @@ module tiree_gwi #(
     end
 
     sram_512x32 u_inv_buf0 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(inv_p0_en[0]),
@@ -714,7 +728,7 @@ module tiree_gwi #(
     );
 
     sram_512x32 u_inv_buf1 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(inv_p0_en[1]),
@@ -733,7 +747,7 @@ module tiree_gwi #(
     assign twiddle_load = tw_en && tw_table == 2'd2;
 
     sram_512x32 u_disp_table (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(disp_load),
@@ -750,7 +764,7 @@ module tiree_gwi #(
     assign path_p0_addr = path_load ? tw_addr : pa_addr;
 
     sram_512x32 u_path_table (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(path_p0_en),
@@ -767,7 +781,7 @@ module tiree_gwi #(
     assign twiddle_p0_addr = twiddle_load ? tw_addr[7:0] : fwd_engine_tw_addr;
 
     sram_256x32 u_twiddle (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(twiddle_p0_en),
@@ -798,7 +812,7 @@ module tiree_gwi #(
     assign image_p1_addr = image_readout_select ? or_addr[8:0] : ir_addr[8:0];
 
     sram_512x32 u_image0 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(image_p0_en[0]),
@@ -812,7 +826,7 @@ module tiree_gwi #(
     );
 
     sram_512x32 u_image1 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(image_p0_en[1]),
@@ -826,7 +840,7 @@ module tiree_gwi #(
     );
 
     sram_512x32 u_image2 (
-        .clk(clk_core),
+        .clk(clk_memory),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .p0_en(image_p0_en[2]),
