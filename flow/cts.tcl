@@ -15,8 +15,7 @@ read_timing_setup
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # The constraints and the interface name these cells and their sizes, so the tree builder
-# and the repair must neither resize nor copy them. The unit gates are copied further down
-# by this stage itself.
+# and the repair must neither resize nor copy them.
 set clock_cells [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_gate_lo
     u_clocks.u_core_mux.u_or u_clocks.u_core_test_mux.u_mux u_clocks.u_acq_test_mux.u_mux *.u_icg}]
 set_dont_touch $clock_cells
@@ -29,9 +28,10 @@ repair_design -case_ports
 detailed_placement
 
 # clock gate placement
-# The placer keeps each unit gate beside the sequencer register that enables it, up to
-# 1.4 mm from its registers. Each gate is moved to the middle of its registers, and each
-# memory port gate beside the clock pin it drives, so that no branch doubles back.
+# The placer keeps each gate beside the register that enables it, up to 1.4 mm from its
+# registers. Each gate inside a unit is moved to the middle of its registers, and each
+# memory port gate beside the clock pin it drives, so that no branch doubles back. The unit
+# gates go to the root further down.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_boxes {}
@@ -45,6 +45,9 @@ set core [$block getCoreArea]
 set halo_x [expr {round(([lindex $macro_halo 0] + 2) * $dbu)}]
 set halo_y [expr {round(([lindex $macro_halo 1] + 2) * $dbu)}]
 foreach gate [get_cells -hierarchical *u_icg] {
+    if {[string match u_cg_*.u_icg [get_full_name $gate]]} {
+        continue
+    }
     set inst [$block findInst [get_full_name $gate]]
     set net [[$inst findITerm GCLK] getNet]
     set xs {}
@@ -96,11 +99,8 @@ create_clock -name core_tree -period $core_period [get_pins u_clocks.u_core_test
 create_clock -name acq_tree -period $acq_period [get_pins u_clocks.u_acq_test_mux.u_mux/X]
 set_disable_timing [get_cells u_clocks.u_core_mux.u_or]
 
-# gate copies
-# Behind a unit gate of several hundred registers the builder needs two or three more levels,
-# which made the unit gates the latest branches. Each unit gate is copied for every group of
-# at most copy_limit registers in a tile and placed at the middle of its group. Every copy
-# takes its enable from the same sequencer register and scan_en on its test enable.
+# clock taps
+# Registers are gathered under one tap for each group of at most a given number in a tile.
 proc split_group {members limit} {
     if {[llength $members] <= $limit} {
         return [list $members]
@@ -141,75 +141,78 @@ proc middle {members} {
         [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / $count}]]
 }
 
-set tree_nets {}
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-foreach gate [get_cells u_cg_*.u_icg] {
-    set name [get_full_name $gate]
-    set inst [$block findInst $name]
-    set net [[$inst findITerm GCLK] getNet]
-    set index 0
-    foreach members [group_loads $net $copy_tile $copy_limit] {
-        if {$index == 0} {
-            set copy $inst
-            set copy_net $net
-        } else {
-            set copy [odb::dbInst_create $block $gate_master ${name}_$index]
-            set copy_net [odb::dbNet_create $block ${name}_gclk_$index]
-            $copy_net setSigType CLOCK
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            [$copy findITerm GCLK] connect $copy_net
-            foreach member $members {
-                [lindex $member 0] disconnect
-                [lindex $member 0] connect $copy_net
-            }
-        }
-        lassign [middle $members] x y
-        $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
-        $copy setPlacementStatus PLACED
-        lappend tree_nets [$copy_net getName]
-        incr index
-    }
-    puts "clock gate $name: $index copies"
-}
-
-# The enable nets now reach every copy of their gate.
-estimate_parasitics -placement
-repair_design
-
-# clock taps
-# The registers on the root net are gathered under one tap for each group of at most
-# tap_limit registers in a tile.
-set root_net [[[$block findInst u_clocks.u_core_test_mux.u_mux] findITerm X] getNet]
+# unit gates at the root
+# A unit gate copied to the far end of a trunk chain left that chain and its delay cells
+# clocked at idle whatever the gate did. Each unit gate now stands beside the multiplexer,
+# ahead of chains of its own, so that a closed gate stops its whole branch.
+set root_inst [$block findInst u_clocks.u_core_test_mux.u_mux]
+set root_net [[$root_inst findITerm X] getNet]
+set root_box [$root_inst getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [expr {[$root_box yMax] + 5 * $dbu}]
+set drivers [list $root_net]
+set unit_gates [get_cells u_cg_*.u_icg]
 set index 0
-foreach members [group_loads $root_net $tap_tile $tap_limit] {
-    lassign [middle $members] x y
-    set tap [insert_buffer -buffer_cell $tap_cell \
-        -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name core_tap_$index -net_name core_tap_$index]
-    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+foreach gate $unit_gates {
+    set inst [$block findInst [get_full_name $gate]]
+    set offset [expr {round((12.0 * $index - 6.0 * [llength $unit_gates]) * $dbu)}]
+    $inst setLocation [expr {$root_x + $offset}] [expr {$root_y + 15 * $dbu}]
+    $inst setPlacementStatus PLACED
+    lappend drivers [[$inst findITerm GCLK] getNet]
     incr index
 }
+
+# The registers on the root net and on each unit gate's net get their taps. Gates inside the
+# units stay loads of their net.
+set tree_nets {}
+set index 0
+foreach net $drivers {
+    if {$net eq $root_net} {
+        set groups [group_loads $net $tap_tile $tap_limit]
+    } else {
+        set groups [group_loads $net $gated_tap_tile $gated_tap_limit]
+    }
+    foreach members $groups {
+        lassign [middle $members] x y
+        set tap [insert_buffer -buffer_cell $tap_cell \
+            -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name core_tap_$index -net_name core_tap_$index]
+        lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+        incr index
+    }
+}
 detailed_placement
+
+# The enable nets now run to the root.
+estimate_parasitics -placement
+repair_design
 
 # clock tree below the taps and gates
 # The builder's own trunk for clk_core was 13 levels deep and padded every branch to the
 # slowest, about 3 ns from the test multiplexer. It now builds only the leaf levels of
-# clk_core and the whole clk_acq tree.
-lappend tree_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
+# clk_core and the whole clk_acq tree. It stops at a clock gate, so the gates inside the
+# units get their trees first: a FIFO word gate alone drove 65 registers at 1.4 ns slew. The
+# clk_acq tree is then built with the latency below its gates in place.
 set tree_skew 0.3
+set gate_nets {}
+foreach gate [get_cells -hierarchical *u_icg] {
+    if {![string match u_cg_*.u_icg [get_full_name $gate]]} {
+        lappend gate_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    }
+}
+clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $gate_nets
+lappend tree_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
 clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
 report_cts -out_file $reports/7_cts.tree.rpt
 
 # clock trunk
-# Every tap and gate on the root net joins the group of the farthest one within trunk_radius,
-# up to trunk_group_limit loads. Each group gets its own chain of buf_16 from the
-# multiplexer, north in the trunk channel, along the nearest band and on to the group, with
-# one buffer for every trunk_spacing. Longer segments are faster, but at 1.8 mm their slew
-# passed the 0.5 ns limit of the constraints and the router's repair put buffers into them.
-# The clock cells are released meanwhile, because no buffer can be put ahead of a pin of a
-# cell under set_dont_touch.
+# Every tap and gate on the root net or on a unit gate's net joins the group of the farthest
+# one within trunk_radius, up to trunk_group_limit loads. Each group gets its own chain of
+# buf_16 from the multiplexer or the unit gate, north in the trunk channel, along the nearest
+# band and on to the group, with one buffer for every trunk_spacing. Longer segments are
+# faster, but at 1.8 mm their slew passed the 0.5 ns limit of the constraints and the
+# router's repair put buffers into them. The clock cells are released meanwhile, because no
+# buffer can be put ahead of a pin of a cell under set_dont_touch.
 unset_dont_touch $clock_cells
 foreach {name row column orientation} $macro_plan {
     set box [[$block findInst $name.u_macro] getBBox]
@@ -225,90 +228,125 @@ foreach {lower upper} {1 2 2 3} {
 }
 lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core yMax]) / 2}]
 
-set root_box [[$block findInst u_clocks.u_core_test_mux.u_mux] getBBox]
-set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
-set root_y [expr {[$root_box yMax] + 5 * $dbu}]
-set loads {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y \
-        [expr {abs($x - $root_x) + abs($y - $root_y)}]]
-}
-set loads [lsort -integer -decreasing -index 3 $loads]
-
 set radius [expr {round($trunk_radius * $dbu)}]
 set spacing [expr {double($trunk_spacing) * $dbu}]
-set heads {}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
 set chain 0
-while {[llength $loads]} {
-    lassign [lindex $loads 0] seed seed_x seed_y
-    set near {}
-    foreach load $loads {
-        lappend near [list [expr {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y)}] $load]
-    }
-    set near [lsort -integer -index 0 $near]
-    set members {}
-    set rest {}
-    foreach item $near {
-        lassign $item distance load
-        if {$distance <= $radius && [llength $members] < $trunk_group_limit} {
-            lappend members $load
-        } else {
-            lappend rest $load
+foreach net $drivers {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [lsearch -exact $unit_gate_names [[$iterm getInst] getName]] >= 0} {
+            continue
         }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y \
+            [expr {abs($x - $root_x) + abs($y - $root_y)}]]
     }
-    set loads [lsort -integer -decreasing -index 3 $rest]
+    set loads [lsort -integer -decreasing -index 3 $loads]
 
-    lassign [middle $members] x y
-    set band 0
-    for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
-        if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
-            set band $candidate
+    set heads {}
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] seed seed_x seed_y
+        set near {}
+        foreach load $loads {
+            lappend near [list [expr {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y)}] $load]
         }
-    }
-    set path [list $spine_x $root_y $spine_x [lindex $band_y $band] $x [lindex $band_y $band] $x $y]
-    set length 0
-    set legs {}
-    foreach {from to} {0 2 2 4 4 6} {
-        lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
-        lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    set count [expr {max(1, int(ceil($length / $spacing)))}]
-
-    set pins [lmap member $members {lindex $member 0}]
-    for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
-        set distance [expr {$length * $step / double($count)}]
-        foreach leg $legs {
-            lassign $leg x0 y0 x1 y1 leg_length
-            if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
-                set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
-                set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
-                set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
-                break
+        set near [lsort -integer -index 0 $near]
+        set members {}
+        set rest {}
+        foreach item $near {
+            lassign $item distance load
+            if {$distance <= $radius && [llength $members] < $trunk_group_limit} {
+                lappend members $load
+            } else {
+                lappend rest $load
             }
-            set distance [expr {$distance - $leg_length}]
         }
-        set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
-            -buffer_name core_trunk_${chain}_$step -net_name core_trunk_${chain}_$step]
-        set pins [list [get_pins [get_full_name $node]/A]]
-    }
-    puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
-    lappend heads [lindex $pins 0]
-    incr chain
-}
+        set loads [lsort -integer -decreasing -index 3 $rest]
 
-# The multiplexer drives one buf_16 for every root_fanout chains.
-for {set first 0} {$first < [llength $heads]} {incr first $root_fanout} {
-    insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first [expr {$first + $root_fanout - 1}]] \
-        -location [list [expr {$root_x / $dbu + 6.0 * $first / $root_fanout}] [expr {$root_y / $dbu + 3.0}]] \
-        -buffer_name core_trunk_root -net_name core_trunk_root
+        lassign [middle $members] x y
+        set band 0
+        for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
+            if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
+                set band $candidate
+            }
+        }
+        set path [list $spine_x $root_y $spine_x [lindex $band_y $band] $x [lindex $band_y $band] $x $y]
+        set length 0
+        set legs {}
+        foreach {from to} {0 2 2 4 4 6} {
+            lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
+            lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set count [expr {max(1, int(ceil($length / $spacing)))}]
+
+        set pins [lmap member $members {lindex $member 0}]
+        for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
+            set distance [expr {$length * $step / double($count)}]
+            foreach leg $legs {
+                lassign $leg x0 y0 x1 y1 leg_length
+                if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+                    set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
+                    set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
+                    set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
+                    break
+                }
+                set distance [expr {$distance - $leg_length}]
+            }
+            set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
+                -buffer_name core_trunk_${chain}_$step -net_name core_trunk_${chain}_$step]
+            set pins [list [get_pins [get_full_name $node]/A]]
+        }
+        puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
+        lappend heads [lindex $pins 0]
+        incr chain
+    }
+
+    # The multiplexer drives one buf_16 for every root_fanout chains. A unit gate of more than
+    # gate_fanout chains is copied beside itself instead, so that its branch takes no extra
+    # stage. Every copy takes its enable from the same register and scan_en on its test enable.
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    if {$net eq $root_net} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {[$box yMax] / double($dbu) + 8.0}]
+        for {set first 0} {$first < [llength $heads]} {incr first $root_fanout} {
+            insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first [expr {$first + $root_fanout - 1}]] \
+                -location [list [expr {$x + 6.0 * $first / $root_fanout}] $y] \
+                -buffer_name core_trunk_root -net_name core_trunk_root
+        }
+    } else {
+        for {set first $gate_fanout} {$first < [llength $heads]} {incr first $gate_fanout} {
+            set index [expr {$first / $gate_fanout}]
+            set copy [odb::dbInst_create $block $gate_master [$inst getName]_$index]
+            set copy_net [odb::dbNet_create $block [$inst getName]_gclk_$index]
+            $copy_net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach head [lrange $heads $first [expr {$first + $gate_fanout - 1}]] {
+                set iterm [$block findITerm [get_full_name $head]]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [$box xMin] [expr {[$box yMin] + round(3 * $index * $dbu)}]
+            $copy setPlacementStatus PLACED
+        }
+    }
+    puts [format "clock driver %s: %d chains" [$inst getName] [llength $heads]]
 }
+detailed_placement
+
+# The repair buffers the long ends of some chains, so it runs before the balance rather than
+# after it.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # trunk balance
@@ -335,9 +373,16 @@ proc late_arrival {pin} {
     return [tcl::mathfunc::max {*}$late]
 }
 
+# The balance times the wires on a global route. On placement estimates the memory branches
+# came out up to 0.25 ns later than extraction put them, and every other branch was padded
+# past them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route
+
 set sinks [all_registers -clock [get_clocks core_tree] -clock_pins -edge_triggered]
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set latest {}
     foreach sink $sinks {
         set load [trunk_load $sink]
@@ -350,6 +395,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts [format "trunk balance %d: registers reached from %.3f to %.3f ns" $round \
         [tcl::mathfunc::min {*}[dict values $latest]] $target]
     set added 0
+    global_route -start_incremental
     dict for {load arrival} $latest {
         foreach {cell delay} $delay_cells {
             if {$target - $arrival >= $delay} {
@@ -361,13 +407,18 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             }
         }
     }
+    detailed_placement
+    global_route -end_incremental
     if {$added == 0} {
         break
     }
-    detailed_placement
 }
 set_dont_touch $clock_cells
 set_dont_touch [get_cells -quiet {u_cg_*.u_icg_* core_trunk_* core_tap_* core_delay*}]
+
+# The later repair buffered the ends of some chains after the balance and spread the
+# registers by up to 0.3 ns, so the balanced nets are kept as they are.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_trunk_* core_delay*}] -filter "direction==output"]]
 
 delete_clock [get_clocks {core_tree acq_tree}]
 unset_disable_timing [get_cells u_clocks.u_core_mux.u_or]

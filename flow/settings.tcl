@@ -63,13 +63,14 @@ set strap5_pitch 27.2
 set tap_cell sky130_fd_sc_hd__clkbuf_16
 set tap_tile {300 260}
 set tap_limit 60
-set copy_tile {200 200}
-set copy_limit 40
+set gated_tap_tile {200 200}
+set gated_tap_limit 40
 set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
 set trunk_spacing 1000
 set root_fanout 10
+set gate_fanout 4
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 1.0
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.7
