@@ -20,3 +20,7 @@ power-rtl-2,2026-12-23,e71044c (work tree),9_final,0.217,0.000,0.072,,0,,25523,"
 power-rtl-2,2026-12-23,e71044c (work tree),9_final,1.108,0.000,0.058,,0,,23781,"variant without the memories' gate, not kept; tt idle 10.468 mW and load 27.791 mW, 37.7 % (ss 38.9 %); clk_core network latency up to 3.87 ns"
 route-rtl-4,2026-12-23,dc25055 (work tree),10_eco,1.466,0.000,0.122,,0,,,"trunk nets dont-touch through the repair on global routes and the ECO round; clk_core skew 0.373 ns and insertion 3.973 ns at ss (was 0.626 and 4.201)"
 place-rtl-6,2026-12-23,d755f4f (work tree),6_detail_place,0.129,0.000,-0.087,,not run,,,"delay-and-sum adds both path-table halves and selects the sum; full-mode placed WNS -0.833 to +0.129 ns; monitor +2.713, shift +3.665"
+power-rtl-3,2026-12-23,d2e92cd,7_cts,0.961,0.000,0.150,,not run,,,"unit gates and u_cg_memory beside the multiplexer with buf_16 chains of their own; 13 gate copies at the root; trees below the gates inside the units; trunk balanced on a global route; placement estimates"
+power-rtl-3,2026-12-23,d2e92cd,9_final,0.814,0.000,0.070,,0,,24296,"router's count; standard cells at tt idle 2.700 mW and load 27.519 mW, idle/load 9.8 % against 15 % (ss 10.6 %); clk_core insertion 4.325 ns and skew 0.359 ns at ss (tt 2.393 and 0.255, ff 1.587 and 0.195); no slew violations; sign-off slack, clocks, electrical and antenna passed (setup +0.983 ns, hold +0.069 ns)"
+power-rtl-3,2026-12-23,dc25055,9_final,1.360,0.000,0.124,,0,,23599,"control: RTL and flow of dc25055; tt idle 17.993 mW and load 34.591 mW, 52.0 % (ss 52.2 %); clk_core insertion 4.197 ns and skew 0.622 ns at ss"
+power-rtl-3,2026-12-23,dc25055 (work tree),9_final,0.214,0.000,0.073,,0,,25538,"trial repeated: RTL of power-rtl-2 on the flow of dc25055; tt idle 9.174 mW and load 28.841 mW, 31.8 % (ss 32.5 %); clk_core insertion 6.464 ns and skew 0.583 ns at ss; 1470 slew violations"
