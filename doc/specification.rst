@@ -249,9 +249,9 @@ of the same kind, ``u_cg_memory``, clocks the ten memory wrappers. It is
 open while any unit that uses a memory is clocked and for one cycle after,
 which covers the capture of the last read and the idle clock after the last
 write. Each of these enables comes straight from a register in the
-sequencer, on the ungated clock, with no logic after it. The gate is about
-1 ns into the tree while that register sees the full insertion delay, so
-the enable path has about 12.12 - 3.5 + 1 - 0.364 - 0.6 = 8.7 ns of budget.
+sequencer, on the ungated clock, with no logic after it. The gate sits at
+the root of the tree while that register sees the full insertion delay, so
+the enable path has about 12.12 - 3.5 - 0.364 - 0.6 = 7.7 ns of budget.
 Every enable register is set while the core is held in reset, so that each
 register behind a gate sees clock edges with its reset asserted, whatever
 state it powered up in.
@@ -297,15 +297,10 @@ clock pins of the gates. ``u_cg_memory`` and the unit gates are placed near
 the root of the tree, so that their branches across the die are silent at
 idle.
 
-The layout copies each unit gate once for every group of up to 40 of its
-registers that lie close together, and places the copy in the middle of its
-group. Every copy takes the same enable register and ``scan_en``, so the
-copies of one gate open and close in the same cycle and the unit behaves as
-if it had one gate. The copies keep the branches below a gate short, which
-keeps the gated branches from being the latest ones in the tree.
-
-In Full mode with clocks running and no traces, standard-cell power must be
-at most 15% of its value under sustained load, with the memories left out.
+A gate whose branches need more than four buffer chains is copied beside
+itself at the root. Every copy takes the same enable register and
+``scan_en``, so the copies of one gate open and close in the same cycle and
+the unit behaves as if it had one gate.
 
 Resets
 ------
