@@ -1,0 +1,175 @@
+`timescale 1ns/1ps
+
+module tiree_gwi_internal_tb;
+
+    localparam real SETTLE = 0.001;
+
+    tiree_gwi_tb bench ();
+
+    // the checks start with the first core reset, because the design starts in an arbitrary state
+    bit started = 1'b0;
+
+    always @(negedge bench.rst_core_n)
+        started = 1'b1;
+
+    // how often each check found its condition
+    int capture_checks = 0;
+    int reset_checks = 0;
+    int resets_with_read_flag = 0;
+    int readout_position_checks = 0;
+    int config_ends = 0;
+    int flushed_write_offers = 0;
+    int flushed_readouts = 0;
+    int warp_starts = 0;
+
+    // memory read capture and read flags
+    // p0_rdata and p1_rdata hold the word of the last read until the next read, and the read and
+    // write flags are cleared while the core reset is held.
+    `define MEMORY_CHECKS(INSTANCE) \
+        logic [31:0] INSTANCE``_port0_word; \
+        logic [31:0] INSTANCE``_port1_word; \
+        bit INSTANCE``_port0_known = 1'b0; \
+        bit INSTANCE``_port1_known = 1'b0; \
+        bit INSTANCE``_read_flag_seen = 1'b0; \
+        always @(posedge bench.dut.INSTANCE.clk) begin \
+            if (bench.dut.INSTANCE.p0_reading) begin \
+                INSTANCE``_port0_word <= bench.dut.INSTANCE.dout0; \
+                INSTANCE``_port0_known <= started; \
+            end \
+            if (bench.dut.INSTANCE.p1_reading) begin \
+                INSTANCE``_port1_word <= bench.dut.INSTANCE.dout1; \
+                INSTANCE``_port1_known <= started; \
+            end \
+        end \
+        always @(negedge bench.dut.INSTANCE.clk) begin \
+            capture_checks++; \
+            if (INSTANCE``_port0_known && bench.dut.INSTANCE.p0_rdata !== INSTANCE``_port0_word) \
+                bench.fail($sformatf("%s port 0 read data %h, last word read %h", `"INSTANCE`", \
+                                     bench.dut.INSTANCE.p0_rdata, INSTANCE``_port0_word)); \
+            if (INSTANCE``_port1_known && bench.dut.INSTANCE.p1_rdata !== INSTANCE``_port1_word) \
+                bench.fail($sformatf("%s port 1 read data %h, last word read %h", `"INSTANCE`", \
+                                     bench.dut.INSTANCE.p1_rdata, INSTANCE``_port1_word)); \
+            INSTANCE``_read_flag_seen = bench.dut.INSTANCE.p0_reading === 1'b1; \
+        end \
+        always @(negedge bench.dut.INSTANCE.rst_n) begin \
+            if (INSTANCE``_read_flag_seen) \
+                resets_with_read_flag++; \
+            #(SETTLE); \
+            reset_checks++; \
+            if (started && bench.dut.INSTANCE.rst_n === 1'b0 && ({bench.dut.INSTANCE.p0_reading, \
+                bench.dut.INSTANCE.p0_writing, bench.dut.INSTANCE.p1_reading} !== 3'b000)) \
+                bench.fail($sformatf("%s read and write flags %b with the core reset held", `"INSTANCE`", \
+                                     {bench.dut.INSTANCE.p0_reading, bench.dut.INSTANCE.p0_writing, \
+                                      bench.dut.INSTANCE.p1_reading})); \
+        end
+
+    `MEMORY_CHECKS(u_fwd_buf0)
+    `MEMORY_CHECKS(u_fwd_buf1)
+    `MEMORY_CHECKS(u_disp_table)
+    `MEMORY_CHECKS(u_inv_buf0)
+    `MEMORY_CHECKS(u_inv_buf1)
+    `MEMORY_CHECKS(u_path_table)
+    `MEMORY_CHECKS(u_image0)
+    `MEMORY_CHECKS(u_image1)
+    `MEMORY_CHECKS(u_image2)
+    `MEMORY_CHECKS(u_twiddle)
+
+    `undef MEMORY_CHECKS
+
+    // readout position at the delay-and-sum
+    // The first pair of a frame trails the readout by the one cycle of transport and no more.
+    logic [10:0] readout_count_late = 11'd0;
+    logic readout_active_late = 1'b0;
+
+    always @(posedge bench.dut.u_das.clk or negedge bench.dut.u_das.rst_n) begin
+        if (!bench.dut.u_das.rst_n) begin
+            readout_count_late <= 11'd0;
+            readout_active_late <= 1'b0;
+        end else begin
+            readout_count_late <= bench.dut.u_das.readout_count;
+            readout_active_late <= bench.dut.u_das.readout_active;
+        end
+    end
+
+    always @(negedge bench.dut.u_das.clk) begin
+        if (bench.dut.u_das.busy === 1'b1 && bench.dut.u_das.first_pair === 1'b1 && readout_active_late)
+            readout_position_checks++;
+        if (started && bench.dut.u_das.rst_n === 1'b1 && {bench.dut.u_das.readout_seen, bench.dut.u_das.readout_seen_count}
+            !== {readout_active_late, readout_count_late})
+            bench.fail($sformatf("delay-and-sum sees readout %b at %0d, the readout was %b at %0d",
+                                 bench.dut.u_das.readout_seen, bench.dut.u_das.readout_seen_count,
+                                 readout_active_late, readout_count_late));
+    end
+
+    // configuration request
+    // The request stays up from the header until the packet is applied, dropped or flushed, which
+    // for a table load includes the copy, and falls in the cycle that reports the end.
+    logic config_request_before = 1'b0;
+
+    always @(posedge bench.dut.u_input.u_parser.clk) begin
+        config_request_before <= bench.dut.u_input.u_parser.cfg_req;
+    end
+
+    always @(negedge bench.dut.u_input.u_parser.clk) begin
+        if (bench.dut.u_input.u_parser.cfg_done === 1'b1)
+            config_ends++;
+        if (started && bench.dut.u_input.u_parser.rst_n === 1'b1 &&
+            (config_request_before === 1'b1 && bench.dut.u_input.u_parser.cfg_req === 1'b0) !==
+            (bench.dut.u_input.u_parser.cfg_done === 1'b1))
+            bench.fail($sformatf("configuration request %s while the packet %s",
+                                 bench.dut.u_input.u_parser.cfg_req ? "held" : "withdrawn",
+                                 bench.dut.u_input.u_parser.cfg_done ? "ends" : "is still held"));
+    end
+
+    // clock-crossing FIFO writes
+    // A FIFO takes no write while its write side is flushed.
+    `define FLUSHED_WRITE_CHECK(FIFO) \
+        always @(posedge bench.dut.FIFO.wr_clk) begin \
+            logic [64:0] stored [8]; \
+            bit offered; \
+            offered = started && bench.dut.FIFO.wr_flush === 1'b1 && bench.dut.FIFO.wr_en === 1'b1; \
+            for (int slot = 0; slot < 8; slot++) \
+                stored[slot] = 65'(bench.dut.FIFO.storage[slot]); \
+            if (offered) begin \
+                flushed_write_offers++; \
+                #(SETTLE); \
+                for (int slot = 0; slot < 8; slot++) \
+                    if (65'(bench.dut.FIFO.storage[slot]) !== stored[slot]) \
+                        bench.fail($sformatf("%s slot %0d written while its write side is flushed", \
+                                             `"FIFO`", slot)); \
+            end \
+        end
+
+    `FLUSHED_WRITE_CHECK(u_input.u_fifo)
+    `FLUSHED_WRITE_CHECK(u_output.u_fifo)
+
+    `undef FLUSHED_WRITE_CHECK
+
+    // image readout against the stream flush
+    always @(negedge bench.dut.u_output.u_readout.clk_core_free) begin
+        if (started && bench.dut.u_output.u_readout.flush === 1'b1 &&
+            bench.dut.u_output.u_readout.readout_active === 1'b1) begin
+            flushed_readouts++;
+            if (bench.dut.u_output.u_readout.active !== 1'b0)
+                bench.fail("image readout still reads while the stream is flushed");
+        end
+    end
+
+    // warp start
+    // the sequencer starts the warp only once its previous pass is done
+    always @(negedge bench.dut.u_warp.clk) begin
+        if (started && bench.dut.u_warp.start === 1'b1) begin
+            warp_starts++;
+            if (bench.dut.u_warp.busy !== 1'b0 || bench.dut.u_warp.done !== 1'b0)
+                bench.fail("warp started while busy");
+        end
+    end
+
+    final begin
+        $display("internal checks: %0d capture, %0d reset (%0d with a read flag set), %0d readout position",
+                 capture_checks, reset_checks, resets_with_read_flag, readout_position_checks);
+        $display("internal checks: %0d configuration ends, %0d flushed write offers, %0d flushed readouts, %0d warp starts",
+                 config_ends, flushed_write_offers, flushed_readouts, warp_starts);
+    end
+
+endmodule
