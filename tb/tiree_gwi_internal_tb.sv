@@ -115,10 +115,12 @@ module tiree_gwi_internal_tb;
             config_ends++;
         if (started && bench.dut.u_input.u_parser.rst_n === 1'b1 &&
             (config_request_before === 1'b1 && bench.dut.u_input.u_parser.cfg_req === 1'b0) !==
-            (bench.dut.u_input.u_parser.cfg_done === 1'b1))
-            bench.fail($sformatf("configuration request %s while the packet %s",
-                                 bench.dut.u_input.u_parser.cfg_req ? "held" : "withdrawn",
-                                 bench.dut.u_input.u_parser.cfg_done ? "ends" : "is still held"));
+            (bench.dut.u_input.u_parser.cfg_done === 1'b1)) begin
+            if (bench.dut.u_input.u_parser.cfg_done === 1'b1)
+                bench.fail("configuration request still up in the cycle that ends the packet");
+            else
+                bench.fail("configuration request withdrawn while the packet is still held");
+        end
     end
 
     // clock-crossing FIFO writes
