@@ -7,7 +7,9 @@ and both resets, and compares every output beat with an image computed by
 the reference model. The testbench never looks inside the design, so the
 same runs serve the RTL, the synthesized netlist and the routed netlist. A
 second testbench, ``tiree_gwi_rate_tb``, probes the clk_core multiplexer to
-measure rate changes, and is not part of sign-off.
+measure rate changes, and is not part of sign-off. A third top,
+``tiree_gwi_internal_tb``, runs ``tiree_gwi_tb`` unchanged and checks rules
+that act on internal registers of the RTL (see Internal checks).
 
 Test cases
 ----------
@@ -198,6 +200,78 @@ is shorter than a clk_hi phase, if clk_core has an edge from the deselected
 source after a change has completed, or if fewer than 24 changes complete
 without a reversal.
 
+Internal checks
+---------------
+
+Some rules act on registers whose effect never reaches the ports in the runs
+above. ``tiree_gwi_internal_tb`` instantiates ``tiree_gwi_tb`` as it is and
+checks these rules on the design's own signals through every run. A failed
+check takes the bench's error path, so the run ends with ``BENCH FAIL`` and
+``$error``. The checks start at the first fall of ``rst_core_n``, because
+the design starts in an arbitrary state.
+
+==========================  ==========================================================  ===========================================
+Check                       Failure reported                                            Rule
+==========================  ==========================================================  ===========================================
+memory read data            a read data register of one of the ten memories differs     Tiree-GWI specification, Memories
+                            from the word that its macro gave at the last read on that
+                            port
+read flags in reset         a memory's read or write flag is not clear 1 ps after its   Tiree-GWI specification, Resets
+                            reset falls
+readout position            the delay-and-sum's copy of the readout state and count     Tiree-GWI interface, Ordering where
+                            differs from the readout's value one clk_core cycle         requests meet
+                            earlier
+configuration request       the parser's request falls while it still holds the         Tiree-GWI interface, Ordering where
+                            packet, or stays up in the cycle that reports the end of    requests meet
+                            the packet (``cfg_done``)
+FIFO write while flushed    an entry of either clock-crossing FIFO changes at an edge   Tiree-GWI interface, Resets
+                            at which its write side is flushed
+readout against flush       the image readout's read enable is high while the stream    Tiree-GWI interface, Resets
+                            flush is high
+warp start                  a start reaches the warp while it is busy or done           Tiree-GWI specification, Data flow and
+                                                                                        Buffer ownership
+==========================  ==========================================================  ===========================================
+
+The readout position check is stricter than the interface, which asks only
+that a first pair trails the readout. It holds the delay-and-sum to one cycle
+of transport behind the readout, so a first pair that waits longer than
+needed is caught. The configuration request holds the grant that keeps pairs
+out, so it must stay up through the copy of a table load, because no pair may
+be in flight while a table is written.
+
+The sign-off check does not run ``tiree_gwi_internal_tb``. Its bench check
+fails a bench that reaches inside the design (item ``bench/inside``, seen in
+a design check run of the sign-off command on a trial copy of
+``tiree_gwi_tb``), so the bench named in ``design.json`` stays a bench of the
+ports, and the internal checks do not count in the sign-off mutation figures.
+They use the RTL's names and run on the RTL only.
+
+Each run prints how often each check met its condition. These counts came
+from ``make internal-sim`` on the four-state simulator. A memory reset is
+counted once for each of the ten memories.
+
+===============  =============  ========================  =============  ================  ===========  ===========
+Run              Memory resets  Readout position cycles   Configuration  FIFO writes       Readouts     Warp starts
+                                with a first pair         packet ends    offered while     flushed
+                                                                         flushed
+===============  =============  ========================  =============  ================  ===========  ===========
+``workload``     10             200                       4              0                 0            12
+``frame``        10             0                         4              0                 0            4
+``monitor``      10             0                         6              0                 0            2
+``rate_switch``  10             0                         4              0                 0            6
+``config``       10             100                       9              0                 0            8
+``stalls``       10             9,671                     4              0                 0            4
+``malformed``    10             101                       6              0                 0            8
+``idle``         10             503                       4              0                 0            6
+``reset_core``   30             101                       6              2                 0            5
+``reset_acq``    10             101                       5              0                 2            9
+``reset_sweep``  170            0                         12             8                 0            9
+===============  =============  ========================  =============  ================  ===========  ===========
+
+Only ``reset_core`` and ``reset_sweep`` offer a FIFO write during a flush,
+and only ``reset_acq`` flushes the stream during a readout, so those two
+checks rest on those runs alone.
+
 Figures
 -------
 
@@ -229,7 +303,13 @@ The simulator command lines are in the simulator make include under
 ``tools/``. ``make sim`` runs every sign-off run on the team's simulator,
 ``make bench`` builds the testbench with Verilator and the options of the
 sign-off check and runs it the same way, and ``make rate-switch`` runs the
-rate-change testbench and prints its figures. Logs are kept in
+rate-change testbench and prints its figures. ``make internal-sim`` and
+``make internal-bench`` run the 11 runs with the internal checks on the two
+simulators. The Verilator build for them starts every register from a random
+value, with a seed taken from the run's name, as the four-state simulator
+starts from unknowns, so that a register that a reset fails to clear shows
+on both. An internal run passes when the simulator exits with 0, the bench
+prints ``BENCH PASS`` and no line starts with ``ERROR``. Logs are kept in
 ``/var/cache/tiree_gwi/tb``. The RTL list is the design's file list, and
 the compile adds the SRAM simulation models in ``tb/models/`` and the PDK's
 sky130_fd_sc_hd functional models (``FUNCTIONAL`` and an empty
@@ -291,6 +371,21 @@ without the build. ``in_ready`` rose at the soonest 140.8 ns after a release
 of ``rst_core_n`` (``reset_sweep``) and at the latest 187.2 ns after the
 later release (``reset_sweep``).
 
+The bench is unchanged since. In the two sign-off runs made with the
+internal checks in place, ``--only design,bench`` and
+``--only lock,design,bench,mutants``, the bench check took 10.9 and 30.9 s
+in all and gave ``rtl_simulation_s`` as 4.7 and 5.5 s.
+
+With the internal checks beside the bench, all 11 runs pass on both
+simulators (``make internal-bench`` and ``make internal-sim``), and every
+check met its condition in at least one run, as the table under Internal
+checks shows. One at a time, the runs took 0.5 to 1.7 s each and 8.9 s
+together in Verilator, and 0.7 to 1.2 s each and 10.2 s together on the
+four-state simulator, without the builds. The Verilator build took 11.9 s.
+In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
+with 0 and printed no assertion failure, unlike the earlier run in the table
+above. The cause of the difference was not looked into.
+
 The figures came from these runs:
 
 ==================  ========  =====================================================================
@@ -305,11 +400,18 @@ Figure              Value     Run
 Mutation
 ^^^^^^^^
 
-The sign-off mutation check drew 30 single-bit changes over all modules and
-20 in control logic, and the runs above caught 27 of the 30 and 15 of the 20.
-Each survivor was run through the 11 runs with every change of the stream
-outputs recorded, and the records were compared with those of the unchanged
-design. Further cases were tried where the table says so.
+The sign-off mutation check (``--only lock,design,bench,mutants``, run with
+the internal checks in place) drew 30 single-bit changes over all modules and
+20 in control logic. The runs of ``tiree_gwi_tb`` caught 27 of the 30, with
+one proved equivalent and one set aside by the check's own rule, and 15 of
+the 20. Both are above the bars (85% and 70%). Eight changes survive, the
+same eight as in the earlier run, because the sign-off check runs only the
+bench of the ports, which is unchanged.
+
+Before the internal checks were written, each survivor was run through the
+11 runs with every change of the stream outputs recorded, and the records
+were compared with those of the unchanged design. Further cases were tried
+where the table says so. That comparison was not repeated for this revision.
 
 ==================================  ==============================================  ==========================================================
 Signal                              Change                                          Result at the ports
@@ -320,9 +422,9 @@ Signal                              Change                                      
                                                                                     changed, where back-pressure makes a readout slower
                                                                                     than a pair
 ``u_twiddle.p0_reading``            not reset                                       no change
-``u_input.u_parser.cfg_req``        not updated when a table load ends              no change, also with ``rst_acq_n`` during the table
-                                                                                    copy and a trace right behind it
-``u_input.u_parser.cfg_req``        not updated while a register write is applied   images unchanged, ``in_ready`` one clk_acq cycle sooner
+``u_input.u_parser.cfg_req``        cleared when a table load's last beat arrives   no change, also with ``rst_acq_n`` during the table
+                                    instead of after its copy                       copy and a trace right behind it
+``u_input.u_parser.cfg_req``        not cleared when a register write is applied    images unchanged, ``in_ready`` one clk_acq cycle sooner
                                                                                     after some register writes in ``config`` and
                                                                                     ``monitor``
 ``u_input.u_fifo.write``            not blocked by the write-side flush             no change, also with register writes taken after
@@ -334,9 +436,66 @@ Signal                              Change                                      
 ==================================  ==============================================  ==========================================================
 
 The interface fixes neither the pair interval under back-pressure nor the
-cycle in which ``in_ready`` rises, so the two survivors that change the
-ports do not break a rule of the interface. The others may not be
-observable at the ports at all, but that was not proved.
+cycle in which ``in_ready`` rises, so no check at the ports can be derived
+for the two survivors that change the ports. Seven of the eight break a rule
+that acts on internal registers, and each of those now has an internal check
+(see Internal checks). Each check was seen to fail by applying the change by
+hand to a copy of the RTL outside the repository and running the 11 runs of
+``tiree_gwi_internal_tb`` on both simulators. In every case ``tiree_gwi_tb``
+alone still passed all 11 runs in Verilator, as the sign-off check found.
+
+==================================  ===========================  ==========================  ==========================  =============================================
+Change                              Check that failed            Four-state runs failing     Verilator runs failing      First failure
+==================================  ===========================  ==========================  ==========================  =============================================
+``u_twiddle.p1_rdata[29]`` toggles  memory read data             11 of 11                    11 of 11                    ``workload`` at 99,359.76 ns, read data
+while port 1 holds                                                                                                       ``20007fff`` where the last word read was
+                                                                                                                         ``00007fff``
+``u_twiddle.p0_reading`` loses its  read flags in reset          11 of 11, at power-on       5 of 11 (``frame``,         ``workload`` at 0.501 ns with the flag
+reset, clocked as before                                         (the flag is unknown)       ``config``, ``stalls``,     unknown (four-state), ``frame`` at 0.501 ns
+                                                                                             ``malformed``,              with the flag set (Verilator)
+                                                                                             ``reset_core``)
+``u_das.readout_seen_count[5]``     readout position             7 of 11                     7 of 11                     ``workload`` at 379,780.20 ns, count 1,472
+stuck at 0                                                                                                               where the readout was at 1,504
+``cfg_req`` cleared when a table    configuration request        11 of 11                    11 of 11                    ``workload`` at 4,035.96 ns, at the first
+load's last beat arrives                                                                                                 table load
+``cfg_req`` not cleared by an       configuration request        11 of 11                    11 of 11                    ``workload`` at 30,590.88 ns, at the first
+applied register write                                                                                                   register write
+input FIFO written while its        FIFO write while flushed     2 of 11 (``reset_core``,    3 of 11 (also ``stalls``,   ``reset_core`` at 62,882.77 ns, slot 4
+write side is flushed                                            ``reset_sweep``)            from its random start)
+``u_output.u_readout.active`` not   readout against flush        1 of 11 (``reset_acq``)     1 of 11 (``reset_acq``)     ``reset_acq`` at 405,886.68 ns
+blocked by the stream flush
+the sequencer holds the warp start  warp start                   11 of 11                    11 of 11                    ``workload`` at 92,899.80 ns
+high while the warp runs
+==================================  ===========================  ==========================  ==========================  =============================================
+
+The readout position check fails in the seven runs in which a first pair is
+summed during a readout (``workload``, ``config``, ``stalls``, ``malformed``,
+``idle``, ``reset_core`` and ``reset_acq``). The read flags check fails in
+Verilator only where the random start leaves the flag set when the first
+reset falls. The change of the input FIFO was applied to that instance alone,
+through a copy of the module.
+
+These seven remain survivors of the sign-off check, because it does not run
+the internal checks.
+
+``u_warp.busy`` is equivalent in this design, and has no check of its own.
+With the change, a start sets ``busy`` whatever its value, so the changed
+register differs from the design's only when a start arrives in a cycle in
+which ``busy`` and ``done`` are both high. The sequencer raises the start
+two cycles after ``warp_go``, and ``warp_go`` needs ``warp_running`` low,
+which falls only at the edge after the sequencer sees ``done``. At that same
+edge the warp, whose clock gate closes only one cycle later, clears ``busy``
+and ``done``, so every start finds both low. Both units are reset by
+``core_rst_n`` alone and clocked from clk_core. ``busy`` drives no port and
+no other unit (its output is left open), and inside the warp it feeds only
+the condition of its own update, since ``d_en`` keeps the unchanged test.
+The scan chains are open in the RTL, so no shifted state can put a start on
+top of ``done``. The warp start check holds the premise of this argument in
+every run on both simulators, and the change itself made no check and no run
+fail. A sequencer that drops ``warp_running`` from ``warp_go`` also changed
+nothing, because the buffer states alone keep a second start back. In a
+netlist with stitched chains a capture cycle after a shift could reach the
+state, which the RTL mutation check does not model.
 
 Limits
 ------
@@ -358,5 +517,15 @@ Limits
   figures come from RTL simulation with zero-delay cell models.
 - The pair interval is not checked under back-pressure on ``out_ready``,
   because the interface gives no limit there. A first pair that waits
-  longer than needed for the readout ahead of it is therefore not caught.
+  longer than needed for the readout ahead of it is caught only by the
+  internal readout position check, on the RTL.
+- The internal checks are not part of sign-off and do not count in its
+  mutation figures. They name RTL signals, so they do not run on a netlist.
+- The FIFO write check meets its condition only in ``reset_core`` and
+  ``reset_sweep`` (ten offers in the four-state runs), and the readout
+  flush check only in ``reset_acq`` (two readouts).
+- The read flags check sees a lost reset only where the flag is set or
+  unknown when the reset falls. On the four-state simulator that is every
+  power-on. In Verilator it depends on the random start, and a core reset
+  during the forward FFT is not aimed at the twiddle reads.
 - The reset with clk_acq stopped is applied once, to ``rst_acq_n`` alone.
