@@ -24,7 +24,7 @@ module tiree_gwi_internal_tb;
 
     // memory read capture and read flags
     // p0_rdata and p1_rdata hold the word of the last read until the next read, and the read and
-    // write flags are cleared while the core reset is held.
+    // write flags are clear while the core reset is held
     `define MEMORY_CHECKS(INSTANCE) \
         logic [31:0] INSTANCE``_port0_word; \
         logic [31:0] INSTANCE``_port1_word; \
@@ -77,7 +77,7 @@ module tiree_gwi_internal_tb;
     `undef MEMORY_CHECKS
 
     // readout position at the delay-and-sum
-    // The first pair of a frame trails the readout by the one cycle of transport and no more.
+    // a first pair trails the readout by the one cycle of transport and no more
     logic [10:0] readout_count_late = 11'd0;
     logic readout_active_late = 1'b0;
 
@@ -94,16 +94,17 @@ module tiree_gwi_internal_tb;
     always @(negedge bench.dut.u_das.clk) begin
         if (bench.dut.u_das.busy === 1'b1 && bench.dut.u_das.first_pair === 1'b1 && readout_active_late)
             readout_position_checks++;
-        if (started && bench.dut.u_das.rst_n === 1'b1 && {bench.dut.u_das.readout_seen, bench.dut.u_das.readout_seen_count}
-            !== {readout_active_late, readout_count_late})
+        if (started && bench.dut.u_das.rst_n === 1'b1 &&
+            {bench.dut.u_das.readout_seen, bench.dut.u_das.readout_seen_count} !==
+            {readout_active_late, readout_count_late})
             bench.fail($sformatf("delay-and-sum sees readout %b at %0d, the readout was %b at %0d",
                                  bench.dut.u_das.readout_seen, bench.dut.u_das.readout_seen_count,
                                  readout_active_late, readout_count_late));
     end
 
     // configuration request
-    // The request stays up from the header until the packet is applied, dropped or flushed, which
-    // for a table load includes the copy, and falls in the cycle that reports the end.
+    // the request stays up from the header until the packet is applied, dropped or flushed, which
+    // for a table load includes the copy, and falls in the cycle that reports the end
     logic config_request_before = 1'b0;
 
     always @(posedge bench.dut.u_input.u_parser.clk) begin
@@ -124,7 +125,6 @@ module tiree_gwi_internal_tb;
     end
 
     // clock-crossing FIFO writes
-    // A FIFO takes no write while its write side is flushed.
     `define FLUSHED_WRITE_CHECK(FIFO) \
         always @(posedge bench.dut.FIFO.wr_clk) begin \
             logic [64:0] stored [8]; \
@@ -170,8 +170,9 @@ module tiree_gwi_internal_tb;
     final begin
         $display("internal checks: %0d capture, %0d reset (%0d with a read flag set), %0d readout position",
                  capture_checks, reset_checks, resets_with_read_flag, readout_position_checks);
-        $display("internal checks: %0d configuration ends, %0d flushed write offers, %0d flushed readouts, %0d warp starts",
-                 config_ends, flushed_write_offers, flushed_readouts, warp_starts);
+        $display("internal checks: %0d configuration ends, %0d flushed write offers, %0d flushed readouts",
+                 config_ends, flushed_write_offers, flushed_readouts);
+        $display("internal checks: %0d warp starts", warp_starts);
     end
 
 endmodule
