@@ -371,10 +371,10 @@ without the build. ``in_ready`` rose at the soonest 140.8 ns after a release
 of ``rst_core_n`` (``reset_sweep``) and at the latest 187.2 ns after the
 later release (``reset_sweep``).
 
-The bench is unchanged since. In the two sign-off runs made with the
-internal checks in place, ``--only design,bench`` and
-``--only lock,design,bench,mutants``, the bench check took 10.9 and 30.9 s
-in all and gave ``rtl_simulation_s`` as 4.7 and 5.5 s.
+The bench is unchanged since. In the three sign-off runs made with the
+internal checks in place, one ``--only design,bench`` and two
+``--only lock,design,bench,mutants``, the bench check took 10.9, 30.9 and
+20.6 s in all and gave ``rtl_simulation_s`` as 4.7, 5.5 and 4.5 s.
 
 With the internal checks beside the bench, all 11 runs pass on both
 simulators (``make internal-bench`` and ``make internal-sim``), and every
@@ -400,9 +400,9 @@ Figure              Value     Run
 Mutation
 ^^^^^^^^
 
-The sign-off mutation check (``--only lock,design,bench,mutants``, run with
-the internal checks in place) drew 30 single-bit changes over all modules and
-20 in control logic. The runs of ``tiree_gwi_tb`` caught 27 of the 30, with
+The sign-off mutation check (``--only lock,design,bench,mutants``, run twice
+with the internal checks in place, with the same result) drew 30 single-bit
+changes over all modules and 20 in control logic. The runs of ``tiree_gwi_tb`` caught 27 of the 30, with
 one proved equivalent and one set aside by the check's own rule, and 15 of
 the 20. Both are above the bars (85% and 70%). Eight changes survive, the
 same eight as in the earlier run, because the sign-off check runs only the
@@ -520,7 +520,8 @@ Limits
   longer than needed for the readout ahead of it is caught only by the
   internal readout position check, on the RTL.
 - The internal checks are not part of sign-off and do not count in its
-  mutation figures. They name RTL signals, so they do not run on a netlist.
+  mutation figures, and ``make check`` does not run them. They name RTL
+  signals, so they do not run on a netlist.
 - The FIFO write check meets its condition only in ``reset_core`` and
   ``reset_sweep`` (ten offers in the four-state runs), and the readout
   flush check only in ``reset_acq`` (two readouts).
