@@ -487,15 +487,17 @@ which falls only at the edge after the sequencer sees ``done``. At that same
 edge the warp, whose clock gate closes only one cycle later, clears ``busy``
 and ``done``, so every start finds both low. Both units are reset by
 ``core_rst_n`` alone and clocked from clk_core. ``busy`` drives no port and
-no other unit (its output is left open), and inside the warp it feeds only
-the condition of its own update, since ``d_en`` keeps the unchanged test.
-The scan chains are open in the RTL, so no shifted state can put a start on
-top of ``done``. The warp start check holds the premise of this argument in
-every run on both simulators, and the change itself made no check and no run
-fail. A sequencer that drops ``warp_running`` from ``warp_go`` also changed
-nothing, because the buffer states alone keep a second start back. In a
-netlist with stitched chains a capture cycle after a shift could reach the
-state, which the RTL mutation check does not model.
+no other unit (its output is left open). Inside the warp it feeds only its
+own update and the start test of ``d_en``, which is unchanged and sees a
+different ``busy`` only after such a cycle. The scan chains are open in the
+RTL, so no shifted state can put a start on top of ``done``. The warp start
+check found the premise of this argument true in every run on both
+simulators, and the change itself made no check and no run fail. A sequencer
+that drops ``warp_running`` from ``warp_go`` also changed nothing, because
+the buffer states alone keep a second start back. In a netlist with stitched
+chains a capture cycle after a shift could reach the state, which the RTL
+mutation check does not model. The change stays listed as a survivor of the
+sign-off check.
 
 Limits
 ------
