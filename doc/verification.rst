@@ -235,9 +235,11 @@ warp start                  a start reaches the warp while it is busy or done   
 The readout position check is stricter than the interface, which asks only
 that a first pair trails the readout. It holds the delay-and-sum to one cycle
 of transport behind the readout, so a first pair that waits longer than
-needed is caught. The configuration request holds the grant that keeps pairs
-out, so it must stay up through the copy of a table load, because no pair may
-be in flight while a table is written.
+needed is caught. The configuration request is the parser's side of the
+handshake with which the sequencer lets a configuration packet apply only
+with no pair in flight. The check holds it up from the header until the
+packet ends, which for a table load includes the copy, when the table is
+written.
 
 The sign-off check does not run ``tiree_gwi_internal_tb``. Its bench check
 fails a bench that reaches inside the design (item ``bench/inside``, seen in
