@@ -312,7 +312,7 @@ value, with a seed taken from the run's name, as the four-state simulator
 starts from unknowns, so that a register that a reset fails to clear shows
 on both. An internal run passes when the simulator exits with 0, the bench
 prints ``BENCH PASS`` and no line starts with ``ERROR``. Logs are kept in
-``/var/cache/tiree_gwi/tb``. The RTL list is the design's file list, and
+``build/sim``. The RTL list is the design's file list, and
 the compile adds the SRAM simulation models in ``tb/models/`` and the PDK's
 sky130_fd_sc_hd functional models (``FUNCTIONAL`` and an empty
 ``UNIT_DELAY``).
