@@ -373,10 +373,10 @@ without the build. ``in_ready`` rose at the soonest 140.8 ns after a release
 of ``rst_core_n`` (``reset_sweep``) and at the latest 187.2 ns after the
 later release (``reset_sweep``).
 
-The bench is unchanged since. In the three sign-off runs made with the
-internal checks in place, one ``--only design,bench`` and two
-``--only lock,design,bench,mutants``, the bench check took 10.9, 30.9 and
-20.6 s in all and gave ``rtl_simulation_s`` as 4.7, 5.5 and 4.5 s.
+The bench is unchanged since. In the four sign-off runs made with the
+internal checks in place, one ``--only design,bench`` and three
+``--only lock,design,bench,mutants``, the bench check took 10.9 to 32.9 s in
+all and gave ``rtl_simulation_s`` as 4.5 to 6.5 s.
 
 With the internal checks beside the bench, all 11 runs pass on both
 simulators (``make internal-bench`` and ``make internal-sim``), and every
@@ -402,13 +402,19 @@ Figure              Value     Run
 Mutation
 ^^^^^^^^
 
-The sign-off mutation check (``--only lock,design,bench,mutants``, run twice
-with the internal checks in place, with the same result) drew 30 single-bit
-changes over all modules and 20 in control logic. The runs of ``tiree_gwi_tb`` caught 27 of the 30, with
-one proved equivalent and one set aside by the check's own rule, and 15 of
-the 20. Both are above the bars (85% and 70%). Eight changes survive, the
-same eight as in the earlier run, because the sign-off check runs only the
-bench of the ports, which is unchanged.
+The sign-off mutation check (``--only lock,design,bench,mutants``) was run
+three times with the internal checks in place, the last time on the RTL with
+the delay-and-sum's path-length sum as it now stands. That run drew 30
+single-bit changes over all modules and 20 in control logic. The runs of
+``tiree_gwi_tb`` caught 28 of the 30, with one proved equivalent and two set
+aside by the check's own rule, and 15 of the 20. Both are above the bars
+(85% and 70%). Seven changes survive. The internal checks catch each of
+them, but the sign-off check runs only the bench of the ports, which is
+unchanged. The two runs before, on the
+earlier RTL, caught 27 of the 30 and 15 of the 20, and kept the change of
+``u_warp.busy`` as an eighth survivor. The last run set that change aside
+without proof and drew an inverted select of ``u_inv_buf0`` in its place,
+which the ``frame`` run caught.
 
 Before the internal checks were written, each survivor was run through the
 11 runs with every change of the stream outputs recorded, and the records
@@ -475,7 +481,8 @@ summed during a readout (``workload``, ``config``, ``stalls``, ``malformed``,
 ``idle``, ``reset_core`` and ``reset_acq``). The read flags check fails in
 Verilator only where the random start leaves the flag set when the first
 reset falls. The change of the input FIFO was applied to that instance alone,
-through a copy of the module.
+through a copy of the module. All of these were run on the earlier RTL and
+again on the current one, with the same failures.
 
 These seven remain survivors of the sign-off check, because it does not run
 the internal checks.
@@ -498,8 +505,7 @@ simulators, and the change itself made no check and no run fail. A sequencer
 that drops ``warp_running`` from ``warp_go`` also changed nothing, because
 the buffer states alone keep a second start back. In a netlist with stitched
 chains a capture cycle after a shift could reach the state, which the RTL
-mutation check does not model. The change stays listed as a survivor of the
-sign-off check.
+mutation check does not model.
 
 Limits
 ------
