@@ -381,9 +381,10 @@ all and gave ``rtl_simulation_s`` as 4.5 to 6.5 s.
 With the internal checks beside the bench, all 11 runs pass on both
 simulators (``make internal-bench`` and ``make internal-sim``), and every
 check met its condition in at least one run, as the table under Internal
-checks shows. One at a time, the runs took 0.5 to 1.7 s each and 8.9 s
-together in Verilator, and 0.7 to 1.2 s each and 10.2 s together on the
-four-state simulator, without the builds. The Verilator build took 11.9 s.
+checks shows. One at a time on the current RTL, the runs took 0.6 to 1.6 s
+each and 9.2 s together in Verilator, and 0.8 to 1.4 s each and 11.3 s
+together on the four-state simulator, without the builds and with the
+make overhead. The Verilator build took 9 s.
 In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
 with 0 and printed no assertion failure, unlike the earlier run in the table
 above. The cause of the difference was not looked into.
