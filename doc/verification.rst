@@ -385,6 +385,7 @@ checks shows. One at a time on the current RTL, the runs took 0.6 to 1.6 s
 each and 9.2 s together in Verilator, and 0.8 to 1.4 s each and 11.3 s
 together on the four-state simulator, without the builds and with the
 make overhead. The Verilator build took 9 s.
+
 In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
 with 0 and printed no assertion failure, unlike the earlier run in the table
 above. The cause of the difference was not looked into.
