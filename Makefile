@@ -23,12 +23,13 @@ SIGNOFF_CONFIG = signoff/tiree_gwi.toml
 # extra options of the whole run, for example --record to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# the checks of every landing: model, bench with coverage and mutants, the flow through
-# placement with its own gates, the early sign-off on the placed layout and the
-# equivalence of the placed netlist with the RTL
+# the checks of every landing: model, bench with coverage and mutants, the bench with its
+# internal checks, the flow through placement with its own gates, the early sign-off on the
+# placed layout and the equivalence of the placed netlist with the RTL
 check:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory -j 4 internal-sim
 	$(MAKE) --no-print-directory place check-placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/eqcheck
