@@ -21,9 +21,10 @@ module fifo_async #(
     output logic [WIDTH-1:0]         rd_data
 );
 
-    // each word is written by a block of its own on its own gated clock
+    // Each word is written by a block of its own on its own gated clock. The words form a
+    // packed array, because an unpacked one is read as a memory with a write port per clock.
     /* verilator lint_off MULTIDRIVEN */
-    logic [WIDTH-1:0]         storage [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] storage;
     /* verilator lint_on MULTIDRIVEN */
     logic                     write;
     logic [POINTER_WIDTH-1:0] write_pointer;
