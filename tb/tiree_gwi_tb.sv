@@ -31,7 +31,7 @@ module tiree_gwi_tb;
     logic [63:0] in_data = 64'd0;
     logic in_last = 1'b0;
     logic out_ready = 1'b0;
-    logic test_mode = 1'b0;
+    logic test_mode = 1'b1;
     logic scan_en = 1'b0;
     logic [7:0] scan_in = 8'd0;
     wire in_ready;
@@ -686,7 +686,10 @@ module tiree_gwi_tb;
         real hold;
         // the resets start high and fall after half a nanosecond, so that a two-state simulator sees
         // the falling edge that fires every asynchronous reset
+        // test_mode starts high too, because a random start can leave a synchronized reset low with
+        // no falling edge to come, and a register behind a shut clock gate then keeps its start value
         #0.5;
+        test_mode = 1'b0;
         if (test_name == "reset_sweep") begin
             #(RESET_NS);
             rst_core_n = 1'b1;
