@@ -267,12 +267,85 @@ Run              Memory resets  Readout position cycles   Configuration  FIFO wr
 ``idle``         10             503                       4              0                 0            6
 ``reset_core``   30             101                       6              2                 0            5
 ``reset_acq``    10             101                       5              0                 2            9
-``reset_sweep``  170            0                         12             8                 0            9
+``reset_sweep``  180            0                         12             8                 0            9
 ===============  =============  ========================  =============  ================  ===========  ===========
 
 Only ``reset_core`` and ``reset_sweep`` offer a FIFO write during a flush,
 and only ``reset_acq`` flushes the stream during a readout, so those two
 checks rest on those runs alone.
+
+In ``reset_sweep`` the resets are first released, so the fall of
+``test_mode`` at 0.5 ns meets a reset synchronizer that has not yet been
+clocked. On the four-state simulator that is a fall from 1 to unknown, and
+it counts as one more reset of each memory (180, where the run gave 170
+before ``test_mode`` started high). The Verilator run of ``reset_sweep``
+counts 170.
+
+Random start
+^^^^^^^^^^^^
+
+After the event gates were added (Tiree-GWI specification, Clock gates),
+``make internal-bench`` failed in ``workload`` (image 0 pixel 0 read
+``00000006`` where ``0000010c`` was expected, at 622,457.77 ns) and in
+``idle`` (the sequencer's pending-close assertion at 488,285 ns), while the
+same runs passed in ``make bench`` and on the four-state simulator. The
+internal top writes nothing in the design, and no zero-delay race at the
+gated clocks was found. The cause is the random start of the Verilator
+build together with the asynchronous reset of one gated register group.
+
+``pair_count``, ``errors`` and ``accepted`` in ``u_sequencer`` are cleared
+by ``core_rst_n`` and clocked by ``u_cg_count``, whose enable is
+combinational and low while the core is held in reset. ``core_rst_n`` is the
+output of a reset synchronizer register, which a random start can set to 0.
+The fall of ``rst_core_n`` at 0.5 ns then gives ``core_rst_n`` no falling
+edge, the group sees neither a reset edge nor a clock edge in reset, and it
+leaves the reset with its start value. A flip-flop with an asynchronous
+reset is cleared by the level in silicon, and the four-state simulator sees
+a fall from unknown to 0, so neither is affected. Before the gate was added
+these registers were in the ungated block beside ``frame_open`` and were
+cleared at every clock edge in reset.
+
+Verilator derives each register's start value from the seed and the
+instance names, so the same seed gives ``tiree_gwi_internal_tb`` a
+different start from ``tiree_gwi_tb``. That is how a top that only reads
+the design changed its result. A copy of the internal top with probes added,
+outside the repository, gave the same failures at the same times and these
+values:
+
+=======================================  ==============  =======================  ===========================================
+Run                                      ``core_rst_n``  ``accepted``,            Result
+                                         at 0.1 ns       ``pair_count``,
+                                                         ``errors`` at release
+=======================================  ==============  =======================  ===========================================
+``workload``, Verilator, random start    0               5, 36, 6,140             first frame closed with last pair 9 instead
+(seed 16515)                                                                      of 4 at 161,547 ns, first readout started
+                                                                                  at 622,253 ns instead of 342,160 ns
+``idle``, Verilator, random start        0               13, 205, 34,809          pending-close assertion at 488,285 ns
+(seed 41816)
+``workload``, Verilator, zero start      0               0, 0, 0                  passes, first readout at 342,160 ns
+``workload``, four-state simulator       unknown         0, 0, 0                  passes, same frame closes and readouts
+                                                                                  as the zero start
+both runs above with ``u_cg_count``      0               0, 0, 0                  both pass (14 and 15 edges of the gate in
+opened in reset, in a copy of the RTL                                             reset)
+=======================================  ==============  =======================  ===========================================
+
+Over seeds 1 to 24 of the same copy, ``core_rst_n`` started at 0 in 8 seeds
+for each of ``workload`` and ``idle``, and 5 of those 8 failed in each run.
+None of the 16 seeds with a start of 1 failed.
+
+The bench now holds ``test_mode`` high from time 0 and drops it with the
+first fall of the resets at 0.5 ns. The synchronized resets are the OR of
+the synchronizer and ``test_mode``, so both start high and fall at 0.5 ns
+whatever the start. No clock has an edge before 6.06 ns, so the test
+multiplexers make no clock edge when ``test_mode`` falls. The RTL is unchanged, because silicon clears
+the group by the level of its reset. With the change, the copy with probes
+passed seeds 1 to 24 of both ``workload`` and ``idle`` (48 runs).
+
+The rule that every unit gate is open while the core is held in reset
+(Tiree-GWI specification, Clock gates) does not cover the event gates, and
+``u_cg_count`` is the only event gate whose registers have a reset. A run
+that starts from random values relies on the reset's falling edge for that
+group.
 
 Figures
 -------
@@ -310,7 +383,8 @@ rate-change testbench and prints its figures. ``make internal-sim`` and
 simulators. The Verilator build for them starts every register from a random
 value, with a seed taken from the run's name, as the four-state simulator
 starts from unknowns, so that a register that a reset fails to clear shows
-on both. An internal run passes when the simulator exits with 0, the bench
+on both. The start values depend on the seed and on the instance names (see
+Random start). An internal run passes when the simulator exits with 0, the bench
 prints ``BENCH PASS`` and no line starts with ``ERROR``. Logs are kept in
 ``build/sim``. The RTL list is the design's file list, and
 the compile adds the SRAM simulation models in ``tb/models/`` and the PDK's
@@ -385,6 +459,26 @@ checks shows. One at a time on the current RTL, the runs took 0.6 to 1.6 s
 each and 9.2 s together in Verilator, and 0.8 to 1.4 s each and 11.3 s
 together on the four-state simulator, without the builds and with the
 make overhead. The Verilator build took 9 s.
+
+After the event gates were added, ``make internal-bench`` failed in
+``workload`` and ``idle`` (see Random start). With ``test_mode`` held high
+until the first fall of the resets, every target below was run again on the
+current RTL and passed.
+
+==================================================  ==================================================
+Run                                                 Result
+==================================================  ==================================================
+``make internal-bench``                             11 of 11 pass
+``make internal-sim``                               11 of 11 pass
+``make bench``                                      11 of 11 pass
+``make sim``                                        11 of 11 pass, each with exit 0
+sign-off command, ``--only lock,design,bench``      design 14 of 14 and bench 17 of 17 items pass,
+                                                    lock not applicable
+==================================================  ==================================================
+
+The counts in the table under Internal checks are those of this
+``make internal-sim`` run. The mutation check of the sign-off command was
+not run again after the change.
 
 In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
 with 0 and printed no assertion failure, unlike the earlier run in the table
