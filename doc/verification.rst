@@ -277,9 +277,9 @@ checks rest on those runs alone.
 In ``reset_sweep`` the resets are first released, so the fall of
 ``test_mode`` at 0.5 ns meets a reset synchronizer that has not yet been
 clocked. On the four-state simulator that is a fall from 1 to unknown, and
-it counts as one more reset of each memory (180, where the run gave 170
+it counts as one more reset of each memory (180, where this table gave 170
 before ``test_mode`` started high). The Verilator run of ``reset_sweep``
-counts 170.
+in ``make internal-bench`` counts 170.
 
 Random start
 ^^^^^^^^^^^^
@@ -289,9 +289,10 @@ After the event gates were added (Tiree-GWI specification, Clock gates),
 ``00000006`` where ``0000010c`` was expected, at 622,457.77 ns) and in
 ``idle`` (the sequencer's pending-close assertion at 488,285 ns), while the
 same runs passed in ``make bench`` and on the four-state simulator. The
-internal top writes nothing in the design, and no zero-delay race at the
-gated clocks was found. The cause is the random start of the Verilator
-build together with the asynchronous reset of one gated register group.
+internal top writes nothing in the design. The cause is the random start of
+the Verilator build together with the asynchronous reset of one gated
+register group, and not a zero-delay race at the gated clocks. The failures
+follow the start value of ``core_rst_n`` alone, as the table below shows.
 
 ``pair_count``, ``errors`` and ``accepted`` in ``u_sequencer`` are cleared
 by ``core_rst_n`` and clocked by ``u_cg_count``, whose enable is
@@ -306,7 +307,7 @@ these registers were in the ungated block beside ``frame_open`` and were
 cleared at every clock edge in reset.
 
 Verilator derives each register's start value from the seed and the
-instance names, so the same seed gives ``tiree_gwi_internal_tb`` a
+names of the register and its instance, as its generated code shows, so the same seed gives ``tiree_gwi_internal_tb`` a
 different start from ``tiree_gwi_tb``. That is how a top that only reads
 the design changed its result. A copy of the internal top with probes added,
 outside the repository, gave the same failures at the same times and these
@@ -337,8 +338,8 @@ The bench now holds ``test_mode`` high from time 0 and drops it with the
 first fall of the resets at 0.5 ns. The synchronized resets are the OR of
 the synchronizer and ``test_mode``, so both start high and fall at 0.5 ns
 whatever the start. No clock has an edge before 6.06 ns, so the test
-multiplexers make no clock edge when ``test_mode`` falls. The RTL is unchanged, because silicon clears
-the group by the level of its reset. With the change, the copy with probes
+multiplexers make no clock edge when ``test_mode`` falls. The RTL is
+unchanged, because silicon clears the group by the level of its reset. With the change, the copy with probes
 passed seeds 1 to 24 of both ``workload`` and ``idle`` (48 runs).
 
 The rule that every unit gate is open while the core is held in reset
@@ -477,8 +478,10 @@ sign-off command, ``--only lock,design,bench``      design 14 of 14 and bench 17
 ==================================================  ==================================================
 
 The counts in the table under Internal checks are those of this
-``make internal-sim`` run. The mutation check of the sign-off command was
-not run again after the change.
+``make internal-sim`` run. The hand-applied changes under Mutation were run
+again after the change, and each still fails at least one run on both
+simulators. The mutation check of the sign-off command, the coverage check
+and the rate-change testbench were not run again.
 
 In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
 with 0 and printed no assertion failure, unlike the earlier run in the table
@@ -554,10 +557,9 @@ Change                              Check that failed            Four-state runs
 ``u_twiddle.p1_rdata[29]`` toggles  memory read data             11 of 11                    11 of 11                    ``workload`` at 99,359.76 ns, read data
 while port 1 holds                                                                                                       ``20007fff`` where the last word read was
                                                                                                                          ``00007fff``
-``u_twiddle.p0_reading`` loses its  read flags in reset          11 of 11, at power-on       5 of 11 (``frame``,         ``workload`` at 0.501 ns with the flag
-reset, clocked as before                                         (the flag is unknown)       ``config``, ``stalls``,     unknown (four-state), ``frame`` at 0.501 ns
-                                                                                             ``malformed``,              with the flag set (Verilator)
-                                                                                             ``reset_core``)
+``u_twiddle.p0_reading`` loses its  read flags in reset          11 of 11, at power-on       8 of 11 (all but            ``workload`` at 0.501 ns with the flag
+reset, clocked as before                                         (the flag is unknown)       ``idle``, ``reset_acq``     unknown (four-state) and with the flag
+                                                                                             and ``reset_sweep``)        set (Verilator)
 ``u_das.readout_seen_count[5]``     readout position             7 of 11                     7 of 11                     ``workload`` at 379,780.20 ns, count 1,472
 stuck at 0                                                                                                               where the readout was at 1,504
 ``cfg_req`` cleared when a table    configuration request        11 of 11                    11 of 11                    ``workload`` at 4,035.96 ns, at the first
@@ -579,6 +581,15 @@ Verilator only where the random start leaves the flag set when the first
 reset falls. The change of the input FIFO was applied to that instance alone,
 through a copy of the module. All of these were run on the earlier RTL and
 again on the current one, with the same failures.
+
+They were run a third time, on the current RTL and with ``test_mode`` held
+high through power-on (see Random start), from a script kept outside the
+repository. The table gives those results. Each change failed the same runs
+on both simulators as before, with the same first failures, except the read
+flags change in Verilator, which had failed 5 of 11 runs there and now
+fails 8 of 11. Every Verilator run now has a fall of ``core_rst_n`` at
+power-on, and the check fails wherever the flag is set at that fall. The
+start value of the flag in the three passing runs was not probed.
 
 These seven remain survivors of the sign-off check, because it does not run
 the internal checks.
