@@ -647,3 +647,7 @@ Limits
   power-on. In Verilator it depends on the random start, and a core reset
   during the forward FFT is not aimed at the twiddle reads.
 - The reset with clk_acq stopped is applied once, to ``rst_acq_n`` alone.
+- ``make bench`` starts every register at zero, which is the reset value of
+  most registers, so a register that a reset
+  leaves with its start value shows only in ``make internal-bench`` and, as
+  an unknown, on the four-state simulator.
