@@ -159,8 +159,7 @@ Not run or not checked
 Decision
 --------
 
-The change is not in the design: it raises the clk_core network latency
-from 3.28 to 5.59 ns against the 3.5 ns insertion target and still misses
-the 15 % ratio. ``runs/power-rtl-2.patch`` holds it against commit e71044c
-(``git apply`` in a checkout of that commit) so that the run can be
-repeated. The ratio stays open with the figure of the committed design.
+The change was held back at first, because it raised the clk_core network
+latency from 3.28 to 5.59 ns against the 3.5 ns insertion target and still
+missed the 15 % ratio. It went into the design with the tree of
+power-rtl-3, which puts the gates at the root of the tree.
