@@ -637,8 +637,8 @@ Limits
   longer than needed for the readout ahead of it is caught only by the
   internal readout position check, on the RTL.
 - The internal checks are not part of sign-off and do not count in its
-  mutation figures, and ``make check`` does not run them. They name RTL
-  signals, so they do not run on a netlist.
+  mutation figures. ``make check`` runs them on the four-state simulator
+  only. They name RTL signals, so they do not run on a netlist.
 - The FIFO write check meets its condition only in ``reset_core`` and
   ``reset_sweep`` (ten offers in the four-state runs), and the readout
   flush check only in ``reset_acq`` (two readouts).
