@@ -230,6 +230,18 @@ readout against flush       the image readout's read enable is high while the st
                             flush is high
 warp start                  a start reaches the warp while it is busy or done           Tiree-GWI specification, Data flow and
                                                                                         Buffer ownership
+unit gates after done       the gate of the forward FFT, inverse FFT, warp or           Tiree-GWI specification, Clock gates
+                            delay-and-sum is open in the cycle after its unit reports
+                            done, with no start in the cycle of the done
+configuration gate          the configuration registers' gate is open in a cycle that   Tiree-GWI specification, Clock gates;
+                            neither applies a register write nor follows one, outside   Tiree-GWI interface, Configuration
+                            the first cycle after a core reset or a flush               registers
+test clock multiplexers     with ``test_mode`` high, clk_core or the internal clk_acq   Tiree-GWI specification, clk_core
+                            differs from scan_clk                                       multiplexer
+test mode of the clock      in a second instance of the clock and reset block, held     Tiree-GWI specification, clk_core
+block                       in test mode for 1 us with every clock toggling, either     multiplexer; Tiree-GWI interface,
+                            test clock differs from scan_clk or a domain reset is       Test mode
+                            asserted
 ==========================  ==========================================================  ===========================================
 
 The readout position check is stricter than the interface, which asks only
@@ -240,6 +252,24 @@ handshake with which the sequencer lets a configuration packet apply only
 with no pair in flight. The check holds it up from the header until the
 packet ends, which for a table load includes the copy, when the table is
 written.
+
+The specification asks that every gate is shut at idle, and does not fix
+the cycle in which a unit gate shuts. The unit gate check holds each gate
+that the sequencer opens with a start and closes with a done to the design's
+timing, in which the enable register falls at the edge after the done. The
+configuration gate check follows from the rule that the configuration
+registers load only on a register write. It allows the gate in the cycle
+that applies the write and in the cycle after, because the request is held
+through the cycle that applies the write and the enable is its registered
+copy.
+
+The runs hold ``test_mode`` high only before the first reset, with scan_clk
+low, so the test clock check on the design sees one value of scan_clk in
+each run. The second instance of the clock and reset block (``clocks``) is
+driven by the internal top alone and never reaches the design. It runs from
+time 0 with scan_clk toggling at 50 ns, clk_hi, clk_lo and clk_acq at their
+own periods and both reset pins held for the first 500 ns, and is checked
+after every change of its clocks, resets or outputs.
 
 The sign-off check does not run ``tiree_gwi_internal_tb``. Its bench check
 fails a bench that reaches inside the design (item ``bench/inside``, seen in
@@ -273,6 +303,34 @@ Run              Memory resets  Readout position cycles   Configuration  FIFO wr
 Only ``reset_core`` and ``reset_sweep`` offer a FIFO write during a flush,
 and only ``reset_acq`` flushes the stream during a readout, so those two
 checks rest on those runs alone.
+
+The checks added for the survivors of the clock gates count as below, in
+the same ``make internal-sim`` run. A unit gate close is counted once for
+each done of the four units.
+
+===============  ================  ==================  ===========  =============
+Run              Unit gate closes  Configuration gate  Test clock   Test clock
+                                   cycles              samples      samples of
+                                                                    the copy
+===============  ================  ==================  ===========  =============
+``workload``     48                2                   1            326
+``frame``        16                2                   1            326
+``monitor``      8                 6                   1            326
+``rate_switch``  24                2                   1            326
+``config``       32                10                  1            326
+``stalls``       16                2                   1            326
+``malformed``    32                2                   1            326
+``idle``         24                2                   1            326
+``reset_core``   20                6                   1            326
+``reset_acq``    36                4                   1            326
+``reset_sweep``  36                18                  1            326
+===============  ================  ==================  ===========  =============
+
+The ``make internal-bench`` run of the same revision gave the same unit gate
+and configuration gate counts, and 324 or 325 samples of the copy. In every
+run the unit gate closes are four for each warp start, which agrees with
+every done of the four units being checked. The exception of that check, a
+done in the cycle of the unit's next start, was not probed separately.
 
 In ``reset_sweep`` the resets are first released, so the fall of
 ``test_mode`` at 0.5 ns meets a reset synchronizer that has not yet been
@@ -477,7 +535,7 @@ sign-off command, ``--only lock,design,bench``      design 14 of 14 and bench 17
                                                     lock not applicable
 ==================================================  ==================================================
 
-The counts in the table under Internal checks are those of this
+The first counts in the table under Internal checks are those of this
 ``make internal-sim`` run. The hand-applied changes under Mutation were run
 again after the change, and each still fails at least one run on both
 simulators. The mutation check of the sign-off command, the coverage check
@@ -486,6 +544,26 @@ and the rate-change testbench were not run again.
 In the ``make sim`` run made at the same revision, ``reset_sweep`` exited
 with 0 and printed no assertion failure, unlike the earlier run in the table
 above. The cause of the difference was not looked into.
+
+With the checks for the survivors of the clock gates added, the targets
+below were run again on the current RTL, three runs at a time on three
+cores. The counts of the new checks in the table under Internal checks come
+from this ``make internal-sim`` run. The rate-change testbench and the
+coverage check were not run again.
+
+========================  ===================  ============================================
+Run                       Result               Time, 11 runs
+========================  ===================  ============================================
+``make internal-bench``   11 of 11 pass        21.1 s with the Verilator build
+``make internal-sim``     11 of 11 pass        9.0 s
+``make bench``            11 of 11 pass        15.2 s with the Verilator build
+``make sim``              11 of 11 pass, each  9.3 s
+                          with exit 0
+========================  ===================  ============================================
+
+Both Verilator builds gave no warning with the options of the sign-off
+check. The sign-off mutation runs made for the same revision are listed
+under Mutation.
 
 The figures came from these runs:
 
@@ -614,14 +692,122 @@ the buffer states alone keep a second start back. In a netlist with stitched
 chains a capture cycle after a shift could reach the state, which the RTL
 mutation check does not model.
 
+Survivors of the clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The whole sign-off run signoff-5, the first after the clock gates were
+added, kept four changes that no check covered. The numbers are those of the mutation check's list.
+
+======  ==========================================  ==========================================  ==========================
+Number  Change                                      Rule broken                                 Check
+======  ==========================================  ==========================================  ==========================
+4       ``u_core_test_mux`` takes scan_clk          with ``test_mode`` high the multiplexer     test clock multiplexers,
+        inverted                                    passes scan_clk (Tiree-GWI specification,   test mode of the clock
+                                                    clk_core multiplexer)                       block
+12      bit 1 of the parser state ignored in the    the configuration gate opens only for a     configuration gate
+        ``REGISTER_APPLY`` term of ``cfg_cg_req``   register write (Tiree-GWI specification,
+                                                    Clock gates)
+17      ``p0_en`` taken as 1 in the write flag of   none, the change is equivalent              none
+        ``u_twiddle``
+106     ``fft_inv_done`` taken as 0 in the          a unit gate shuts once its unit is done     unit gates after done
+        inverse FFT's gate enable                   (Tiree-GWI specification, Clock gates)
+======  ==========================================  ==========================================  ==========================
+
+Change 4 makes clk_core the complement of scan_clk in test mode, so the core
+chains would shift on the falling edge of scan_clk. ``tiree_gwi_tb`` holds
+``test_mode`` low from the first reset on, so no run of it can show the
+change. The scan shift simulation of the routed netlist
+(``tests/scan_shift``) does drive scan_clk in test mode, but on the netlist,
+which the RTL mutation check does not change.
+
+Change 12 also matches ``LOAD_HEADER``, so the configuration gate opens for
+one cycle during each table load. The registers see a clock edge with no
+write and keep their values, so nothing changes at the ports.
+
+Change 17 is equivalent. ``u_twiddle`` is the only instance of the 256-word
+wrapper. Its port 0 write enable is ``twiddle_load`` and its port 0 enable
+is ``twiddle_load || fwd_engine_tw_en``, so the write enable is never high
+without the enable and ``p0_en & p0_we`` equals ``p0_we`` in every state,
+shifted states included. It has no check of its own.
+
+Change 106 keeps the inverse FFT's gate enable high for the cycle after the
+done, so the engine takes one more clock edge, with nothing to do, and the
+memory gate stays open one cycle longer. Nothing changes at the ports.
+
+Each change was applied by hand to a copy of the RTL outside the repository,
+and the 11 runs of both tops were made on both simulators with
+``make internal-bench``, ``make internal-sim`` and ``make bench``.
+``tiree_gwi_tb`` alone passed all 11 Verilator runs with each change.
+
+======  ===========================  ==========================  ==========================  =============================================
+Number  Check that failed            Four-state runs failing     Verilator runs failing      First failure
+======  ===========================  ==========================  ==========================  =============================================
+4       test clock multiplexers and  11 of 11                    11 of 11                    every run at 0.001 ns, clk_core 1 where
+        test mode of the clock                                                               scan_clk is 0
+        block
+12      configuration gate           11 of 11                    11 of 11                    ``workload`` at 872.640 ns, at the first
+                                                                                             table load
+17      none                         0 of 11                     0 of 11
+106     unit gates after done        11 of 11                    11 of 11                    ``workload`` at 155,293.560 ns, at the first
+                                                                                             done of the inverse FFT
+======  ===========================  ==========================  ==========================  =============================================
+
+With change 4 the Verilator run of ``config`` stopped at 0 ns on the
+sequencer's own assertion, before the checks' first sample at 0.001 ns,
+because the inverted clock rose at time 0 on a random start. In the other
+runs both checks of the change failed, and each run ended at its error
+limit within the first 25 ns.
+
+The mutation check of the sign-off command
+(``--only lock,design,bench,mutants -j 3``) was run twice for this section,
+once on the RTL and bench before the new checks and once on the revision
+that adds them. The bench and RTL are the same in both, and both runs gave
+the same verdict for every change.
+
+===========================  ======================================  ======================================
+Item                         Run before the checks                   Run with the checks
+===========================  ======================================  ======================================
+all                          28 of 30 caught, 93.3 %, 2 proved       28 of 30 caught, 93.3 %, 2 proved
+                             equivalent (12 and 17), 1 set aside     equivalent (12 and 17), 1 set aside
+                             (``u_warp.busy``)                       (``u_warp.busy``)
+control                      14 of 20 caught, 70.0 %                 14 of 20 caught, 70.0 %
+survivors                    4, 30, 90, 91, 98, 103, 106, 108        4, 30, 90, 91, 98, 103, 106, 108
+bench check                  17 of 17 items, 28 s                    17 of 17 items, 25 s
+mutants check                304 s                                   283 s
+===========================  ======================================  ======================================
+
+Both runs proved changes 12 and 17 equivalent at the ports, where the whole
+sign-off had listed them as survivors. Change 12 is not equivalent inside
+the design, and its check fails on it. The eight survivors remain survivors
+of the sign-off check, which runs only ``tiree_gwi_tb``. Changes 4 and 106
+are caught by the new checks. Changes 30, 90, 91, 98, 103 and 108 are the
+earlier survivors of the tables above, whose checks were not run again on
+them for this section. The control figure is at its bar of 70 %.
+
 Limits
 ------
 
 - Each image is compared as a whole, so the testbench shows where an image
   differs but not which unit is at fault. The reference model also gives
   the buffers after each stage of a pair, for that.
-- The scan chains and ``test_mode`` are not exercised. Shift mode is checked
-  by sign-off timing only.
+- The scan chains are not exercised by the testbench. Shift mode is
+  checked by sign-off timing and by the scan shift simulation of the routed
+  netlist, not on the RTL. ``test_mode`` is high in the runs only
+  before the first reset, with scan_clk low and no clock running, so the
+  test clock check on the design sees one value of scan_clk. A test
+  multiplexer that passes the functional clock in test mode, or that fails
+  only while scan_clk is high, is caught only on the copy of the clock and
+  reset block, which is a second instance driven by the internal top and
+  not the design's own.
+- Change 4 of the mutation check (scan_clk inverted into the core test
+  multiplexer) remains a survivor of the sign-off check, because no run at
+  the ports can hold ``test_mode`` high with traffic.
+- The unit gate check covers the four units that the sequencer starts and
+  stops (forward FFT, inverse FFT, warp and delay-and-sum). The input,
+  output and memory gates and the event gates have no check of the cycle in
+  which they shut, beyond the sign-off power figures.
+- Change 17 of the mutation check is equivalent in this design and has no
+  check.
 - Only ``reset_core`` and ``reset_acq`` check a fresh frame after every
   reset. ``reset_sweep`` checks one after every third reset and a null
   packet after each of the others.

@@ -243,8 +243,6 @@ module tiree_gwi_internal_tb;
     logic copy_clk_acq_int;
     logic copy_core_rst_n;
     logic copy_acq_rst_n;
-    logic copy_core_flush;
-    logic copy_acq_hold;
 
     clocks u_copy_clocks (
         .clk_hi(copy_clk_hi),
@@ -259,8 +257,8 @@ module tiree_gwi_internal_tb;
         .clk_acq_int(copy_clk_acq_int),
         .core_rst_n(copy_core_rst_n),
         .acq_rst_n(copy_acq_rst_n),
-        .core_flush(copy_core_flush),
-        .acq_hold(copy_acq_hold)
+        .core_flush(),
+        .acq_hold()
     );
 
     initial begin
