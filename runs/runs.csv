@@ -24,3 +24,7 @@ power-rtl-3,2026-12-23,d2e92cd,7_cts,0.961,0.000,0.150,,not run,,,"unit gates an
 power-rtl-3,2026-12-23,d2e92cd,9_final,0.814,0.000,0.070,,0,,24296,"router's count; standard cells at tt idle 2.700 mW and load 27.519 mW, idle/load 9.8 % against 15 % (ss 10.6 %); clk_core insertion 4.325 ns and skew 0.359 ns at ss (tt 2.393 and 0.255, ff 1.587 and 0.195); no slew violations; sign-off slack, clocks, electrical and antenna passed (setup +0.983 ns, hold +0.069 ns)"
 power-rtl-3,2026-12-23,dc25055,9_final,1.360,0.000,0.124,,0,,23599,"control: RTL and flow of dc25055; tt idle 17.993 mW and load 34.591 mW, 52.0 % (ss 52.2 %); clk_core insertion 4.197 ns and skew 0.622 ns at ss"
 power-rtl-3,2026-12-23,dc25055 (work tree),9_final,0.214,0.000,0.073,,0,,25538,"trial repeated: RTL of power-rtl-2 on the flow of dc25055; tt idle 9.174 mW and load 28.841 mW, 31.8 % (ss 32.5 %); clk_core insertion 6.464 ns and skew 0.583 ns at ss; 1470 slew violations"
+signoff-3,2026-12-23,dc25055,10_eco,1.451,0.000,0.033,,0,277494,23624,"make signoff: SIGNOFF PASS (lock not applicable); own checks: clk_core insertion 4.201 ns and skew 0.626 ns at ss, idle/load 52.0 %"
+signoff-4,2026-12-23,f8a95c0,10_eco,,,-0.013,,0,,,"make signoff: SIGNOFF FAIL, hold in shift mode at ff by 13 ps on one FIFO capture path; own checks not read"
+signoff-5,2026-12-23,bd7c86b,10_eco,0.742,0.000,0.102,,0,265964,23946,"make signoff: SIGNOFF FAIL, rtl check could not read the FIFO words; idle/load 10.7 %; clk_core insertion 4.170 ns and skew 0.347 ns at ss"
+signoff-6,2026-12-23,5296270,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; mutants 93.3 % and 70.0 % in control logic"
