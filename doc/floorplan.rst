@@ -195,8 +195,9 @@ Results
 
 All runs used 6 threads. place-standin-1 placed a stand-in netlist with the
 real ports and macros and about 28,600 cells of throwaway logic, whose paths
-were not pipelined. The place-rtl runs placed the synthesized RTL of
-13,034 cells. The run records in ``runs/`` give the causes and fixes.
+were not pipelined. The place-rtl runs placed the synthesized RTL, of
+13,034 cells up to place-rtl-5 and 13,504 in place-rtl-6. The run records
+in ``runs/`` give the causes and fixes.
 
 ================  ============  ===========  ==========  ======================  ===================
 Run               Utilization   WNS / TNS    Hold        Global route estimate   Note
@@ -211,6 +212,8 @@ place-rtl-4       46.0%         -0.148 /     0.394 ns    1 edge over by 1       
                                 -0.148 ns
 place-rtl-5       46.0%         -0.441 /     0.377 ns    no edge over            trunk blocked
                                 -0.644 ns
+place-rtl-6       not read      0.129 / 0    -0.087 ns   not run                 sum select in the
+                                                                                 delay-and-sum unit
 ================  ============  ===========  ==========  ======================  ===================
 
 Slacks are those of stage 6_detail_place. The global route estimate counts
