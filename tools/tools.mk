@@ -20,7 +20,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/tiree_gwi.v
 SYNTH_THREADS ?= 4
 HASH_synth = $(RTL_FILES) tools/synth.tcl tools/synth_report.tcl $(CONSTRAINTS)
 
-.PHONY: eqcheck-synth eqcheck
+.PHONY: eqcheck-synth eqcheck equivalence equivalence-synth
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,6 +45,10 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_WALL_S ?= 3600
 EQ_THREADS ?= 4
+
+# tool-neutral names for the Makefile and the records
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
 
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(SYNTH_DIR)/eqcheck
