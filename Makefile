@@ -32,7 +32,7 @@ check:
 	$(MAKE) --no-print-directory -j 4 internal-sim
 	$(MAKE) --no-print-directory place check-placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/eqcheck
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/equivalence
 
 check-placed: $(PNR_RESULTS)/6_detail_place.odb
 	taskset -c $(PNR_CPUS) $(call pnr_stage,flow/check_placed.tcl,$(PNR_LOGS)/check_placed.log) > /dev/null \

@@ -51,7 +51,7 @@ Checks
 - The testbench, as the sign-off command runs it (``--only
   lock,design,bench``): 17 of 17 runs passed, lock and design passed.
 - The equivalence check of the synthesized netlist against the RTL
-  (``make eqcheck-synth``): equivalent, exit 0, 9.7 s.
+  (``make equivalence-synth``): equivalent, exit 0, 9.7 s.
 - The ``idle`` and ``workload`` runs of the testbench passed on the routed
   netlist in both power runs.
 - The layout routed with no router violations and no antenna violations.

@@ -83,7 +83,7 @@ side of the multiplexer in the RTL.
 Equivalence
 -----------
 
-``make eqcheck-synth`` proved the netlist equal to the RTL in 36 s, with
+``make equivalence-synth`` proved the netlist equal to the RTL in 36 s, with
 every clock listed, ``scan_en`` held at 0 and both resets asserted at the
 start. Glitches and crossings are outside that proof.
 
