@@ -29,3 +29,4 @@ signoff-4,2026-12-23,f8a95c0,10_eco,,,-0.013,,0,,,"make signoff: SIGNOFF FAIL, h
 signoff-5,2026-12-23,bd7c86b,10_eco,0.742,0.000,0.102,,0,265964,23946,"make signoff: SIGNOFF FAIL, rtl check could not read the FIFO words; idle/load 10.7 %; clk_core insertion 4.170 ns and skew 0.347 ns at ss"
 signoff-6,2026-12-23,5296270,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; mutants 93.3 % and 70.0 % in control logic"
 signoff-7,2026-12-23,776df2e,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks with lock; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; figures recorded in runs/signoff.csv"
+clock-rtl-1,2026-12-23,776df2e (work tree),9_final,0.480,0.000,0.081,,not run,,,"buf_16 splitters after the test multiplexer and root gates copied per two chains; clk_core insertion 4.236 ns and skew 0.375 ns at ss (was 4.258 and 0.431); not kept"
