@@ -784,6 +784,106 @@ are caught by the new checks. Changes 30, 90, 91, 98, 103 and 108 are the
 earlier survivors of the tables above, whose checks were not run again on
 them for this section. The control figure is at its bar of 70 %.
 
+Own checks
+----------
+
+The project's own checks measure what the sign-off command does not.
+``make signoff`` runs the first five through ``make own-checks`` after the
+sign-off command, and ``make place`` ends with the floorplan check.
+
+==============  ================================================================  ====================================  ==========================
+Check           Measure                                                           Limit                                 Make target
+==============  ================================================================  ====================================  ==========================
+reset from X    ``in_ready``, ``out_valid`` and ``out_last`` in a four-state      known from the third clk_acq edge     ``make reset-x``
+                simulation of the RTL and of the synthesized netlist, in          after assertion and low while reset
+                monitor and in full mode, from power-on through one reset         is held, ``in_ready`` high 8 clk_acq
+                                                                                  plus 8 clk_core cycles after release
+                                                                                  (plus 200 ns in full mode)
+rate change     longest clk_core stop and shortest clk_core phase over 48 rate    at most 200 ns, at least 6.06 ns      ``make rate-switch``
+                changes, 12 of them reversed early, on the RTL
+scan shift      cycles from ``scan_in`` to ``scan_out`` and the pattern flushed   the register count of each chain in   ``make own-scan-shift``
+                through each of the eight chains of the routed netlist            the chain report, no mismatch
+clock report    clk_core and clk_acq insertion delay and skew at each corner      insertion 3.5 ns and skew 0.6 ns for  ``make own-clock-report``
+                                                                                  clk_core, 3.0 and 0.5 ns for clk_acq
+power ratio     idle to load standard-cell power in full mode at the typical      at most 15 %                          ``make own-power-ratio``
+                corner
+floorplan       pin edges, macro orientations and the scan chains of the placed   the plan in the flow settings         ``make place``
+                layout
+==============  ================================================================  ====================================  ==========================
+
+The limits are those of the Tiree-GWI specification (clk_core
+multiplexer, Clock gates and Floorplan) and of the Tiree-GWI interface
+(Resets). The clock limits are the targets of the results table in the
+README.
+
+Seen to fail
+^^^^^^^^^^^^
+
+Each check was seen to fail once. The clock report, the power ratio and
+the floorplan check failed in recorded runs. The other three were run on
+bad inputs kept outside the repository, on commit eb01798 with the routed
+layout (stage 10_eco) of signoff-7. A changed RTL was synthesized with the
+project's synthesis script into a folder outside the repository. Each check
+was pointed at its bad input through the make variables named in the table
+below, and each failing run ended with exit status 1 from the check and 2
+from make.
+
+==============  =========================================================  ============================================================
+Check           Bad input or run                                           Failure
+==============  =========================================================  ============================================================
+reset from X    RTL in which ``in_ready`` is no longer cleared by the      ``ERROR at 73.675 ns: control output unknown at the third
+                synchronized reset, with its synthesized netlist           clk_acq edge after assertion: in_ready=x out_valid=0
+                (``CHECK_RTL``, ``CHECK_SYNTH_NETLIST``)                   out_last=0`` in monitor mode (82.500 ns in full mode), then
+                                                                           ``reset X check failed``. Both RTL runs pass (see below)
+reset from X    the same for ``out_valid`` in the output unit              ``ERROR at 73.675 ns: control output unknown at the third
+                                                                           clk_acq edge after assertion: in_ready=0 out_valid=x
+                                                                           out_last=0`` in monitor mode, and in full mode. Both RTL runs
+                                                                           pass
+rate change     clk_core multiplexer whose enables no longer wait for      ``ERROR at 130100.370 ns: clk_core edge from the deselected
+                the token, so that a gate opens before the other has shut  source after the change completed``, eight times, then
+                (``BENCH_RTL``)                                            ``rate-change bench failed (exit 1)``
+rate change     clk_core multiplexer with ``rate_sel`` delayed by six      ``ERROR at 1860.370 ns: rate change took 359.870 ns``, eight
+                clk_lo cycles on the monitor side                          times, then ``rate-change bench failed (exit 1)``
+rate change     clk_core multiplexer whose clk_hi enable changes on the    ``FIGURE min_phase_ns 0.000``, ``ERROR at 731607.770 ns: a
+                rising edge and gates clk_hi with an AND instead of the    clk_core phase is shorter than a clk_hi phase``, then
+                clock gate cell                                            ``rate-change bench failed (exit 1)``
+scan shift      routed layout in which one register of chain 3 is          ``FIGURE chain 3 length 468 expected 469``, ``ERROR: chain 3:
+                bypassed, its successor's scan input moved to the net      468 cycles from scan_in to scan_out, the layout reports 469
+                ahead of it (``SCAN_DEF``)                                 registers``, then ``scan shift check failed (exit status 1)``
+scan shift      chain report with chain 3 at 470 registers instead of      ``ERROR: chain 3: 469 cycles from scan_in to scan_out, the
+                469 (``SCAN_REPORT``)                                      layout reports 470 registers``, then ``scan shift check
+                                                                           failed (exit status 1)``
+clock report    signoff-3, signoff-7                                       ``full ss_100C_1v60 core 3307 20 4.201 0.626 MISS`` (skew,
+                                                                           signoff-3), and clk_core insertion of 4.258 ns at ss
+                                                                           (signoff-7)
+power ratio     signoff-3                                                  ``power ratio: idle is 52.0 % of load at tt_025C_1v80, over
+                                                                           15.0 %``
+floorplan       place-standin-1, three bad DEF files and stitches          ``FAIL pins: not in the west edge's lower half`` and two
+                                                                           more, each with exit status 1
+==============  =========================================================  ============================================================
+
+On the real inputs, at the same commit, ``make reset-x`` passed in all four
+runs (``in_ready`` high 143.6 ns after release in monitor mode and 177.4 ns
+in full mode), ``make rate-switch`` passed with ``switch_ns`` 147.3,
+``reversal_switch_ns`` 150.7 and ``min_phase_ns`` 6.060, and
+``make own-scan-shift`` passed with all eight chains at their reported
+lengths and no mismatch. The rate-change bench stops at its eighth error,
+so the runs on the first two multiplexer changes printed no figures.
+
+The RTL runs of the reset check pass with a port register that is no longer
+cleared. A reading of the RTL gives the reason. The synchronizer that makes
+``acq_hold`` has no reset, so ``acq_hold`` is unknown for the first two
+clk_acq edges after assertion. An ``if`` on an unknown condition takes the
+``else`` branch in RTL simulation, which loads a known low into the
+register (``core_up_seen`` and the FIFO's valid flag are already cleared),
+and the register then holds it. In the netlist the enable multiplexer
+passes the unknown on. ``make signoff`` synthesizes the RTL it checks, so
+the netlist runs still catch such a change there.
+
+A second bad layout, in which two neighbouring registers of one chain were
+swapped, passed the scan shift check. Every chain kept its length, and the
+flushed pattern was unchanged. This is listed under Limits.
+
 Limits
 ------
 
@@ -837,3 +937,11 @@ Limits
   most registers, so a register that a reset
   leaves with its start value shows only in ``make internal-bench`` and, as
   an unknown, on the four-state simulator.
+- The RTL runs of the reset check do not see a port register that the
+  synchronized reset no longer clears, because ``acq_hold`` is unknown for
+  two clk_acq edges and the register loads a known low meanwhile (see Own
+  checks). Only the netlist runs catch it.
+- The scan shift check measures the length of each chain and the pattern
+  through it, not the order of its registers. Two registers swapped within
+  a chain pass. The chain report gives only the last register of each
+  chain.
