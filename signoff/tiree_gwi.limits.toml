@@ -3,8 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# about 36,000 cells planned; the bar is twice that, because synthesis settings alone move the count by half
-cells = 72000
+# The plan's 36,000 cells are corrected to the first synthesis, 13,585 cells with both FFT engines.
+# The bar is twice that, because synthesis settings alone move the count by half.
+cells = 27000
 
 # setup at ss 1.60 V 100 C, hold at ss and ff
 [[corner]]
@@ -92,3 +93,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_pair_cycles"
 max = 4800
+
+# outline at 45% utilization on a 3:2 rectangle: cell area 264,412 um2 and macro area 2,751,559 um2
+# over 0.45 give a 3,170.7 x 2,113.8 um core, and 10 um core margins a 3,190.9 x 2,135.6 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6815000
