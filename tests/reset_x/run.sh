@@ -17,7 +17,8 @@ done
 
 last=$(grep -v '^- ' "$log" | grep -v -i 'warning' | tail -n 1)
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
-    grep -v -i 'warning' "$log" | grep -v '^- ' | grep -v '^FIGURE' | tail -n 12
+    grep -e '^ERROR' "$log" | head -n 8
+    grep -e '^BENCH' "$log" | tail -n 1
     echo "reset X check failed, log in $log"
     exit 1
 fi

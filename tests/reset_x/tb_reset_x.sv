@@ -54,6 +54,7 @@ module tb;
     bit watching = 1'b0;
     bit released = 1'b0;
     real assert_time = 0.0;
+    real acq_assert_time = 0.0;
     real release_time = 0.0;
     real known_time = -1.0;
     real ready_time = -1.0;
@@ -135,20 +136,25 @@ module tb;
         end
         rate_text = rate_sel ? "full" : "monitor";
 
-        // The resets start unknown, like everything else, and are asserted a little later so that
-        // the asynchronous clears see an edge. The window opens at the third rising edge of
-        // clk_acq after assertion, by which the interface has in_ready and out_valid low.
+        // The resets start unknown, like everything else. rst_core_n is asserted a little later so
+        // that the asynchronous clears see an edge, and rst_acq_n only when the window opens at
+        // the third rising edge of clk_acq, by which the interface has in_ready and out_valid low.
+        // An earlier rst_acq_n would clear the stream side while the synchronized hold is still
+        // unknown, and the RTL's if/else would then load a known low into a port register that
+        // the hold no longer clears.
         #(ASSERT_NS);
         rst_core_n = 1'b0;
-        rst_acq_n = 1'b0;
         assert_time = $realtime;
         repeat (ASSERT_EDGES) @(posedge clk_acq);
         #0.1;
         watching = 1'b1;
         watch_start = $realtime;
-        check_known("at the third clk_acq edge after assertion");
+        check_known("at the third clk_acq edge after the assertion of rst_core_n");
 
-        #(assert_time + RESET_NS - $realtime);
+        rst_acq_n = 1'b0;
+        acq_assert_time = $realtime;
+
+        #(acq_assert_time + RESET_NS - $realtime);
         rst_core_n = 1'b1;
         rst_acq_n = 1'b1;
         release_time = $realtime;
@@ -169,6 +175,7 @@ module tb;
 
         $display("FIGURE mode %s", rate_text);
         $display("FIGURE assert_ns %0.3f", assert_time);
+        $display("FIGURE acq_assert_ns %0.3f", acq_assert_time);
         $display("FIGURE known_ns %0.3f", known_time);
         $display("FIGURE ready_after_release_ns %0.3f", ready_time);
         $display("FIGURE ready_limit_ns %0.3f", recovery_limit);

@@ -48,6 +48,9 @@ module tb;
         .scan_out   (scan_out)
     );
 
+    // Q of every chain register, with its chain and its position in the stitched layout
+    scan_registers registers ();
+
     // clocks
     initial forever #(HI_PERIOD / 2.0) clk_hi = ~clk_hi;
     initial forever #(LO_PERIOD / 2.0) clk_lo = ~clk_lo;
@@ -66,6 +69,10 @@ module tb;
     int total_cycles;
     int unsigned seed = 1;
     int error_count = 0;
+    int marker_seen [];
+    int register_mismatches [];
+    int register_first_bad [];
+    logic register_first_value [];
 
     task automatic fail(input string message);
         error_count++;
@@ -113,13 +120,45 @@ module tb;
         end
     endtask
 
-    // The output is read and the next bit applied a quarter period after each rising edge,
-    // clear of both edges of scan_clk.
+    // The register at position p of a chain holds the bit applied p cycles earlier. Its first
+    // p cycles hold its start value, and the marker arrives in cycle marker_cycle + p.
+    task automatic probe(input int cycle);
+        for (int index = 0; index < registers.COUNT; index++) begin
+            int chain;
+            int position;
+            logic value;
+            chain = registers.chain[index];
+            position = registers.position[index];
+            value = registers.q[index];
+            if (marker_seen[index] < 0 && cycle >= marker_cycle && value === 1'b1)
+                marker_seen[index] = cycle;
+            if (cycle >= position && value !== driven[cycle - position][chain]) begin
+                if (register_mismatches[index] == 0) begin
+                    register_first_bad[index] = cycle;
+                    register_first_value[index] = value;
+                end
+                register_mismatches[index]++;
+            end
+        end
+    endtask
+
+    // The outputs and registers are read and the next bit applied a quarter period after each
+    // rising edge, clear of both edges of scan_clk.
     task automatic shift();
+        marker_seen = new[registers.COUNT];
+        register_mismatches = new[registers.COUNT];
+        register_first_bad = new[registers.COUNT];
+        register_first_value = new[registers.COUNT];
+        foreach (marker_seen[index]) begin
+            marker_seen[index] = -1;
+            register_mismatches[index] = 0;
+            register_first_bad[index] = -1;
+        end
         @(posedge scan_clk);
         #(STEP_DELAY);
         for (int cycle = 0; cycle < total_cycles; cycle++) begin
             observed[cycle] = scan_out;
+            probe(cycle);
             scan_in = driven[cycle];
             @(posedge scan_clk);
             #(STEP_DELAY);
@@ -173,6 +212,41 @@ module tb;
                  total_cycles - measured_length[chain], mismatches);
     endtask
 
+    // order: every register against its position in the stitched layout
+    task automatic check_order(input int chain);
+        int count;
+        int misplaced;
+        count = 0;
+        misplaced = 0;
+        for (int index = 0; index < registers.COUNT; index++) begin
+            int position;
+            int first_bad;
+            if (registers.chain[index] != chain)
+                continue;
+            count++;
+            if (register_mismatches[index] == 0)
+                continue;
+            misplaced++;
+            position = registers.position[index];
+            first_bad = register_first_bad[index];
+            if (marker_seen[index] < 0)
+                fail($sformatf("chain %0d: register %s, position %0d of %0d in the stitched layout, never took the marker (%0d bits differ)",
+                               chain, registers.name[index], position, expected_length[chain],
+                               register_mismatches[index]));
+            else if (marker_seen[index] - marker_cycle != position)
+                fail($sformatf("chain %0d: register %s took the marker %0d cycles after scan_in, the stitched layout puts it at position %0d (%0d bits differ)",
+                               chain, registers.name[index], marker_seen[index] - marker_cycle, position,
+                               register_mismatches[index]));
+            else
+                fail($sformatf("chain %0d: register %s, position %0d: %0d bits differ, first in cycle %0d: got %b, applied %b",
+                               chain, registers.name[index], position, register_mismatches[index], first_bad,
+                               register_first_value[index], driven[first_bad - position][chain]));
+        end
+        if (count != expected_length[chain])
+            fail($sformatf("chain %0d: %0d registers probed, the layout reports %0d", chain, count, expected_length[chain]));
+        $display("FIGURE order chain %0d registers %0d misplaced %0d", chain, count, misplaced);
+    endtask
+
     initial begin
         void'($value$plusargs("seed=%d", seed));
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -195,6 +269,8 @@ module tb;
             shift();
             for (int chain = 0; chain < CHAINS; chain++)
                 check_chain(chain);
+            for (int chain = 0; chain < CHAINS; chain++)
+                check_order(chain);
             $display("FIGURE shift_cycles %0d", total_cycles);
         end
 
