@@ -41,10 +41,12 @@ reset-x-netlist-monitor reset-x-netlist-full:
 	@printf '%s\n' tests/reset_x/tb_reset_x.sv $(CHECK_SYNTH_NETLIST) $(CHECK_LIBS) > $(RESET_X)/netlist.f
 	$(call reset_x_run,netlist,$(subst reset-x-netlist-,,$@),-nospecify)
 
-# scan shift through every chain of the latest stitched layout
+# scan shift through every chain of the latest stitched layout, with every register held to
+# its position in the layout that the stitch wrote, since the chain report names only the last
 SCAN_SHIFT = $(CHECKS_BUILD)/scan_shift
 SCAN_DEF ?= $(lastword $(sort $(wildcard $(CHECK_PNR)/results/[5-9]_*.def)))
 SCAN_REPORT ?= $(CHECK_PNR)/reports/scan_chains.rpt
+SCAN_ORDER_DEF ?= $(CHECK_PNR)/results/5_scan_stitch.def
 SCAN_SEED ?= 1
 
 scan-shift:
@@ -54,6 +56,12 @@ scan-shift:
 	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_SHIFT)/tiree_gwi_scan.v openroad -no_init -no_splash -exit \
 	    tests/scan_shift/write_netlist.tcl > $(SCAN_SHIFT)/write_netlist.log 2>&1 \
 	    || { tail -n 20 $(SCAN_SHIFT)/write_netlist.log; exit 1; }
-	@printf '%s\n' tests/scan_shift/tb_scan_shift.sv $(SCAN_SHIFT)/tiree_gwi_scan.v $(CHECK_LIBS) > $(SCAN_SHIFT)/scan.f
-	python3 tests/scan_shift/run.py $(SCAN_REPORT) $(SCAN_SHIFT)/scan_shift.log \
+	@echo "scan shift check: chain order from $(SCAN_ORDER_DEF)"
+	SCAN_ORDER_DEF=$(SCAN_ORDER_DEF) SCAN_ORDER=$(SCAN_SHIFT)/chain_order.txt openroad -no_init -no_splash -exit \
+	    tests/scan_shift/chain_order.tcl > $(SCAN_SHIFT)/chain_order.log 2>&1 \
+	    || { tail -n 20 $(SCAN_SHIFT)/chain_order.log; exit 1; }
+	@printf '%s\n' tests/scan_shift/tb_scan_shift.sv $(SCAN_SHIFT)/scan_registers.sv $(SCAN_SHIFT)/tiree_gwi_scan.v \
+	    $(CHECK_LIBS) > $(SCAN_SHIFT)/scan.f
+	python3 tests/scan_shift/run.py $(SCAN_REPORT) $(SCAN_SHIFT)/chain_order.txt $(SCAN_SHIFT)/tiree_gwi_scan.v \
+	    $(SCAN_SHIFT)/scan_registers.sv $(SCAN_SHIFT)/scan_shift.log \
 	    $(check_sim) -nospecify -f $(SCAN_SHIFT)/scan.f --top tb --seed $(SCAN_SEED) +seed=$(SCAN_SEED)
