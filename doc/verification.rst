@@ -795,14 +795,17 @@ sign-off command, and ``make place`` ends with the floorplan check.
 Check           Measure                                                           Limit                                 Make target
 ==============  ================================================================  ====================================  ==========================
 reset from X    ``in_ready``, ``out_valid`` and ``out_last`` in a four-state      known from the third clk_acq edge     ``make reset-x``
-                simulation of the RTL and of the synthesized netlist, in          after assertion and low while reset
-                monitor and in full mode, from power-on through one reset         is held, ``in_ready`` high 8 clk_acq
-                                                                                  plus 8 clk_core cycles after release
-                                                                                  (plus 200 ns in full mode)
+                simulation of the RTL and of the synthesized netlist, in          after ``rst_core_n`` is asserted and
+                monitor and in full mode, from power-on through one reset of      low while reset is held,
+                both kinds, ``rst_acq_n`` unknown until that third clk_acq edge   ``in_ready`` high 8 clk_acq plus 8
+                                                                                  clk_core cycles after release (plus
+                                                                                  200 ns in full mode)
 rate change     longest clk_core stop and shortest clk_core phase over 48 rate    at most 200 ns, at least 6.06 ns      ``make rate-switch``
                 changes, 12 of them reversed early, on the RTL
-scan shift      cycles from ``scan_in`` to ``scan_out`` and the pattern flushed   the register count of each chain in   ``make own-scan-shift``
-                through each of the eight chains of the routed netlist            the chain report, no mismatch
+scan shift      cycles from ``scan_in`` to ``scan_out``, the pattern flushed      the register count and last register  ``make own-scan-shift``
+                through each of the eight chains of the routed netlist, and the   of each chain in the chain report,
+                bit that every register of every chain holds in each shift cycle  each register at its position in the
+                                                                                  stitched layout, no mismatch
 clock report    clk_core and clk_acq insertion delay and skew at each corner      insertion 3.5 ns and skew 0.6 ns for  ``make own-clock-report``
                                                                                   clk_core, 3.0 and 0.5 ns for clk_acq
 power ratio     idle to load standard-cell power in full mode at the typical      at most 15 %                          ``make own-power-ratio``
@@ -816,29 +819,51 @@ multiplexer, Clock gates and Floorplan) and of the Tiree-GWI interface
 (Resets). The clock limits are the targets of the results table in the
 README.
 
+The chain report gives only the length and the last register of each
+chain. The scan shift check therefore takes the position of every register
+from the stitched layout (stage 5_scan_stitch, ``SCAN_ORDER_DEF``), walking
+each chain back from ``scan_out`` through buffers and inverter pairs, and
+first checks that layout against the lengths and last registers of the
+report. The simulation then reads the Q pin of each of the 3,954 chain
+registers by its instance name in the routed netlist. A register at position
+p must hold, in every shift cycle, the bit applied p cycles earlier, and a
+failure names the chain, the register and the position at which it took the
+marker bit.
+
+In the reset check, ``rst_core_n`` is asserted 5 ns after power-on and
+``rst_acq_n`` only at the third clk_acq edge after it, and both are released
+together 400 ns after the later assertion. Asserted together, the stream
+side's asynchronous clear would let the RTL hide a port register that the
+synchronized reset no longer clears (see Seen to fail).
+
 Seen to fail
 ^^^^^^^^^^^^
 
 Each check was seen to fail once. The clock report, the power ratio and
 the floorplan check failed in recorded runs. The other three were run on
-bad inputs kept outside the repository, on commit eb01798 with the routed
-layout (stage 10_eco) of signoff-7. A changed RTL was synthesized with the
-project's synthesis script into a folder outside the repository. Each check
-was pointed at its bad input through the make variables named in the table
-below, and each failing run ended with exit status 1 from the check and 2
-from make.
+bad inputs kept outside the repository. The rate change rows come from
+commit eb01798. The reset and scan shift rows come from commit edcc2bd,
+with the synthesized netlist of ``make synth`` and the routed layout (stage
+10_eco), stitched layout and chain report built from commit 876af22, whose
+RTL and flow are those of signoff-7. A changed RTL was synthesized with the
+project's synthesis script into a folder outside the repository. The bad
+layouts were written with OpenROAD's database commands into copies of the
+routed DEF, and the bad chain reports are edited copies. Each check was pointed at its bad input through the make
+variables named in the table below, and each failing run ended with exit
+status 1 from the check and 2 from make.
 
 ==============  =========================================================  ============================================================
 Check           Bad input or run                                           Failure
 ==============  =========================================================  ============================================================
 reset from X    RTL in which ``in_ready`` is no longer cleared by the      ``ERROR at 73.675 ns: control output unknown at the third
-                synchronized reset, with its synthesized netlist           clk_acq edge after assertion: in_ready=x out_valid=0
-                (``CHECK_RTL``, ``CHECK_SYNTH_NETLIST``)                   out_last=0`` in monitor mode (82.500 ns in full mode), then
-                                                                           ``reset X check failed``. Both RTL runs pass (see below)
+                synchronized reset, with its synthesized netlist           clk_acq edge after the assertion of rst_core_n: in_ready=x
+                (``CHECK_RTL``, ``CHECK_SYNTH_NETLIST``)                   out_valid=0 out_last=0`` in monitor mode (82.500 ns in full
+                                                                           mode), ``BENCH FAIL: 36 errors``, then ``reset X check
+                                                                           failed``, in all four runs (RTL and netlist)
 reset from X    the same for ``out_valid`` in the output unit              ``ERROR at 73.675 ns: control output unknown at the third
-                                                                           clk_acq edge after assertion: in_ready=0 out_valid=x
-                                                                           out_last=0`` in monitor mode, and in full mode. Both RTL runs
-                                                                           pass
+                                                                           clk_acq edge after the assertion of rst_core_n: in_ready=0
+                                                                           out_valid=x out_last=0`` (82.500 ns in full mode),
+                                                                           ``BENCH FAIL: 39 errors``, in all four runs
 rate change     clk_core multiplexer whose enables no longer wait for      ``ERROR at 130100.370 ns: clk_core edge from the deselected
                 the token, so that a gate opens before the other has shut  source after the change completed``, eight times, then
                 (``BENCH_RTL``)                                            ``rate-change bench failed (exit 1)``
@@ -847,12 +872,30 @@ rate change     clk_core multiplexer with ``rate_sel`` delayed by six      ``ERR
 rate change     clk_core multiplexer whose clk_hi enable changes on the    ``FIGURE min_phase_ns 0.000``, ``ERROR at 731607.770 ns: a
                 rising edge and gates clk_hi with an AND instead of the    clk_core phase is shorter than a clk_hi phase``, then
                 clock gate cell                                            ``rate-change bench failed (exit 1)``
-scan shift      routed layout in which one register of chain 3 is          ``FIGURE chain 3 length 468 expected 469``, ``ERROR: chain 3:
-                bypassed, its successor's scan input moved to the net      468 cycles from scan_in to scan_out, the layout reports 469
-                ahead of it (``SCAN_DEF``)                                 registers``, then ``scan shift check failed (exit status 1)``
-scan shift      chain report with chain 3 at 470 registers instead of      ``ERROR: chain 3: 469 cycles from scan_in to scan_out, the
-                469 (``SCAN_REPORT``)                                      layout reports 470 registers``, then ``scan shift check
-                                                                           failed (exit status 1)``
+scan shift      routed layout in which registers 200 and 201 of chain 3    ``FIGURE order chain 3 registers 469 misplaced 2``,
+                change places (``SCAN_DEF``)                               ``ERROR: chain 3: register
+                                                                           u_fft_fwd.u_multiplier.factor_second[0]$_DFF_P_ took the
+                                                                           marker 201 cycles after scan_in, the stitched layout puts
+                                                                           it at position 200 (468 bits differ)``, the same for
+                                                                           ``factor_second[3]`` at 200 and 201, then ``scan shift
+                                                                           check failed (exit status 1)``
+scan shift      routed layout in which register 50 of chain 1 and          ``ERROR: chain 1: register u_input.u_parser.tw_data[30]$_DFF_P_
+                register 400 of chain 6 change places                      took the marker 400 cycles after scan_in, the stitched
+                                                                           layout puts it at position 50 (951 bits differ)``, the same
+                                                                           for ``u_image1.p1_rdata[0]`` in chain 6, then ``scan shift
+                                                                           check failed (exit status 1)``
+scan shift      routed layout in which register 300 of chain 3 is          ``ERROR: chain 3: 468 cycles from scan_in to scan_out, the
+                bypassed, its successor's scan input moved to the net      layout reports 469 registers``, ``FIGURE order chain 3
+                ahead of it                                                registers 469 misplaced 169``, then ``scan shift check failed
+                                                                           (exit status 1)``
+scan shift      chain report with chain 3 at 470 registers instead of      ``scan shift check: chain 3: 469 registers in the stitched
+                469 (``SCAN_REPORT``)                                      layout, the chain report gives 470``, then ``scan shift
+                                                                           check failed before simulation``
+scan shift      chain report in which chain 5 ends on                      ``scan shift check: chain 5: ends on
+                ``u_output.u_fifo.storage[55]``, its register 469          u_output.u_fifo.storage\[47\]$_DFF_P_ in the stitched
+                                                                           layout, the chain report gives
+                                                                           u_output.u_fifo.storage\[55\]$_DFF_P_``, then ``scan shift
+                                                                           check failed before simulation``
 clock report    signoff-3, signoff-7                                       ``full ss_100C_1v60 core 3307 20 4.201 0.626 MISS`` (skew,
                                                                            signoff-3), and clk_core insertion of 4.258 ns at ss
                                                                            (signoff-7)
@@ -862,27 +905,43 @@ floorplan       place-standin-1, three bad DEF files and stitches          ``FAI
                                                                            more, each with exit status 1
 ==============  =========================================================  ============================================================
 
-On the real inputs, at the same commit, ``make reset-x`` passed in all four
-runs (``in_ready`` high 143.6 ns after release in monitor mode and 177.4 ns
-in full mode), ``make rate-switch`` passed with ``switch_ns`` 147.3,
-``reversal_switch_ns`` 150.7 and ``min_phase_ns`` 6.060, and
-``make own-scan-shift`` passed with all eight chains at their reported
-lengths and no mismatch. The rate-change bench stops at its eighth error,
-so the runs on the first two multiplexer changes printed no figures.
+On the real inputs, ``make reset-x`` passed in all four runs on commit
+edcc2bd (``in_ready`` high 174.9 ns after release in both modes, against
+limits of 520 and 720 ns), and ``make own-scan-shift`` passed on the same
+commit with all eight chains at their reported lengths and all 3,954
+registers at their stitched positions, with no mismatch in 2,319 shift
+cycles. ``make rate-switch`` passed on commit eb01798 with ``switch_ns``
+147.3, ``reversal_switch_ns`` 150.7 and ``min_phase_ns`` 6.060. The
+rate-change bench stops at its eighth error, so the runs on the first two
+multiplexer changes printed no figures.
 
-The RTL runs of the reset check pass with a port register that is no longer
-cleared. A reading of the RTL gives the reason. The synchronizer that makes
-``acq_hold`` has no reset, so ``acq_hold`` is unknown for the first two
-clk_acq edges after assertion. An ``if`` on an unknown condition takes the
-``else`` branch in RTL simulation, which loads a known low into the
-register (``core_up_seen`` and the FIFO's valid flag are already cleared),
-and the register then holds it. In the netlist the enable multiplexer
-passes the unknown on. ``make signoff`` synthesizes the RTL it checks, so
-the netlist runs still catch such a change there.
+On commit 876af22 the reset check asserted both resets together, and the
+scan shift check compared only what leaves ``scan_out``. Both missed some
+of the bad inputs above. The checks of that commit were run on the same bad
+inputs, except for the netlist runs of the reset check, whose results are
+those recorded on commit eb01798.
 
-A second bad layout, in which two neighbouring registers of one chain were
-swapped, passed the scan shift check. Every chain kept its length, and the
-flushed pattern was unchanged. This is listed under Limits.
+==============================================  ========================  ========================
+Bad input                                       Check at 876af22          Check at edcc2bd
+==============================================  ========================  ========================
+``in_ready`` not cleared, RTL runs              pass (both modes)         fail (both modes)
+``out_valid`` not cleared, RTL runs             pass (both modes)         fail (both modes)
+``in_ready`` not cleared, netlist runs          fail (eb01798)            fail (both modes)
+``out_valid`` not cleared, netlist runs         fail (eb01798)            fail (both modes)
+registers 200 and 201 of chain 3 swapped        pass                      fail
+registers of chains 1 and 6 swapped             pass                      fail
+==============================================  ========================  ========================
+
+The RTL runs passed because of the order of the resets. The synchronizer
+that makes ``acq_hold`` has no reset, so ``acq_hold`` is unknown for the
+first two clk_acq edges after assertion. An ``if`` on an unknown condition
+takes the ``else`` branch in RTL simulation. With ``rst_acq_n`` asserted at
+the same time, ``core_up_seen`` and the output FIFO's valid flag were
+already cleared, so that branch loaded a known low into the register, which
+then held it. In the netlist the enable multiplexer passes the unknown on.
+With ``rst_acq_n`` still unknown over those two edges, the ``else`` branch
+loads an unknown too, and a register that ``acq_hold`` no longer clears
+keeps it from the third edge on.
 
 Limits
 ------
@@ -937,11 +996,18 @@ Limits
   most registers, so a register that a reset
   leaves with its start value shows only in ``make internal-bench`` and, as
   an unknown, on the four-state simulator.
-- The RTL runs of the reset check do not see a port register that the
-  synchronized reset no longer clears, because ``acq_hold`` is unknown for
-  two clk_acq edges and the register loads a known low meanwhile (see Own
-  checks). Only the netlist runs catch it.
-- The scan shift check measures the length of each chain and the pattern
-  through it, not the order of its registers. Two registers swapped within
-  a chain pass. The chain report gives only the last register of each
-  chain.
+- The RTL runs of the reset check still take the ``else`` branch while
+  ``acq_hold`` is unknown. They see a port register that the synchronized
+  reset no longer clears only because its next value is unknown too until
+  ``rst_acq_n`` is asserted (see Own checks). This was seen for ``in_ready``
+  and ``out_valid``. A lost clear of ``out_last`` or ``out_data`` was not
+  tried, and a port register whose next value is known during those edges
+  would be caught by the netlist runs only.
+- The power-on of the reset check asserts ``rst_core_n`` first. A
+  power-on with both resets asserted together, or with ``rst_acq_n``
+  first, is not run.
+- The scan shift check takes the order of each chain from the stitched
+  layout, because the chain report gives only the length and the last
+  register. A chain stitched in a wrong order that keeps its length and
+  last register is not seen, since no other record of the order exists.
+  The routed layout must come from the same run as the stitched one.
