@@ -37,8 +37,8 @@ read_sdc -read_dir /opt/signoff $constraints/full.sdc
 
 # The clock multiplexer, the test multiplexers and every clock gate keep the cells and
 # names that the constraints and the layout refer to.
-set_dont_touch [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_gate_lo u_clocks.u_core_mux.u_or}]
-set_dont_touch [get_cells {u_clocks.u_core_test_mux.u_mux u_clocks.u_acq_test_mux.u_mux}]
+set_dont_touch [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_gate_lo u_clocks.u_core_mux.u_gate_test}]
+set_dont_touch [get_cells {u_clocks.u_core_mux.u_select u_clocks.u_acq_test_mux.u_mux}]
 set_dont_touch [get_cells {u_cg_*.u_icg}]
 
 # Wide enables and selects get their buffer trees here rather than in placement, so that
