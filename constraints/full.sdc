@@ -4,9 +4,9 @@ source [file join $constraints clocks.tcl]
 # clk_core from clk_hi
 # In full mode the monitor gate stays shut, so clk_lo is stopped at its output and
 # clk_core is the full side's clock alone.
-set_case_analysis 0 [get_pins u_clocks.u_core_mux.u_gate_lo/GCLK]
+set_case_analysis 1 [get_pins u_clocks.u_core_mux.u_gate_lo/Y]
 create_generated_clock -name clk_core -combinational -source [get_ports clk_hi] -master_clock clk_hi \
-    [get_pins u_clocks.u_core_mux.u_or/X]
+    [get_pins u_clocks.u_core_mux.u_select/Y]
 set_clock_uncertainty -setup 0.364 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

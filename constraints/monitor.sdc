@@ -4,9 +4,9 @@ source [file join $constraints clocks.tcl]
 # clk_core from clk_lo
 # In monitor mode the full gate stays shut, so clk_hi is stopped at its output and
 # clk_core is the monitor side's clock alone.
-set_case_analysis 0 [get_pins u_clocks.u_core_mux.u_gate_hi/GCLK]
+set_case_analysis 1 [get_pins u_clocks.u_core_mux.u_gate_hi/Y]
 create_generated_clock -name clk_core -combinational -source [get_ports clk_lo] -master_clock clk_lo \
-    [get_pins u_clocks.u_core_mux.u_or/X]
+    [get_pins u_clocks.u_core_mux.u_select/Y]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -203,9 +203,17 @@ All sources are asynchronous to each other.
 clk_core multiplexer
 ^^^^^^^^^^^^^^^^^^^^
 
-clk_core is the OR of clk_hi and clk_lo, each gated by an integrated clock
-gate whose latch follows its enable only while that clock is low, so a gate
-never cuts a phase. The right to drive clk_core is a token that is held by
+clk_core is the OR of clk_hi and clk_lo, each gated by its own enable
+register, and of scan_clk gated by ``test_mode``. Each enable register loads
+on the falling edge of its clock, so it changes only while that clock is
+low, and a plain NAND gate passes whole phases without a latch. The gates
+are three NAND cells, ``u_gate_hi`` and ``u_gate_lo`` (nand3b, with
+``test_mode`` on the inverted input) and ``u_gate_test`` (nand2), and a
+nand3 ``u_select`` combines them into clk_core. The clock pins drive the two
+gates with no buffer between, so that only two stages stand between the pins
+and the root of the clk_core tree.
+
+The right to drive clk_core is a token that is held by
 exactly one side. Each side has, in its own clock domain:
 
 - a two-register synchronizer for ``rate_sel``;
@@ -225,6 +233,14 @@ reversal of ``rate_sel`` at any time gives no short phase. After
 ``rst_core_n`` the monitor side holds the token, and its gate is open
 while the reset is held, so clk_core runs from clk_lo during reset.
 
+The reset clears the full side's enable register asynchronously, because
+clk_hi may be stopped in monitor mode, and sets the monitor side's enable on
+the next falling edge of clk_lo. A reset asserted in full mode while clk_hi
+is high therefore ends that high phase early. Every register of the core is
+reset at the same moment, and the monitor side's first phase follows at
+least half a clk_lo period later, because its gate opens on a falling edge
+of clk_lo.
+
 A change from full to monitor takes two clk_hi cycles to see ``rate_sel``,
 one to shut the gate and pass the token, two clk_lo cycles to see the
 token and half a clk_lo cycle to open the gate: at most about 150 ns. The
@@ -236,8 +252,11 @@ run from before ``rate_sel`` rises until 200 ns after it falls, because the
 full side cannot pass the token on without its clock.
 
 The multiplexer's registers make the functional clock, so they are on no
-scan chain. A test multiplexer after it selects scan_clk when ``test_mode``
-is high; a second one does the same for clk_acq.
+scan chain. ``test_mode`` shuts both functional gates and opens the scan_clk
+gate, and a test multiplexer does the same for clk_acq. ``test_mode`` is
+static in operation. It may change only while scan_clk is low, and both
+resets must be asserted after a return to functional operation, because the
+change can cut a phase of clk_hi or clk_lo.
 
 Clock gates
 ^^^^^^^^^^^

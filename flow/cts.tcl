@@ -17,7 +17,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # The constraints and the interface name these cells and their sizes, so the tree builder
 # and the repair must neither resize nor copy them.
 set clock_cells [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_gate_lo
-    u_clocks.u_core_mux.u_or u_clocks.u_core_test_mux.u_mux u_clocks.u_acq_test_mux.u_mux *.u_icg}]
+    u_clocks.u_core_mux.u_gate_test u_clocks.u_core_mux.u_select u_clocks.u_acq_test_mux.u_mux *.u_icg}]
 set_dont_touch $clock_cells
 
 # scan enable tree
@@ -95,9 +95,9 @@ set core_period [get_property [get_clocks clk_core] period]
 set acq_period [get_property [get_clocks clk_acq] period]
 delete_generated_clock -all
 delete_clock -all
-create_clock -name core_tree -period $core_period [get_pins u_clocks.u_core_test_mux.u_mux/X]
+create_clock -name core_tree -period $core_period [get_pins u_clocks.u_core_mux.u_select/Y]
 create_clock -name acq_tree -period $acq_period [get_pins u_clocks.u_acq_test_mux.u_mux/X]
-set_disable_timing [get_cells u_clocks.u_core_mux.u_or]
+set_disable_timing [get_cells u_clocks.u_core_mux.u_select]
 
 # clock taps
 # Registers are gathered under one tap for each group of at most a given number in a tile.
@@ -145,8 +145,8 @@ proc middle {members} {
 # A unit gate copied to the far end of a trunk chain left that chain and its delay cells
 # clocked at idle whatever the gate did. Each unit gate now stands beside the multiplexer,
 # ahead of chains of its own, so that a closed gate stops its whole branch.
-set root_inst [$block findInst u_clocks.u_core_test_mux.u_mux]
-set root_net [[$root_inst findITerm X] getNet]
+set root_inst [$block findInst u_clocks.u_core_mux.u_select]
+set root_net [[$root_inst findITerm Y] getNet]
 set root_box [$root_inst getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set root_y [expr {[$root_box yMax] + 5 * $dbu}]
@@ -356,7 +356,7 @@ proc trunk_load {pin} {
     for {set level 0} {$level < 64} {incr level} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         set inst [get_full_name [get_cells -of_objects $driver]]
-        if {[string match core_trunk_* $inst] || $inst eq "u_clocks.u_core_test_mux.u_mux"} {
+        if {[string match core_trunk_* $inst] || $inst eq "u_clocks.u_core_mux.u_select"} {
             return [get_full_name $pin]
         }
         set pin [lindex [get_pins -quiet [list $inst/A $inst/CLK]] 0]
@@ -421,7 +421,7 @@ set_dont_touch [get_cells -quiet {u_cg_*.u_icg_* core_trunk_* core_tap_* core_de
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_trunk_* core_delay*}] -filter "direction==output"]]
 
 delete_clock [get_clocks {core_tree acq_tree}]
-unset_disable_timing [get_cells u_clocks.u_core_mux.u_or]
+unset_disable_timing [get_cells u_clocks.u_core_mux.u_select]
 
 # Port budgets count from the mean clock arrival at the registers, so the constraints are
 # read again with the tree in place.

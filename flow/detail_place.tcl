@@ -7,25 +7,27 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # port buffers
 # A clock pin would otherwise drive its registers with no tree between, and a pin with no
 # input delay or under case analysis is left alone by repair, so each such input gets a
-# buffer of its own at the pin.
+# buffer of its own at the pin. The gates of the clk_core multiplexer stay on the pin,
+# because the port's driver takes them without a stage that would add to every clk_core
+# branch.
 set block [ord::get_db_block]
-foreach {port cell} {clk_hi clkbuf_16 clk_lo clkbuf_8 scan_clk clkbuf_8 rate_sel buf_4 rst_core_n buf_4 rst_acq_n buf_4} {
-    set net [$block findNet $port]
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__$cell"} {
-            incr loads
+set dbu [$block getDbUnitsPerMicron]
+foreach {port cell} {clk_hi clkbuf_8 clk_lo clkbuf_8 scan_clk clkbuf_8 rate_sel buf_4 rst_core_n buf_4 rst_acq_n buf_4} {
+    set loads {}
+    foreach iterm [[$block findNet $port] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__$cell" || [string match u_clocks.u_core_mux.u_gate_* [$inst getName]]} {
+            continue
         }
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
-    if {$loads == 0} {
+    if {[llength $loads] == 0} {
         continue
     }
-    set bterm [$block findBTerm $port]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 10.0}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -net $port -location [list $x $y] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $loads -location [list $x $y] \
         -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
 }
 

@@ -3,7 +3,7 @@ load_design 4_global_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set tree_roots {u_clocks.u_core_test_mux.u_mux core u_clocks.u_acq_test_mux.u_mux acq}
+set tree_roots {u_clocks.u_core_mux.u_select core u_clocks.u_acq_test_mux.u_mux acq}
 set async_ports {rate_sel rst_core_n rst_acq_n}
 
 proc driver_of {net} {

@@ -1,8 +1,10 @@
 module clock_mux_glitchfree (
     input  logic clk_hi,
     input  logic clk_lo,
+    input  logic scan_clk,
     input  logic rate_sel,
     input  logic rst_n,
+    input  logic test_mode,
     output logic clk_out
 );
 
@@ -14,14 +16,16 @@ module clock_mux_glitchfree (
     logic hi_token;
     logic hi_owns;
     logic hi_enable;
-    logic hi_gated;
+    logic hi_gated_n;
 
     logic lo_rate_sel;
     logic lo_seen_token_hi;
     logic lo_token;
     logic lo_owns;
     logic lo_enable;
-    logic lo_gated;
+    logic lo_gated_n;
+
+    logic test_gated_n;
 
     // Each side leaves reset on its own clock, so that the first enable decision after the
     // release cannot land close to that clock's edge.
@@ -60,9 +64,9 @@ module clock_mux_glitchfree (
         end
     end
 
-    // The enable register runs on the falling edge, so the gate opens and shuts half a cycle
-    // after the decision and a hand-over fits in 200 ns. The token moves one rising edge after
-    // the enable falls, when the gate is already shut.
+    // The enable changes on the falling edge, while clk_hi is low, so a plain gate passes
+    // whole phases. Its reset stays asynchronous, because clk_hi may be stopped during a
+    // reset in monitor mode; in full mode the reset can then cut the high phase it lands in.
     always_ff @(negedge clk_hi or negedge hi_rst_n) begin
         if (!hi_rst_n) begin
             hi_enable <= 1'b0;
@@ -71,10 +75,11 @@ module clock_mux_glitchfree (
         end
     end
 
-    sky130_fd_sc_hd__dlclkp_4 u_gate_hi (
-        .CLK(clk_hi),
-        .GATE(hi_enable),
-        .GCLK(hi_gated)
+    sky130_fd_sc_hd__nand3b_4 u_gate_hi (
+        .A_N(test_mode),
+        .B(hi_enable),
+        .C(clk_hi),
+        .Y(hi_gated_n)
     );
 
     // monitor side
@@ -98,25 +103,32 @@ module clock_mux_glitchfree (
         end
     end
 
-    // clk_core runs from clk_lo while the core is held in reset
-    always_ff @(negedge clk_lo or negedge lo_rst_n) begin
-        if (!lo_rst_n) begin
-            lo_enable <= 1'b1;
-        end else begin
-            lo_enable <= lo_owns & ~lo_rate_sel;
-        end
+    // clk_core runs from clk_lo while the core is held in reset. The enable is set on the
+    // falling edge rather than by the asynchronous reset, which could start a phase in the
+    // middle of a clk_lo pulse.
+    always_ff @(negedge clk_lo) begin
+        lo_enable <= ~lo_rst_n | (lo_owns & ~lo_rate_sel);
     end
 
-    sky130_fd_sc_hd__dlclkp_4 u_gate_lo (
-        .CLK(clk_lo),
-        .GATE(lo_enable),
-        .GCLK(lo_gated)
+    sky130_fd_sc_hd__nand3b_4 u_gate_lo (
+        .A_N(test_mode),
+        .B(lo_enable),
+        .C(clk_lo),
+        .Y(lo_gated_n)
     );
 
-    sky130_fd_sc_hd__or2_4 u_or (
-        .A(hi_gated),
-        .B(lo_gated),
-        .X(clk_out)
+    // scan clock, and the OR of the three gated clocks
+    sky130_fd_sc_hd__nand2_2 u_gate_test (
+        .A(test_mode),
+        .B(scan_clk),
+        .Y(test_gated_n)
+    );
+
+    sky130_fd_sc_hd__nand3_4 u_select (
+        .A(hi_gated_n),
+        .B(lo_gated_n),
+        .C(test_gated_n),
+        .Y(clk_out)
     );
 
 endmodule

@@ -15,22 +15,16 @@ module clocks (
     output logic acq_hold
 );
 
-    logic clk_mux;
     logic [1:0] acq_seen_reset;
 
-    // clock selection
+    // clock selection, scan_clk in test
     clock_mux_glitchfree u_core_mux (
         .clk_hi(clk_hi),
         .clk_lo(clk_lo),
+        .scan_clk(scan_clk),
         .rate_sel(rate_sel),
         .rst_n(rst_core_n),
-        .clk_out(clk_mux)
-    );
-
-    clock_mux_test u_core_test_mux (
-        .clk_func(clk_mux),
-        .clk_test(scan_clk),
-        .select(test_mode),
+        .test_mode(test_mode),
         .clk_out(clk_core)
     );
 

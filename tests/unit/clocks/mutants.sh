@@ -10,7 +10,9 @@ file=clock_mux_glitchfree.sv
 
 mutants=(
     "s/hi_enable <= hi_owns \& hi_selected;/hi_enable <= hi_selected;/"
-    "s/negedge clk_lo or negedge rst_n/posedge clk_lo or negedge rst_n/"
+    "s/always_ff @(negedge clk_lo) begin/always_ff @(posedge clk_lo) begin/"
+    "s/always_ff @(negedge clk_hi or negedge hi_rst_n) begin/always_ff @(posedge clk_hi or negedge hi_rst_n) begin/"
+    "s/lo_enable <= ~lo_rst_n | (lo_owns \& ~lo_rate_sel);/lo_enable <= ~lo_rst_n | ~lo_rate_sel;/"
     "s/end else if (lo_owns \&\& lo_rate_sel) begin/end else if (lo_rate_sel) begin/"
     "s/end else if (hi_owns \&\& !hi_selected) begin/end else if (!hi_selected) begin/"
 )

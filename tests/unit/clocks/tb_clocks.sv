@@ -78,15 +78,19 @@ module tb_clocks;
         last_fall = $time;
     end
 
+    // gated clocks of the two sides
+    wire hi_gated = ~dut.u_core_mux.hi_gated_n;
+    wire lo_gated = ~dut.u_core_mux.lo_gated_n;
+
     // first edge from the newly selected side
-    always @(posedge dut.u_core_mux.hi_gated) begin
+    always @(posedge hi_gated) begin
         if (waiting && want_hi) begin
             new_edge_time = $time;
             waiting = 1'b0;
         end
     end
 
-    always @(posedge dut.u_core_mux.lo_gated) begin
+    always @(posedge lo_gated) begin
         if (waiting && !want_hi) begin
             new_edge_time = $time;
             waiting = 1'b0;
@@ -94,9 +98,30 @@ module tb_clocks;
     end
 
     // the two gates are never open together
-    always @(dut.u_core_mux.hi_enable or dut.u_core_mux.lo_enable or dut.u_core_mux.hi_gated or dut.u_core_mux.lo_gated) begin
-        if ((dut.u_core_mux.hi_enable && dut.u_core_mux.lo_enable) || (dut.u_core_mux.hi_gated && dut.u_core_mux.lo_gated)) begin
+    always @(dut.u_core_mux.hi_enable or dut.u_core_mux.lo_enable or hi_gated or lo_gated) begin
+        if ((dut.u_core_mux.hi_enable && dut.u_core_mux.lo_enable) || (hi_gated && lo_gated)) begin
             overlaps++;
+        end
+    end
+
+    // a side opens its gate only while it holds the token; the owner flags change on
+    // rising edges only, so they are steady at the falling edge that loads the enables
+    always @(negedge clk_hi) begin
+        automatic logic owns = dut.u_core_mux.hi_owns;
+        #1;
+        if (measuring && dut.u_core_mux.hi_enable && !owns) begin
+            failures++;
+            $display("FAIL full gate opened at %0t without the token", $time);
+        end
+    end
+
+    always @(negedge clk_lo) begin
+        automatic logic owns = dut.u_core_mux.lo_owns;
+        automatic logic in_reset = !dut.u_core_mux.lo_rst_n;
+        #1;
+        if (measuring && dut.u_core_mux.lo_enable && !owns && !in_reset) begin
+            failures++;
+            $display("FAIL monitor gate opened at %0t without the token", $time);
         end
     end
 
