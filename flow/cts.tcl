@@ -349,6 +349,23 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# The router keeps clock nets on the clock layers, but it knows the hand-built ones only by
+# their type: trunk nets left as signals went up to 1 mm over met2 in the trunk channel.
+proc mark_clock_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[string match core_* $name] || [[$driver getMTerm] getName] eq "GCLK"
+                || $name eq "u_clocks.u_core_mux.u_select"} {
+            $net setSigType CLOCK
+        }
+    }
+}
+mark_clock_nets
+
 # trunk balance
 # Each tap or gate whose registers are reached early gets the longest delay cell that fits
 # the gap to the latest register, in a few rounds.
@@ -413,6 +430,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
     }
 }
+mark_clock_nets
 set_dont_touch $clock_cells
 set_dont_touch [get_cells -quiet {u_cg_*.u_icg_* core_trunk_* core_tap_* core_delay*}]
 

@@ -68,7 +68,7 @@ set gated_tap_limit 40
 set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
-set trunk_spacing 1000
+set trunk_spacing 1500
 set root_fanout 10
 set gate_fanout 4
 set delay_cells {
