@@ -164,7 +164,6 @@ foreach gate $unit_gates {
 
 # The registers on the root net and on each unit gate's net get their taps. Gates inside the
 # units stay loads of their net.
-set tree_nets {}
 set index 0
 foreach net $drivers {
     if {$net eq $root_net} {
@@ -177,7 +176,6 @@ foreach net $drivers {
         set tap [insert_buffer -buffer_cell $tap_cell \
             -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name core_tap_$index -net_name core_tap_$index]
-        lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
         incr index
     }
 }
@@ -187,22 +185,66 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# clock tree below the taps and gates
-# The builder's own trunk for clk_core was 13 levels deep and padded every branch to the
-# slowest, about 3 ns from the test multiplexer. It now builds only the leaf levels of
-# clk_core and the whole clk_acq tree. It stops at a clock gate, so the gates inside the
-# units get their trees first: a FIFO word gate alone drove 65 registers at 1.4 ns slew. The
-# clk_acq tree is then built with the latency below its gates in place.
-set tree_skew 0.3
-set gate_nets {}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+# copies of the gates inside the units
+# The builder gave 32 capture registers behind one gate a tree five levels deep, the latest
+# branch of the whole clk_core tree, and a tap there took as long. Each clk_core gate with
+# more than gate_copy_limit loads is now copied, as the unit gates are, once for each group
+# of its registers, and every copy drives its group directly from the middle of it. Every
+# copy takes its enable from the same net and scan_en on its test enable.
+set core_nets [lmap net $drivers {$net getName}]
+set acq_gate_nets {}
 foreach gate [get_cells -hierarchical *u_icg] {
-    if {![string match u_cg_*.u_icg [get_full_name $gate]]} {
-        lappend gate_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    set name [get_full_name $gate]
+    if {[string match u_cg_*.u_icg $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set net [[$inst findITerm GCLK] getNet]
+    if {[lsearch -exact $core_nets [[[$inst findITerm CLK] getNet] getName]] < 0} {
+        lappend acq_gate_nets [$net getName]
+        continue
+    }
+    set groups [group_loads $net $gated_tap_tile $gate_copy_limit]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    set index 0
+    foreach members $groups {
+        lassign [middle $members] x y
+        if {$index == 0} {
+            set copy $inst
+        } else {
+            set copy [odb::dbInst_create $block $gate_master ${name}_$index]
+            set copy_net [odb::dbNet_create $block ${name}_gclk_$index]
+            $copy_net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
     }
 }
-clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $gate_nets
-lappend tree_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
-clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
+detailed_placement
+
+# clk_acq tree
+# It stops at a clock gate, so the gates get their trees first and the tree above them is
+# built with their latency in place.
+set tree_skew 0.3
+if {[llength $acq_gate_nets]} {
+    clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $acq_gate_nets
+}
+clock_tree_synthesis -max_skew 0 -no_gate_clones \
+    -clk_nets [list [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]]
 report_cts -out_file $reports/7_cts.tree.rpt
 
 # clock trunk
@@ -230,9 +272,9 @@ lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core y
 
 set radius [expr {round($trunk_radius * $dbu)}]
 set spacing [expr {double($trunk_spacing) * $dbu}]
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
 set chain 0
+set reach {}
 foreach net $drivers {
     set driver [$net getFirstOutput]
     set loads {}
@@ -249,6 +291,7 @@ foreach net $drivers {
     set loads [lsort -integer -decreasing -index 3 $loads]
 
     set heads {}
+    set lengths {}
     while {[llength $loads]} {
         lassign [lindex $loads 0] seed seed_x seed_y
         set near {}
@@ -304,6 +347,7 @@ foreach net $drivers {
         }
         puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
         lappend heads [lindex $pins 0]
+        lappend lengths $length
         incr chain
     }
 
@@ -316,11 +360,14 @@ foreach net $drivers {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {[$box yMax] / double($dbu) + 8.0}]
         for {set first 0} {$first < [llength $heads]} {incr first $root_fanout} {
-            insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first [expr {$first + $root_fanout - 1}]] \
+            set last [expr {$first + $root_fanout - 1}]
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first $last] \
                 -location [list [expr {$x + 6.0 * $first / $root_fanout}] $y] \
-                -buffer_name core_trunk_root -net_name core_trunk_root
+                -buffer_name core_trunk_root -net_name core_trunk_root]
+            dict set reach [get_full_name $buffer] [tcl::mathfunc::max {*}[lrange $lengths $first $last]]
         }
     } else {
+        dict set reach [$inst getName] [tcl::mathfunc::max {*}[lrange $lengths 0 [expr {$gate_fanout - 1}]]]
         for {set first $gate_fanout} {$first < [llength $heads]} {incr first $gate_fanout} {
             set index [expr {$first / $gate_fanout}]
             set copy [odb::dbInst_create $block $gate_master [$inst getName]_$index]
@@ -335,11 +382,40 @@ foreach net $drivers {
                 $iterm disconnect
                 $iterm connect $copy_net
             }
+            dict set reach [$copy getName] [tcl::mathfunc::max {*}[lrange $lengths $first [expr {$first + $gate_fanout - 1}]]]
             $copy setLocation [$box xMin] [expr {[$box yMin] + round(3 * $index * $dbu)}]
             $copy setPlacementStatus PLACED
         }
     }
     puts [format "clock driver %s: %d chains" [$inst getName] [llength $heads]]
+}
+detailed_placement
+
+# root buffers
+# The nand3 of the multiplexer cannot drive the root gates and the chain heads at a sharp
+# slew, and repair gave them one buf_6 at 0.41 ns. The root_direct loads whose chains reach
+# farthest stay on the multiplexer, since they set the insertion delay of the whole tree.
+# Every root_buffer_limit of the others get a buffer of their own beside the root, ordered
+# by position.
+set loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set length [expr {[dict exists $reach [$inst getName]] ? [dict get $reach [$inst getName]] : 0}]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $length]
+}
+set loads [lsort -integer -index 1 [lrange [lsort -real -decreasing -index 3 $loads] $root_direct end]]
+set count [expr {int(ceil([llength $loads] / double($root_buffer_limit)))}]
+set size [expr {int(ceil([llength $loads] / double($count)))}]
+for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set members [lrange $loads $first [expr {$first + $size - 1}]]
+    lassign [middle $members] x y
+    insert_buffer -buffer_cell $tap_cell \
+        -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name core_root -net_name core_root
 }
 detailed_placement
 
@@ -411,6 +487,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set target [tcl::mathfunc::max {*}[dict values $latest]]
     puts [format "trunk balance %d: registers reached from %.3f to %.3f ns" $round \
         [tcl::mathfunc::min {*}[dict values $latest]] $target]
+    if {$round == 0} {
+        set order [lsort -real -decreasing -stride 2 -index 1 $latest]
+        foreach {load arrival} [lrange $order 0 11] {
+            puts [format "trunk balance: latest %.3f ns at %s" $arrival $load]
+        }
+    }
     set added 0
     global_route -start_incremental
     dict for {load arrival} $latest {
@@ -432,7 +514,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 mark_clock_nets
 set_dont_touch $clock_cells
-set_dont_touch [get_cells -quiet {u_cg_*.u_icg_* core_trunk_* core_tap_* core_delay*}]
+set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_tap_* core_delay*}]
 
 # The later repair buffered the ends of some chains after the balance and spread the
 # registers by up to 0.3 ns, so the balanced nets are kept as they are.
