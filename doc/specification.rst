@@ -205,8 +205,8 @@ clk_core multiplexer
 
 clk_core is the OR of clk_hi and clk_lo, each gated by its own enable
 register, and of scan_clk gated by ``test_mode``. Each enable register loads
-on the falling edge of its clock, so it changes only while that clock is
-low, and a plain NAND gate passes whole phases without a latch. The gates
+on the falling edge of its clock, so in operation it changes only while that
+clock is low, and a plain NAND gate passes whole phases without a latch. The gates
 are three NAND cells, ``u_gate_hi`` and ``u_gate_lo`` (nand3b, with
 ``test_mode`` on the inverted input) and ``u_gate_test`` (nand2), and a
 nand3 ``u_select`` combines them into clk_core. The clock pins drive the two
@@ -233,30 +233,40 @@ reversal of ``rate_sel`` at any time gives no short phase. After
 ``rst_core_n`` the monitor side holds the token, and its gate is open
 while the reset is held, so clk_core runs from clk_lo during reset.
 
-The reset clears the full side's enable register asynchronously, because
-clk_hi may be stopped in monitor mode, and sets the monitor side's enable on
-the next falling edge of clk_lo. A reset asserted in full mode while clk_hi
-is high therefore ends that high phase early. Every register of the core is
-reset at the same moment, and the monitor side's first phase follows at
-least half a clk_lo period later, because its gate opens on a falling edge
-of clk_lo.
+A reset clears the full side's token and synchronizers at once, so its
+enable falls at the next falling edge of clk_hi and the phase in progress
+ends whole. The monitor side's enable is set at the next falling edge of
+clk_lo, so in full mode the first clk_lo phase starts at least 20 ns after
+the assertion and at least 7.9 ns after the last clk_hi phase ends. Two
+falling edges of clk_lo after the assertion, a register of the monitor side
+also clears the full side's enable asynchronously. A running clk_hi has
+cleared it by then, so this clear matters only for a clk_hi that is stopped
+high, for example at power-on, and it ends that long phase.
 
 A change from full to monitor takes two clk_hi cycles to see ``rate_sel``,
 one to shut the gate and pass the token, two clk_lo cycles to see the
-token and half a clk_lo cycle to open the gate: at most about 150 ns. The
-other direction is at most about 140 ns. Both are within 200 ns (5 clk_lo
+token and half a clk_lo cycle to open the gate. A synchronizer can take one
+more cycle of its clock when its input changes close to the clock edge, so
+either direction takes at most about 160 ns, within 200 ns (5 clk_lo
 periods). The last phase before the change and the first after it are
-whole phases of their sources, so no phase of clk_core is shorter than
-6.06 ns. ``rate_sel`` must be held for 200 ns after a change, and clk_hi must
+whole phases of their sources, so at the source edges no phase of clk_core
+is shorter than 6.06 ns. The two NAND stages lengthen the high phase at the
+root of the tree by about 0.17 ns at the slow corner. clk_core has no
+half-cycle paths, and the enable's gating check is a half-cycle check
+against clk_hi, which is assumed to have a 50% duty cycle. ``rate_sel`` must be held for 200 ns after a change, and clk_hi must
 run from before ``rate_sel`` rises until 200 ns after it falls, because the
 full side cannot pass the token on without its clock.
 
 The multiplexer's registers make the functional clock, so they are on no
-scan chain. ``test_mode`` shuts both functional gates and opens the scan_clk
-gate, and a test multiplexer does the same for clk_acq. ``test_mode`` is
-static in operation. It may change only while scan_clk is low, and both
-resets must be asserted after a return to functional operation, because the
-change can cut a phase of clk_hi or clk_lo.
+scan chain, and their reset synchronizers ignore ``test_mode``. In test both
+functional gates are shut whatever those registers hold. ``test_mode`` shuts
+both functional gates and opens the scan_clk gate, and a test multiplexer
+does the same for clk_acq. ``test_mode`` is static in operation and must be
+free of glitches. It may change only while scan_clk is low, and either with
+clk_hi and clk_lo stopped low or with the loss of the core's state and
+memory contents accepted, because a change can cut or start a phase of the
+functional clock. Both resets must be asserted before ``test_mode`` falls
+and held for 400 ns after it.
 
 Clock gates
 ^^^^^^^^^^^
@@ -317,9 +327,11 @@ the root of the tree, so that their branches across the die are silent at
 idle.
 
 A gate whose branches need more than four buffer chains is copied beside
-itself at the root. Every copy takes the same enable register and
-``scan_en``, so the copies of one gate open and close in the same cycle and
-the unit behaves as if it had one gate.
+itself at the root. A clk_core gate inside a unit with more than eight
+registers is copied once for each group of its registers and placed among
+them. Every copy takes the same enable and ``scan_en``, so the copies of one
+gate open and close in the same cycle and the unit behaves as if it had one
+gate.
 
 Resets
 ------
@@ -350,8 +362,21 @@ Floorplan
 The die is a 3:2 rectangle (wider than tall) sized to 45% utilization,
 where utilization is standard cells and taps plus macros over the core area.
 The nine 2-kbyte macros are 683.1 x 416.5 um and the twiddle macro
-479.8 x 397.5 um, 2.75 mm2 in all. With about 0.5 mm2 of cells the core is
-about 7.2 mm2, about 3,300 x 2,200 um.
+479.8 x 397.5 um, 2.75 mm2 in all.
+
+The floorplan script derives the outline from the synthesized netlist. It
+sums the cell area, with every flop counted at the size of its scan
+equivalent, and the macro area. Taps take one 0.46 um site in every 28 um of
+row, a share t of 1.64% of the row area that the macros do not take, so the
+core area is (cells + macros x (1 - t)) / (0.45 - t). The core is then cut
+to a 3:2 rectangle on the site and row grid, and 10 um margins give the die.
+For 186,928 um2 of cells and 2,751,559 um2 of macros this gives a core of
+3163.88 x 2099.84 um and a die of 3184.12 x 2121.60 um (6.76 mm2). Buffers,
+the clock tree and repair come on top of the synthesized cells, so the
+routed layout's utilization ends a little above 45%. The die area is
+bounded at 6,815,000 um2, the die that 45% gives on a 3:2 rectangle with
+the same margins for the routed cell area of run signoff-7 (264,412 um2)
+and the macros.
 
 ::
 

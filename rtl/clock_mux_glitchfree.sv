@@ -17,6 +17,7 @@ module clock_mux_glitchfree (
     logic hi_owns;
     logic hi_enable;
     logic hi_gated_n;
+    logic [1:0] lo_reset_seen;
 
     logic lo_rate_sel;
     logic lo_seen_token_hi;
@@ -65,10 +66,15 @@ module clock_mux_glitchfree (
     end
 
     // The enable changes on the falling edge, while clk_hi is low, so a plain gate passes
-    // whole phases. Its reset stays asynchronous, because clk_hi may be stopped during a
-    // reset in monitor mode; in full mode the reset can then cut the high phase it lands in.
-    always_ff @(negedge clk_hi or negedge hi_rst_n) begin
-        if (!hi_rst_n) begin
+    // whole phases. A reset clears hi_owns at once and the enable at the next falling edge.
+    // The asynchronous clear comes two falling edges of clk_lo later, after a running clk_hi
+    // has cleared the enable, and serves only a clk_hi that is stopped high.
+    always_ff @(negedge clk_lo) begin
+        lo_reset_seen <= {lo_reset_seen[0], ~lo_rst_n};
+    end
+
+    always_ff @(negedge clk_hi or posedge lo_reset_seen[1]) begin
+        if (lo_reset_seen[1]) begin
             hi_enable <= 1'b0;
         end else begin
             hi_enable <= hi_owns & hi_selected;

@@ -57,6 +57,11 @@ scheme = "synchroniser"
 from = ["u_clocks.u_core_mux.hi_token", "u_clocks.u_core_mux.lo_token"]
 reason = "each side's token bit is synchronized by two registers into the other side's clock"
 
+[[crossing]]
+scheme = "other"
+from = ["u_clocks.u_core_mux.lo_reset_seen"]
+reason = "two falling edges of clk_lo after a reset the monitor side clears the full side's enable asynchronously; a running clk_hi has cleared it on its own falling edge by then, so the clear acts only on a clk_hi stopped high, and it is released while the full side cannot hold the token"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"
