@@ -55,14 +55,40 @@ signoff: gds
 
 # hand-off views of the final layout, one corner a session
 VIEW_DIR = $(BUILD)/views
+VIEW_WORK = $(BUILD)/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = full monitor shift
+VIEW_SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
+# mode, corner: a timing session of the routed netlist that writes the standalone SDC
+view_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_STAGE=$(FINAL_STAGE) SDC_NETLIST=$(PNR_RESULTS)/$(FINAL_STAGE).v \
+	SDC_SPEF=$(PNR_RESULTS)/$(FINAL_STAGE).$(2).spef MACRO_VIEWS=$(MACRO_VIEWS) taskset -c $(PNR_CPUS) \
+	sta -no_init -no_splash -exit scripts/write_sdc.tcl
+
+# Each SDC is written from the project's own in one session and read back in a second,
+# whose timing must equal the first's. The Liberty views are made from the full-mode SDC.
 views: $(PNR_RESULTS)/$(FINAL_STAGE).gds
+	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		sdc=$(VIEW_DIR)/tiree_gwi_$${mode}_$${corner}.sdc; log=$(VIEW_WORK)/sdc_$${mode}_$${corner}; \
+		SDC_PROJECT=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_DUMP=$$log.project.sdc $(call view_sdc,$$mode,$$corner) \
+			> $$log.write.log 2>&1 || { tail -n 20 $$log.write.log; exit 1; }; \
+		SDC_READ=$$sdc SDC_DUMP=$$log.written.sdc $(call view_sdc,$$mode,$$corner) > $$log.read.log 2>&1; \
+		python3 scripts/check_views.py sdc --project $$log.write.log --written $$log.read.log \
+			--project-dump $$log.project.sdc --written-dump $$log.written.sdc --label $$mode/$$corner || exit 1; \
+	done; done
 	@for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) VIEW_DIR=$(abspath $(VIEW_DIR)) taskset -c $(PNR_CPUS) \
-			$(call pnr_stage,flow/views.tcl,$(PNR_LOGS)/views_$$corner.log) > /dev/null \
+		VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
+			taskset -c $(PNR_CPUS) $(call pnr_stage,flow/views.tcl,$(PNR_LOGS)/views_$$corner.log) > /dev/null \
 			|| { tail -n 20 $(PNR_LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	@for corner in $(VIEW_CORNERS); do \
+		python3 scripts/check_views.py liberty --liberty $(VIEW_DIR)/tiree_gwi_$$corner.lib \
+			--lef $(VIEW_DIR)/tiree_gwi.lef || exit 1; \
+	done
+	taskset -c $(PNR_CPUS) $(PYTHON_EXE) scripts/check_views.py gds --gds $(VIEW_DIR)/tiree_gwi.gds \
+		--def $(PNR_RESULTS)/$(FINAL_STAGE).def --macro-gds $(VIEW_SRAM_GDS)
 	@ls $(VIEW_DIR)
 
 own-checks: reset-x rate-switch own-scan-shift own-clock-report own-power-ratio

@@ -5,22 +5,22 @@ source $::env(FLOW_DIR)/settings.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 set views $::env(VIEW_DIR)
-file mkdir $views
+set work $::env(VIEW_WORK)
+file mkdir $views $work
 
 foreach lib [concat $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib [glob $::env(MACRO_VIEWS)/*.lib]] {
     read_liberty $lib
 }
 read_db $results/$stage.odb
-set ::clock_tree_built 1
 
-# The input driver of the block's own constraints is left out, so that the view's arcs do not
-# carry a driving cell that the chip replaces with its own.
+# The timing model is made from the full-mode SDC handed over for this corner. Its input
+# driver is left out, so that the model's arcs do not carry a driving cell that the chip
+# replaces with its own.
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(FLOW_SDC)
+read_sdc $views/tiree_gwi_full_$corner.sdc
 rename set_driving_cell {}
 rename block_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
 read_spef $results/$stage.$corner.spef
 
 write_timing_model -library_name tiree_gwi_$corner $views/tiree_gwi_$corner.lib
@@ -31,7 +31,4 @@ if {$corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $views/tiree_gwi.lef
     file copy -force $results/$stage.v $views/tiree_gwi.v
     file copy -force $results/$stage.gds $views/tiree_gwi.gds
-    foreach mode {full monitor shift} {
-        file copy -force $::env(FLOW_DIR)/../constraints/$mode.sdc $views/tiree_gwi_$mode.sdc
-    }
 }
