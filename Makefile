@@ -83,6 +83,8 @@ views: $(PNR_RESULTS)/$(FINAL_STAGE).gds
 			taskset -c $(PNR_CPUS) $(call pnr_stage,flow/views.tcl,$(PNR_LOGS)/views_$$corner.log) > /dev/null \
 			|| { tail -n 20 $(PNR_LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	@python3 scripts/open_lef_layer.py $(VIEW_WORK)/tiree_gwi.abstract.lef $(VIEW_DIR)/tiree_gwi.lef --layer met5
+	python3 scripts/check_lef.py --lef $(VIEW_DIR)/tiree_gwi.lef --def $(PNR_RESULTS)/$(FINAL_STAGE).def
 	@for corner in $(VIEW_CORNERS); do \
 		python3 scripts/check_views.py liberty --liberty $(VIEW_DIR)/tiree_gwi_$$corner.lib \
 			--lef $(VIEW_DIR)/tiree_gwi.lef || exit 1; \

@@ -28,7 +28,7 @@ file copy -force $results/$stage.$corner.spef $views/tiree_gwi_$corner.spef
 
 # corner-free views, once
 if {$corner eq "tt_025C_1v80"} {
-    write_abstract_lef -bloat_occupied_layers $views/tiree_gwi.lef
+    write_abstract_lef -bloat_occupied_layers $work/tiree_gwi.abstract.lef
     file copy -force $results/$stage.v $views/tiree_gwi.v
     file copy -force $results/$stage.gds $views/tiree_gwi.gds
 }
