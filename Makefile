@@ -93,6 +93,19 @@ views: $(PNR_RESULTS)/$(FINAL_STAGE).gds
 		--def $(PNR_RESULTS)/$(FINAL_STAGE).def --macro-gds $(VIEW_SRAM_GDS)
 	@ls $(VIEW_DIR)
 
+# figure tables of the integration notes, from the reports of the final layout
+INTEGRATION_TABLES = doc/integration_figures.rst
+INTEGRATION_CLOCK_REPORT ?= $(PNR_REPORTS)/$(FINAL_STAGE).clocks.rpt
+INTEGRATION_POWER_REPORT ?= $(BUILD)/power/power_ratio.rpt
+INTEGRATION_SIGNOFF_REPORT ?= $(BUILD)/signoff/final/report.json
+
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --stage $(FINAL_STAGE) --def $(PNR_RESULTS)/$(FINAL_STAGE).def \
+		--views $(VIEW_DIR) --view-work $(VIEW_WORK) --clock-report $(INTEGRATION_CLOCK_REPORT) \
+		--scan-report $(PNR_REPORTS)/scan_chains.rpt --power-report $(INTEGRATION_POWER_REPORT) \
+		--signoff-report $(INTEGRATION_SIGNOFF_REPORT) --limits signoff/tiree_gwi.limits.toml --out $(INTEGRATION_TABLES)
+
 own-checks: reset-x rate-switch own-scan-shift own-clock-report own-power-ratio
 
 own-scan-shift:
