@@ -5,37 +5,147 @@ Tiree-GWI is delivered as one flat hard block, ``tiree_gwi``, with its ten
 SRAM macros inside. This document gives what the chip needs to place,
 clock, power and time it. The ports and their protocol are in the interface
 document (Tiree-GWI interface), the floorplan in the floorplan document
-(Tiree-GWI floorplan).
+(Tiree-GWI floorplan). The figures are in Figures at the end, written from
+the build by ``make integration-tables``.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below from the routed layout.
+``make views`` writes the views below into ``build/views`` from the final
+layout, 10_eco after ``make signoff`` (``FINAL_STAGE=9_final`` takes the
+layout before the ECO round). Each view is named with the command that
+made it.
 
-==================  =================================================  ==========================================
-View                File                                               Notes
-==================  =================================================  ==========================================
-layout              ``build/pnr/results/10_eco.gds``                   SRAM layouts merged
-abstract            ``build/views/tiree_gwi.lef``                      pins on the die edge, supply pins on met5
-timing              ``build/views/tiree_gwi_<corner>.lib``             one file for each corner
-netlist             ``build/views/tiree_gwi.v``                        with the scan chains
-parasitics          ``build/views/tiree_gwi_<corner>.spef``            one file for each corner
-constraints         ``constraints/full.sdc``, ``monitor.sdc``,         one file for each mode
-                    ``shift.sdc``
-==================  =================================================  ==========================================
+================  ==================================  ===================================================================
+View              File                                Made by
+================  ==================================  ===================================================================
+layout            ``tiree_gwi.gds``                   ``flow/gds.py`` (``make gds``, ``make eco``), which streams the
+                                                      routed DEF with KLayout and merges the cell and SRAM layouts
+abstract          ``tiree_gwi.lef``                   ``write_abstract_lef -bloat_occupied_layers`` in
+                                                      ``flow/views.tcl``, then ``scripts/open_lef_layer.py --layer met5``
+timing            ``tiree_gwi_<corner>.lib``          ``write_timing_model`` in ``flow/views.tcl``, one corner a session,
+                                                      from ``tiree_gwi_full_<corner>.sdc`` without its driving cell
+netlist           ``tiree_gwi.v``                     ``write_verilog -remove_cells`` (fill and tap cells) in
+                                                      ``flow/finish.tcl``, with the scan chains
+parasitics        ``tiree_gwi_<corner>.spef``         ``extract_parasitics`` with the kit's maximum, nominal and minimum
+                                                      rules and ``write_spef`` in ``flow/finish.tcl``
+constraints       ``tiree_gwi_<mode>_<corner>.sdc``   ``scripts/write_sdc.tcl`` in ``sta``, from ``constraints/<mode>.sdc``
+================  ==================================  ===================================================================
 
-The SRAM macros have typical Liberty views only. Every timing figure that
-rests on them carries a 10% derate and is an estimate.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes
+full, monitor and shift. ``make views`` fails unless every check below
+passes. Each check was seen to fail on a broken copy of its view (run
+views-1 in ``runs/``).
 
-Placement
----------
+=========  ===================================  =====================================================================
+View       Check                                What it holds
+=========  ===================================  =====================================================================
+SDC        ``scripts/check_views.py sdc``       the written SDC reads in ``sta`` without a message, and its worst
+                                                setup and hold slack, total negative slack, ``check_setup`` lines
+                                                and the setup and hold slack of every port equal those of the
+                                                project's SDC within 0.2 ps, in every mode at every corner
+abstract   ``scripts/check_lef.py``             every pin of the routed DEF with its direction, layer and shapes,
+                                                the size of the die, the obstruction over the core on met1 to met4,
+                                                the supply pins on met5 alone and unobstructed, and no wire on met5
+                                                but those pins
+timing     ``scripts/check_views.py liberty``   read by ``sta`` without a message, and every signal pin of the LEF
+                                                with its direction, the bus members and the supply pins
+layout     ``scripts/check_views.py gds``       every SRAM instance of the DEF in the GDS at its place and
+                                                orientation, and every cell of each SRAM's tree with the shapes and
+                                                instances of the kit's layout
+=========  ===================================  =====================================================================
 
-The stream pins are on the west edge, the input stream in the lower half
-and the output stream in the upper half, facing the acquisition controller.
-The clock, control and test pins are at the middle of the south edge. The
-block routes signals on met1 to met4 and has its supply pins on met5
-straps, so the chip's grid joins it on met5 and must not route over it on
-met1 to met4.
+Constraints
+^^^^^^^^^^^
+
+The project's SDC counts each port budget from the mean arrival of the
+port's clock at the block's registers, through a helper of the sign-off
+installation that picks the register nearest that mean as a reference pin.
+The chip has no such helper, so ``scripts/write_sdc.tcl`` reads the
+project's SDC in a timing session of the routed netlist and its parasitics,
+records every constraint that the constraint files set, and writes them in
+their order with their comments. A port delay becomes a number: the budget
+plus the reference register's late clock arrival for ``-max`` and its early
+one for ``-min`` (for an output, minus). For clk_core the arrival is counted
+from its own source pin, because the timer adds a generated clock's
+insertion at that pin to each port delay on it.
+
+The numbers hold at one corner, so there is one file for each mode and
+corner. Timing a corner with another corner's file moves the port budgets
+by the difference in insertion, which is about 2.6 ns for clk_core between
+ss_100C_1v60 and ff_n40C_1v95. The written SDC also sets the clocks
+propagated, as for a built tree. The session reads the parasitics before
+the SDC, as sign-off's timing does, because the choice of the reference
+register follows the arrivals of the session.
+
+Liberty
+^^^^^^^
+
+Each view is an extracted model of one cell, ``tiree_gwi``, in a library
+``tiree_gwi_<corner>``, made from the full-mode SDC. It holds setup and hold
+checks from the inputs to their registers, clock-to-output arcs, the clock
+pins with their earliest and latest tree paths, minimum period and pulse
+width, pin capacitances and limits, and the supply pins VDD and VSS. The
+asynchronous inputs (``rate_sel``, ``rst_core_n``, ``rst_acq_n``) have setup
+checks only, which come from their 6 ns bound. ``scan_clk``, ``scan_en`` and
+``test_mode`` have no arc, because full mode holds them. Figures, Liberty
+timing groups lists the groups of every pin.
+
+The model writer leaves out path exceptions that have ``-through`` or
+``-to``, and warns that the model may then be too tight. The constraints'
+exceptions with ``-to`` are the clock crossings between clk_hi and clk_lo
+and between clk_core and clk_acq. In the views every stream and scan pin has
+arcs to its own clock alone (Figures, Liberty timing groups).
+
+There is no model of monitor or shift mode. In full mode clk_lo reaches only
+the multiplexer's monitor side (Tiree-GWI specification, clk_core
+multiplexer), so the model cannot stand for the block in monitor mode, and
+the chip times monitor and shift mode from the netlist, the parasitics and
+the SDC of that mode.
+
+Abstract and layout
+^^^^^^^^^^^^^^^^^^^
+
+The abstract has the die as its size and its origin at the die's lower left
+corner. Its obstruction covers the whole die on the wells, li1 and met1 to
+met4, and leaves met5 open, where the block has nothing but its supply
+straps. The obstruction on met2 and met3 also covers the signal pin
+shapes at the die edge, as the abstract writer draws it.
+
+The GDS holds the SRAM layouts of the kit. The merge reads both SRAM files
+into one layout, and the ten cells that the two macros share (the OpenRAM
+bit cells, sense amplifier, write driver, decoder gates and flip-flop) hold
+each of their shapes twice. The geometry is the kit's, which the GDS check
+confirms cell by cell.
+
+Placement and routing
+---------------------
+
+The stream pins are on the west edge on met3, the input stream in the lower
+half and the output stream in the upper half, facing the acquisition
+controller. The clock, control and test pins are near the middle of the
+south edge on met2. Figures, Pins gives every pin.
+
+The chip must not route over the block on met1 to met4 or place anything in
+it. The obstruction covers the whole die on those layers, including the
+10.12 um margins at the sides and the 10.88 um margins at the top and bottom
+between the core and the die edge, where the block's own wires reach its
+pins. The block's parasitics hold nothing above met4 but its own met5
+straps, so chip signals routed on met5 over the block are not in its timing.
+
+Power connection
+^^^^^^^^^^^^^^^^
+
+The supply pins are the block's met5 straps: horizontal, 1.6 um wide, one
+VDD and one VSS in every 27.2 um, from x = 10.12 um to 3,174.00 um
+(Figures, Pins). They feed the met4 straps and met1 rails below and the
+SRAMs' met4 rings (``vccd1``, ``vssd1``). met5 is the top metal of the kit,
+so the chip joins the straps on met5 itself: its met5 grid over the block is
+the block's straps, and it reaches them at their ends in the side margins or
+by straps of the same pitch and offset. The block's static drop was
+computed with every strap held ideal along its whole length, so the drop
+along the straps from the point where the chip feeds them belongs to the
+chip's share of the budget (Figures, Static IR drop).
 
 Clocks
 ------
@@ -43,28 +153,94 @@ Clocks
 The chip supplies clk_hi (82.5 MHz, from the PLL), clk_lo (25 MHz, the
 board reference), clk_acq (40 MHz, from the acquisition controller) and
 scan_clk (20 MHz, in test only). All four are asynchronous to each other.
-clk_hi must run from before ``rate_sel`` rises until 200 ns after it falls.
-``rate_sel`` must stay stable for 200 ns after each change.
+clk_core is made inside the block from clk_hi in full mode and from clk_lo
+in monitor mode.
 
-The stream port budgets (11 ns input delay, 10 ns output delay) count from
-the mean clk_acq arrival at the port registers, not from the pin. The
-chip's own clk_acq tree must therefore be balanced to the block's clk_acq
-insertion delay, given by the clock report of the final layout
-(``make clock_report``) and in the README's results table.
+The port budgets count from the mean clk_acq arrival at the port
+registers, not from the pin. The chip therefore balances its own clk_acq
+tree to the block's clk_acq insertion at each corner: the mean arrival in
+Figures, Clock arrivals behind the port delays, which is also what the
+written SDC assumes. Figures, Clock insertion and skew gives the latest
+arrival and the skew of each tree from the clock report. clk_core's
+insertion at ss_100C_1v60 is over the project's 3.5 ns limit, an open item
+of the README.
+
+Budgets at the pins
+^^^^^^^^^^^^^^^^^^^
+
+The stream pins keep 11 ns outside the block for inputs and 10 ns for
+outputs, and every other timed pin 40% of its clock's period (Figures, Port
+budgets). ``rate_sel``, ``rst_core_n`` and ``rst_acq_n`` have no input
+delay. Each is synchronized inside, and its wire to the first stages is
+bounded to 6 ns. In shift mode every pin other than the clocks and those
+three keeps 20 ns outside, counted from the mean scan_clk arrival.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_acq_n`` are asynchronous, active low, and must be
-held for at least 400 ns. After either reset the acquisition controller
-sends one null packet before its first real packet, and the first trace
-must carry the first-of-frame bit.
+``rst_core_n`` and ``rst_acq_n`` are asynchronous, active low, and must each
+be held low for at least 400 ns (Tiree-GWI specification, Minimum reset
+length). The 400 ns assume clk_lo and clk_acq running, because clk_core
+runs from clk_lo while ``rst_core_n`` is held and each reset is released
+through a synchronizer on its own clock (Tiree-GWI specification, Resets and
+clk_core multiplexer). The two resets may be asserted and released in either
+order; both together act as ``rst_core_n``. ``in_ready`` rises again at most
+8 clk_acq cycles plus 8 clk_core cycles after the later release, and no
+sooner than 100 ns after ``rst_core_n`` is released (Tiree-GWI interface,
+Resets).
+
+After either reset, and at power-on, the parser discards every beat up to
+and including the first beat with ``in_last``. The acquisition controller
+therefore sends one null packet before its first real packet, and the first
+trace after a reset must carry the first-of-frame bit (Tiree-GWI interface,
+Start-up after a reset, and Frames and images). ``test_mode`` and
+``scan_en`` are held low in operation.
+
+Rate changes
+------------
+
+``rate_sel`` selects clk_hi when high and clk_lo when low, and is
+asynchronous. It must stay stable for 200 ns after each change, and clk_hi
+must run from before ``rate_sel`` rises until 200 ns after it falls, because
+the full side cannot pass the clock on without its own clock. clk_lo must
+run through every change as well, since both directions wait for clk_lo
+edges. After a change clk_core stops for at most about 150 ns, the change is
+complete within 200 ns, and no phase of clk_core is shorter than 6.06 ns
+(Tiree-GWI interface, Rate changes; Tiree-GWI specification, clk_core
+multiplexer). Traffic continues across a change at the new rate.
 
 Test
 ----
 
-With ``test_mode`` high, scan_clk drives every register through the two
-test clock multiplexers, and ``scan_en`` selects shift. The eight chains
-run from ``scan_in[i]`` to ``scan_out[i]``; chain 7 is on the clk_acq tree
-and the longest. The lengths of the final layout are in
-``build/pnr/reports/scan_chains.rpt``.
+With ``test_mode`` high, scan_clk clocks every register through the two test
+clock multiplexers, the internal resets are held released, and the clock
+gates are enabled by ``scan_en``. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, seven on the clk_core tree and chain 7 on the clk_acq tree.
+The registers of the clk_core multiplexer are on no chain (Tiree-GWI
+interface, Test mode; Tiree-GWI floorplan, Scan chains). Figures, Scan
+chains gives the length of each chain.
+
+A test holds ``test_mode`` high throughout. Each pattern is shifted in with
+``scan_en`` high for as many scan_clk cycles as the longest chain has
+registers, the shorter chains taking their first bits as padding. A capture
+follows with ``scan_en`` low for one scan_clk cycle, in which every clock
+gate follows its own enable register, and the result is shifted out while
+the next pattern is shifted in. Shift and capture are both timed in shift
+mode at up to 20 MHz. No test patterns are delivered with the block.
+
+Estimates
+---------
+
+The SRAM macros have a typical Liberty view only (TT, 1.8 V, 25 C), which
+serves every corner. Every timing figure whose path passes through a macro
+carries a 10% derate and is an estimate, and so are the memory columns of
+the power figures, which are the same at every corner. The static drop is
+computed at the sign-off's power of the workload, to which the sign-off
+limits add an estimate of 5 mW for each SRAM macro. The stream pins are
+registered at the pins (Tiree-GWI interface, Ports), so their arcs in the
+Liberty views do not pass through a macro.
+
+Figures
+-------
+
+.. include:: integration_figures.rst
