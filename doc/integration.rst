@@ -59,9 +59,10 @@ Constraints
 ^^^^^^^^^^^
 
 The project's SDC counts each port budget from the mean arrival of the
-port's clock at the block's registers, through a helper of the sign-off
-installation that picks the register nearest that mean as a reference pin.
-The chip has no such helper, so ``scripts/write_sdc.tcl`` reads the
+port's clock at the block's registers, through the procedure
+``at_mean_arrival`` of the sign-off installation, which picks the register
+nearest that mean as a reference pin. The chip does not have that
+procedure, so ``scripts/write_sdc.tcl`` reads the
 project's SDC in a timing session of the routed netlist and its parasitics,
 records every constraint that the constraint files set, and writes them in
 their order with their comments. A port delay becomes a number: the budget
