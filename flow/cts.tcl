@@ -189,10 +189,12 @@ set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
 # copies of the gates inside the units
 # The builder gave 32 capture registers behind one gate a tree five levels deep, the latest
-# branch of the whole clk_core tree, and a tap there took as long. Each clk_core gate with
-# more than gate_copy_limit loads is now copied, as the unit gates are, once for each group
-# of its registers, and every copy drives its group directly from the middle of it. Every
-# copy takes its enable from the same net and scan_en on its test enable.
+# branch of the whole clk_core tree. Each clk_core gate inside a unit is now copied, as the
+# unit gates are, once for each group of at most gate_copy_limit of its registers, and every
+# copy drives its group directly from the middle of it. Every copy takes its enable from the
+# same net and scan_en on its test enable. On the root net every copy takes a trunk chain of
+# its own, clocked at idle, so the groups there are larger (root_gate_copy_limit): with eight
+# registers to a copy the idle share rose from 9.3 to 16.2%.
 set core_nets [lmap net $drivers {$net getName}]
 set acq_gate_nets {}
 foreach gate [get_cells -hierarchical *u_icg] {
@@ -202,22 +204,23 @@ foreach gate [get_cells -hierarchical *u_icg] {
     }
     set inst [$block findInst $name]
     set net [[$inst findITerm GCLK] getNet]
-    if {[lsearch -exact $core_nets [[[$inst findITerm CLK] getNet] getName]] < 0} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $core_nets [$clock_net getName]] < 0} {
         lappend acq_gate_nets [$net getName]
         continue
     }
-    set groups [group_loads $net $gated_tap_tile $gate_copy_limit]
-    if {[llength $groups] < 2} {
+    set limit [expr {$clock_net eq $root_net ? $root_gate_copy_limit : $gate_copy_limit}]
+    if {[llength [$net getITerms]] - 1 <= $limit} {
         continue
     }
-    set index 0
-    foreach members $groups {
+    set copy_index 0
+    foreach members [group_loads $net $gated_tap_tile $limit] {
         lassign [middle $members] x y
-        if {$index == 0} {
+        if {$copy_index == 0} {
             set copy $inst
         } else {
-            set copy [odb::dbInst_create $block $gate_master ${name}_$index]
-            set copy_net [odb::dbNet_create $block ${name}_gclk_$index]
+            set copy [odb::dbInst_create $block $gate_master [$inst getName]_$copy_index]
+            set copy_net [odb::dbNet_create $block [$inst getName]_gclk_$copy_index]
             $copy_net setSigType CLOCK
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -231,7 +234,7 @@ foreach gate [get_cells -hierarchical *u_icg] {
         }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        incr index
+        incr copy_index
     }
 }
 detailed_placement
@@ -473,6 +476,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route
 
+# With the platform's wire values the global-route estimate put the long trunk stages up to
+# 0.27 ns slower than extraction of the routed layout, and the padded branches ended later
+# than the unpadded ones. The balance therefore times met3 and met4 with the values that
+# trunk-stage-1 measured on the trunk wires of a routed layout, and the platform's values
+# come back after it.
+foreach layer {met3 met4} {
+    set_layer_rc -layer $layer -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
+}
+
 set sinks [all_registers -clock [get_clocks core_tree] -clock_pins -edge_triggered]
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -global_routing
@@ -520,6 +532,7 @@ set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_tap_* c
 # registers by up to 0.3 ns, so the balanced nets are kept as they are.
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_trunk_* core_delay*}] -filter "direction==output"]]
 
+source $platform/setRC.tcl
 delete_clock [get_clocks {core_tree acq_tree}]
 unset_disable_timing [get_cells u_clocks.u_core_mux.u_select]
 

@@ -66,6 +66,7 @@ set tap_limit 60
 set gated_tap_tile {200 200}
 set gated_tap_limit 40
 set gate_copy_limit 8
+set root_gate_copy_limit 32
 set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
@@ -80,6 +81,9 @@ set delay_cells {
     sky130_fd_sc_hd__clkbuf_2 0.33
 }
 set balance_rounds 5
+# wire values of the routed trunk, kohm and pF per um
+set trunk_wire_resistance 2.40e-4
+set trunk_wire_capacitance 1.57e-4
 
 # scan
 set scan_chains_core 7

@@ -35,7 +35,7 @@ clk_core insertion at ss, monitor      3.549 ns        3.283 ns
 clk_core skew at ss                    0.340 ns        0.434 ns
 clk_acq insertion / skew at ss         2.560 / 0.101   2.736 / 0.127
 setup / hold slack, flow report        1.371 / 0.074   1.353 / 0.149
-idle / load at tt (ss)                 9.3 % (10.0)    see below
+idle / load at tt (ss)                 9.3 % (10.0)    16.2 % (17.1)
 =====================================  ==============  ==============
 
 The latest branch now carries no delay cell::
@@ -48,4 +48,10 @@ The latest branch now carries no delay cell::
     3.228  u_image1.u_cg_capture1.u_icg_2/GCLK        0.504
 
 Every figure of the clock report is within its limit at every corner in
-both modes. The change was kept.
+both modes, but the idle share of standard-cell power rose over its 15%
+target. At idle the trunk buffers took 2.53 mW against 0.81 mW in
+clock-rtl-3, in 158 buffers against 119: the gates on the root net, which
+are clocked at idle, were copied for every eight registers, and each copy
+took a trunk chain of its own. The copies behind the unit gates, the root
+buffers and the rest were kept; the copies on the root net were changed in
+clock-rtl-6.
