@@ -6,6 +6,7 @@ module tiree_gwi_tb;
     localparam int MAX_OUT = 65536;
     localparam int MAX_MARKS = 256;
     localparam int MAX_TRACES = 4096;
+    localparam int MAX_INJECT = 64;
     localparam int IMAGE_BEATS = 1537;
     localparam real ACQ_PERIOD = 25.0;
     localparam real LO_PERIOD = 40.0;
@@ -89,7 +90,7 @@ module tiree_gwi_tb;
     bit junk_mode = 1'b0;
     bit packet_open = 1'b0;
     logic [7:0] packet_type = 8'd0;
-    logic [64:0] inject_beats [0:7];
+    logic [64:0] inject_beats [0:MAX_INJECT-1];
     int inject_count = 0;
     int inject_sent = 0;
 
@@ -543,6 +544,14 @@ module tiree_gwi_tb;
                 plan_rate_flip = mark == 5 || mark == 8 || mark == 17 || mark == 20;
                 plan_window = 1'b1;
             end
+            "reset_backlog": begin
+                // null packets queued in the input FIFO ahead of a cut trace, so that the core side
+                // still has words to read when rst_acq_n is asserted
+                plan_delay = 300.0;
+                plan_inject = 31 + random_below(32);
+                plan_after = plan_inject - 6 + random_below(4);
+                plan_phase = 0.3 + 0.1 * random_below(244);
+            end
             default: ;
         endcase
     endtask
@@ -584,6 +593,13 @@ module tiree_gwi_tb;
             inject_beats[0] = {1'b0, 8'h01, 48'd0, 8'(random_below(256))} & ~65'h100;
             for (int i = 1; i < 8; i++)
                 inject_beats[i] = {1'b0, next_random(), next_random()};
+            if (test_name == "reset_backlog") begin
+                for (int i = 0; i < plan_inject - 11; i++)
+                    inject_beats[i] = {1'b1, 64'd0};
+                inject_beats[plan_inject - 11] = {1'b0, 8'h01, 48'd0, 8'(random_below(256))} & ~65'h100;
+                for (int i = plan_inject - 10; i < plan_inject; i++)
+                    inject_beats[i] = {1'b0, next_random(), next_random()};
+            end
             inject_sent = 0;
             inject_count = plan_inject;
             while (inject_sent < plan_after)
@@ -805,7 +821,7 @@ module tiree_gwi_tb;
         if (random_state == 0)
             random_state = 1;
         case_dir = {"tests/cases/", test_name, "/"};
-        monitor_mode = test_name == "monitor";
+        monitor_mode = test_name == "monitor" || test_name == "reset_backlog";
         stall_streams = test_name == "stalls";
         rate_sel = !monitor_mode;
         $display("test %s seed %0d clk_hi period %0.3f ns", test_name, seed, hi_period);
