@@ -579,24 +579,191 @@ Figure              Value     Run
 Mutation
 ^^^^^^^^
 
-The sign-off mutation check (``--only lock,design,bench,mutants``) was run
-three times with the internal checks in place, the last time on the RTL with
-the delay-and-sum's path-length sum as it now stands. That run drew 30
+The mutation check of the sign-off command runs ``tiree_gwi_tb`` alone, so a
+change counts as caught only when a run at the ports fails or hangs. It was
+run with ``--only lock,design,bench,coverage,mutants -j 2`` on two cores,
+beside other work, on commit 876af22 and again on commit 1f56cfc, which adds
+the run ``reset_backlog`` outside the sign-off runs (see below). Both runs
+drew the same changes as the mutation check of signoff-7 and gave every one
+the same verdict.
+
+=======  =====================================  =====================================  ===========================
+Draw     Caught                                 Not counted                            Survivors
+=======  =====================================  =====================================  ===========================
+all      28 of 30, 93.3 % (bar 85 %)            12 and 17 proved equivalent, 1         4, 30
+                                                (``u_warp.busy``) set aside and
+                                                redrawn without proof
+control  14 of 20, 70.0 % (bar 70 %)            none                                   90, 91, 98, 103, 106, 108
+=======  =====================================  =====================================  ===========================
+
+In both runs the bench check passed 17 of 17 items (in 51 and 50 s), the
+coverage check gave 97.5 % of lines and 96.4 % of branches, and the
+mutation check took 402 s. The control figure is at its bar, so one more survivor in the
+control draw fails the sign-off.
+
+Each survivor was applied by hand to a copy of the RTL of commit 876af22
+outside the repository, and the 11 runs were made in Verilator with the
+options of the sign-off bench check and a copy of ``tiree_gwi_tb`` that prints every change
+of ``in_ready``, ``out_valid``, ``out_last`` and ``out_data``. The records
+were compared with those of the unchanged RTL. The runs ``reset_sweep``,
+``reset_acq``, ``reset_core`` and ``stalls`` were also made with seeds 2 to
+9 for changes 90, 91, 103, 106 and 108. Every run passed with every change.
+No survivor breaks a rule that the ports can show, so no case was added for
+them. The table gives the reasons.
+
+======  =============================================  ===================================  ===========================================================================
+Number  Change                                         Result at the ports                  Why no run at the ports can show it
+======  =============================================  ===================================  ===========================================================================
+4       scan_clk inverted into the clk_core test       no change                            The change acts only with ``test_mode`` high, which the runs hold only
+        multiplexer                                                                         for the first 0.5 ns, before scan_clk first rises. In test mode scan_clk
+                                                                                            clocks both sides, every crossing between them is synchronized, and the
+                                                                                            change moves the clk_core side by half a scan_clk period against the
+                                                                                            clk_acq side. That can change only the cycle in which a handshake
+                                                                                            happens, and the interface bounds no cycle count in test mode. The RTL
+                                                                                            has no scan chains, so ``scan_out`` is constant.
+30      ``u_das.readout_seen_count[5]`` stuck at 0     ``stalls`` only: the second          The delay-and-sum of a first pair sees the readout up to 32 pixels behind
+                                                       image's status beat 525 ns later,    its position, so it waits longer and never writes early. It waits only
+                                                       images unchanged                     where it catches up with a readout, which takes back-pressure on
+                                                                                            ``out_ready`` (see below). The interface bounds the pair interval only
+                                                                                            with neither stream stalled (Tiree-GWI interface, Throughput).
+90      ``u_twiddle.p0_reading`` never reset           no change                            The twiddle reads stop while the core is held in reset, and the memory
+                                                                                            gate is open then, so the flag falls at the first clock edge in reset.
+                                                                                            That edge captures one extra word into the port 0 read register, which
+                                                                                            the next read overwrites before the forward FFT uses it. The sign-off
+                                                                                            runs start from zero, where the flag is already low.
+91      ``cfg_req`` cleared at a table load's last     no change                            ``cfg_req`` reaches only the sequencer's grant register and the parser's
+        beat instead of at the end of its copy                                              flush branch. The parser reads the grant only while a packet waits, and
+                                                                                            takes the flush branch only when it is not copying. Both happen after the
+                                                                                            copy, and the request is then low with and without the change.
+98      ``cfg_req`` not cleared when a register        ``monitor`` and ``config``: one      The next configuration packet finds its grant already computed, so it
+        write is applied                               image 75 ns (``monitor``) and one    applies one clk_core cycle sooner, on the buffer states of the cycle
+                                                       25 ns (``config``) sooner, with      before, which cannot leave the free state while the parser waits. The
+                                                       ``in_ready`` rising sooner around    interface gives no lower bound on when such a packet applies. The stale
+                                                       them; images and status beats        request stays until the next configuration packet ends, or until a flush
+                                                       unchanged                            from ``rst_acq_n`` ends it with a ``cfg_done`` that the sequencer ignores
+                                                                                            while the flush is high. The flush stays high while the reset is held,
+                                                                                            for at least five clk_core cycles at a reset of 400 ns, also when a rate
+                                                                                            change stops clk_core during it.
+103     the input FIFO written while its write side    no change                            After ``rst_core_n`` the change writes one word, at the first clk_acq
+        is flushed                                                                          edge of the flush and at the write pointer, which the same edge returns
+                                                                                            to 0. The reading side is held in reset, and the word is written again
+                                                                                            before it is read. After ``rst_acq_n`` the write side is reset at once
+                                                                                            and ``in_ready`` falls at the first clk_acq edge, so no beat is taken at
+                                                                                            the second edge and there is nothing to write at the third, where the
+                                                                                            flush begins.
+106     the inverse FFT's gate held open one cycle     no change                            The engine takes one more clock edge with ``busy`` and ``done`` low and
+        after its done                                                                      no start, at which it holds its state, and the memory gate stays open one
+                                                                                            cycle longer. Only the clock activity differs.
+108     the readout's reads not stopped by the         no change                            The readout issues for one more clk_core cycle, the first of the flush,
+        stream flush                                                                        and its phase ends at the same edge with and without the change, so the
+                                                                                            delay-and-sum sees the same state. The reads and the status beat of that
+                                                                                            cycle reach the output FIFO while its write side is still flushed.
+======  =============================================  ===================================  ===========================================================================
+
+Without back-pressure, change 30 has nothing to hold back. The readout
+reads a pixel every 25 ns, paced by the output. It starts when the
+delay-and-sum of the frame's last pair ends, about 1,550 clk_core cycles
+after that delay-and-sum started, and the delay-and-sum of the next pair
+starts at least 4,608 cycles after the same start, one inverse FFT pass. In
+full mode the next delay-and-sum therefore starts about 37 us into a
+readout of 38.4 us, at about pixel 1,480, while it is at pixel 0. It does not reach the readout before the readout ends, even with the
+count it sees 32 lower. In monitor mode it starts after the readout has
+ended. Under back-pressure the readout is slower, the delay-and-sum of a
+first pair catches up with it and waits, and the change makes it wait up
+to 32 readout beats longer (the second image of ``stalls``).
+
+The eight changes were also run through ``tiree_gwi_internal_tb``, with the
+RTL of commit 876af22 and the bench of commit 1f56cfc, in Verilator from random start values as
+``make internal-bench`` runs it. Each failed at least one run on its
+internal check, with the first failures of the tables below (see Internal
+checks). The sign-off does not run these checks.
+
+======  ===========================  =============================================  ==========================================================
+Number  Check that failed            Runs failing                                   First failure
+======  ===========================  =============================================  ==========================================================
+4       test clock multiplexers      11 of 11                                       every run at 0.001 ns, clk_core 1 where scan_clk is 0
+30      readout position             7 of 11 (all with a first pair summed          ``workload`` at 379,780.20 ns, count 1,472 where the
+                                     during a readout)                              readout was at 1,504
+90      read flags in reset          8 of 11 (not ``idle``, ``reset_acq``,          ``workload`` at 0.501 ns, flags 100 with the core reset
+                                     ``reset_sweep``)                               held
+91      configuration request        11 of 11                                       ``workload`` at 4,035.96 ns, withdrawn while the packet
+                                                                                    is still held
+98      configuration request        11 of 11                                       ``workload`` at 30,590.88 ns, still up in the cycle that
+                                                                                    ends the packet
+103     FIFO write while flushed     3 of 11 (``stalls``, ``reset_core``,           ``stalls`` at 7.771 ns, slot 0 written while the write
+                                     ``reset_sweep``)                               side is flushed, from its random start
+106     unit gates after done        11 of 11                                       ``workload`` at 155,293.56 ns, inverse FFT gate open in
+                                                                                    the cycle after done
+108     readout against flush        1 of 11 (``reset_acq``)                        ``reset_acq`` at 405,886.68 ns
+======  ===========================  =============================================  ==========================================================
+
+The unchanged RTL passed all 11 runs of the same build. The records, the
+changed copies of the RTL and the scripts that made them were kept outside
+the repository.
+
+Stream-side reset with a queued input FIFO
+""""""""""""""""""""""""""""""""""""""""""
+
+A probe made for change 103 found a miss of the design itself. With
+``rst_acq_n`` asserted in monitor mode while the input FIFO still holds
+words that the core side has not read, the beat taken at the last clk_acq
+edge before the assertion can replace one of those words. The write side
+is reset at once and takes the beat at pointer 0 on the next edge, and the
+core side keeps reading with the old write pointer until its own flush
+arrives, two clk_core edges after the assertion. When word 0 is next in
+turn, the parser takes the replacing beat in the cycle before the flush.
+Taken as a header, a data beat of a trace is almost always of an unknown
+type, so the parser counts an error, and the status beat of the open frame shows more
+errors than the packets gave. The interface loses the packet being
+received and empties both FIFOs at ``rst_acq_n`` (Tiree-GWI interface,
+Resets), and a lost packet counts no error.
+
+The run ``reset_backlog`` shows it. It runs in monitor mode, with one pair
+in the open frame, and applies 128 stream-side resets. Before each, 20 to
+51 null packets, a trace header without the first-of-frame bit and four to
+seven of its data beats are taken, so that the FIFO holds unread words, and
+the reset is asserted 0.3 to 24.6 ns after the last of them. The model sees
+none of these beats, and the status beat must show no error. On commit
+1f56cfc the run fails on both simulators (``make bench-reset_backlog`` and
+``make sim-reset_backlog``), each in about a second:
+
+::
+
+   ERROR at 640182.770 ns: image 0 status beat: got 1:00040001, expected 1:00000001
+   BENCH FAIL: 1 errors in test reset_backlog
+
+Four of the 128 resets counted an error. With 64 resets the same run
+passed, and with 160 and 200 it counted 5 and 7 errors. The same run in full
+mode, from a copy of the bench outside the repository, passed. A copy of the
+RTL, outside the repository, in which the FIFO takes no write while its
+write side is held in reset passed the run and the other 11 runs in
+Verilator. ``reset_backlog`` is kept as a listed miss. It is not among the
+sign-off runs in ``design.json`` or in ``BENCH_RUNS``, because it fails on
+the current RTL. It catches none of the eight survivors, each of which
+fails it with the same line.
+
+Earlier runs
+""""""""""""
+
+Before the clock gates were added (see Survivors of the clock gates), the
+sign-off mutation check (``--only lock,design,bench,mutants``) was run three
+times with the internal checks in place, the last time on the RTL with the
+delay-and-sum's path-length sum as it now stands. That run drew 30
 single-bit changes over all modules and 20 in control logic. The runs of
 ``tiree_gwi_tb`` caught 28 of the 30, with one proved equivalent and two set
-aside by the check's own rule, and 15 of the 20. Both are above the bars
-(85% and 70%). Seven changes survive. The internal checks catch each of
-them, but the sign-off check runs only the bench of the ports, which is
-unchanged. The two runs before, on the
-earlier RTL, caught 27 of the 30 and 15 of the 20, and kept the change of
-``u_warp.busy`` as an eighth survivor. The last run set that change aside
-without proof and drew an inverted select of ``u_inv_buf0`` in its place,
-which the ``frame`` run caught.
+aside by the check's own rule, and 15 of the 20. Both were above the bars
+(85% and 70%). Seven changes survived. The internal checks catch each of
+them, but the sign-off check runs only the bench of the ports. The two runs
+before, on the earlier RTL, caught 27 of the 30 and 15 of the 20, and kept
+the change of ``u_warp.busy`` as an eighth survivor. The last run set that
+change aside without proof and drew an inverted select of ``u_inv_buf0`` in
+its place, which the ``frame`` run caught.
 
 Before the internal checks were written, each survivor was run through the
 11 runs with every change of the stream outputs recorded, and the records
 were compared with those of the unchanged design. Further cases were tried
-where the table says so. That comparison was not repeated for this revision.
+where the table says so. The comparison was made again on commit 876af22
+for the survivors of signoff-7, as described above.
 
 ==================================  ==============================================  ==========================================================
 Signal                              Change                                          Result at the ports
