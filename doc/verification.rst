@@ -582,83 +582,96 @@ Mutation
 The mutation check of the sign-off command runs ``tiree_gwi_tb`` alone, so a
 change counts as caught only when a run at the ports fails or hangs. It was
 run with ``--only lock,design,bench,coverage,mutants -j 2`` on two cores,
-beside other work, on commit 876af22 and again on commit 1f56cfc, which adds
-the run ``reset_backlog`` outside the sign-off runs (see below). Both runs
-drew the same changes as the mutation check of signoff-7 and gave every one
-the same verdict.
+beside other work, on commit 876af22 and on commit 732a1a9. The second has
+the clk_core multiplexer with its test multiplexer merged into the select,
+and adds the run ``reset_backlog`` outside the sign-off runs (see below).
+The first drew the same changes as the mutation check of signoff-7 and gave
+every one the same verdict. The second drew the same changes as the first,
+several under new numbers, except three. A caught change of the clk_acq
+test multiplexer and one of ``u_inv_buf0`` took the places of change 4 and
+of a caught change of the old multiplexer, and a caught change of the new
+multiplexer took the place of a caught change of a sequencer gate enable.
 
-=======  =====================================  =====================================  ===========================
-Draw     Caught                                 Not counted                            Survivors
-=======  =====================================  =====================================  ===========================
-all      28 of 30, 93.3 % (bar 85 %)            12 and 17 proved equivalent, 1         4, 30
-                                                (``u_warp.busy``) set aside and
-                                                redrawn without proof
-control  14 of 20, 70.0 % (bar 70 %)            none                                   90, 91, 98, 103, 106, 108
-=======  =====================================  =====================================  ===========================
+=======  =======  ===================================  ===================================  ===========================
+Draw     Commit   Caught                               Not counted                          Survivors
+=======  =======  ===================================  ===================================  ===========================
+all      876af22  28 of 30, 93.3 % (bar 85 %)          2 proved equivalent, 1               4, 30
+                                                       (``u_warp.busy``) set aside and
+                                                       redrawn without proof
+all      732a1a9  29 of 30, 96.7 %                     the same                             29 (30 before)
+control  876af22  14 of 20, 70.0 % (bar 70 %)          none                                 90, 91, 98, 103, 106, 108
+control  732a1a9  14 of 20, 70.0 %                     none                                 90, 91, 99, 104, 107, 109
+=======  =======  ===================================  ===================================  ===========================
 
-In both runs the bench check passed 17 of 17 items (in 51 and 50 s), the
-coverage check gave 97.5 % of lines and 96.4 % of branches, and the
-mutation check took 402 s. The control figure is at its bar, so one more survivor in the
-control draw fails the sign-off.
+The bench check passed 17 of 17 items in both runs (51 and 48 s), the
+coverage check gave 97.5 % of lines and 96.4 and 96.3 % of branches, and
+the mutation check took 402 and 378 s. The control figure is at its bar in
+both, so one more survivor in the control draw fails the sign-off. The
+table below uses the numbers of the first run, and gives those of the
+second where they differ.
 
-Each survivor was applied by hand to a copy of the RTL of commit 876af22
-outside the repository, and the 11 runs were made in Verilator with the
-options of the sign-off bench check and a copy of ``tiree_gwi_tb`` that prints every change
-of ``in_ready``, ``out_valid``, ``out_last`` and ``out_data``. The records
-were compared with those of the unchanged RTL. The runs ``reset_sweep``,
-``reset_acq``, ``reset_core`` and ``stalls`` were also made with seeds 2 to
-9 for changes 90, 91, 103, 106 and 108. Every run passed with every change.
-No survivor breaks a rule that the ports can show, so no case was added for
-them. The table gives the reasons.
+Each survivor was applied by hand to a copy of the RTL outside the
+repository, first on commit 876af22 and again on commit 732a1a9 (change 4
+only on the first), and the 11 runs were made in Verilator with the options
+of the sign-off bench check and a copy of ``tiree_gwi_tb`` that prints every
+change of ``in_ready``, ``out_valid``, ``out_last`` and ``out_data``. The
+records were compared with those of the unchanged RTL. The runs
+``reset_sweep``, ``reset_acq``, ``reset_core`` and ``stalls`` were also made
+with seeds 2 to 9 for changes 90, 91, 103, 106 and 108. Every run passed
+with every change, and both RTL versions gave the same records, with and
+without the changes. No survivor breaks a rule that the ports can show, so
+no case was added for them. The table gives the reasons.
 
-======  =============================================  ===================================  ===========================================================================
-Number  Change                                         Result at the ports                  Why no run at the ports can show it
-======  =============================================  ===================================  ===========================================================================
-4       scan_clk inverted into the clk_core test       no change                            The change acts only with ``test_mode`` high, which the runs hold only
-        multiplexer                                                                         for the first 0.5 ns, before scan_clk first rises. In test mode scan_clk
-                                                                                            clocks both sides, every crossing between them is synchronized, and the
-                                                                                            change moves the clk_core side by half a scan_clk period against the
-                                                                                            clk_acq side. That can change only the cycle in which a handshake
-                                                                                            happens, and the interface bounds no cycle count in test mode. The RTL
-                                                                                            has no scan chains, so ``scan_out`` is constant.
-30      ``u_das.readout_seen_count[5]`` stuck at 0     ``stalls`` only: the second          The delay-and-sum of a first pair sees the readout up to 32 pixels behind
-                                                       image's status beat 525 ns later,    its position, so it waits longer and never writes early. It waits only
-                                                       images unchanged                     where it catches up with a readout, which takes back-pressure on
-                                                                                            ``out_ready`` (see below). The interface bounds the pair interval only
-                                                                                            with neither stream stalled (Tiree-GWI interface, Throughput).
-90      ``u_twiddle.p0_reading`` never reset           no change                            The twiddle reads stop while the core is held in reset, and the memory
-                                                                                            gate is open then, so the flag falls at the first clock edge in reset.
-                                                                                            That edge captures one extra word into the port 0 read register, which
-                                                                                            the next read overwrites before the forward FFT uses it. The sign-off
-                                                                                            runs start from zero, where the flag is already low.
-91      ``cfg_req`` cleared at a table load's last     no change                            ``cfg_req`` reaches only the sequencer's grant register and the parser's
-        beat instead of at the end of its copy                                              flush branch. The parser reads the grant only while a packet waits, and
-                                                                                            takes the flush branch only when it is not copying. Both happen after the
-                                                                                            copy, and the request is then low with and without the change.
-98      ``cfg_req`` not cleared when a register        ``monitor`` and ``config``: one      The next configuration packet finds its grant already computed, so it
-        write is applied                               image 75 ns (``monitor``) and one    applies one clk_core cycle sooner, on the buffer states of the cycle
-                                                       25 ns (``config``) sooner, with      before, which cannot leave the free state while the parser waits. The
-                                                       ``in_ready`` rising sooner around    interface gives no lower bound on when such a packet applies. The stale
-                                                       them; images and status beats        request stays until the next configuration packet ends, or until a flush
-                                                       unchanged                            from ``rst_acq_n`` ends it with a ``cfg_done`` that the sequencer ignores
-                                                                                            while the flush is high. The flush stays high while the reset is held,
-                                                                                            for at least five clk_core cycles at a reset of 400 ns, also when a rate
-                                                                                            change stops clk_core during it.
-103     the input FIFO written while its write side    no change                            After ``rst_core_n`` the change writes one word, at the first clk_acq
-        is flushed                                                                          edge of the flush and at the write pointer, which the same edge returns
-                                                                                            to 0. The reading side is held in reset, and the word is written again
-                                                                                            before it is read. After ``rst_acq_n`` the write side is reset at once
-                                                                                            and ``in_ready`` falls at the first clk_acq edge, so no beat is taken at
-                                                                                            the second edge and there is nothing to write at the third, where the
-                                                                                            flush begins.
-106     the inverse FFT's gate held open one cycle     no change                            The engine takes one more clock edge with ``busy`` and ``done`` low and
-        after its done                                                                      no start, at which it holds its state, and the memory gate stays open one
-                                                                                            cycle longer. Only the clock activity differs.
-108     the readout's reads not stopped by the         no change                            The readout issues for one more clk_core cycle, the first of the flush,
-        stream flush                                                                        and its phase ends at the same edge with and without the change, so the
-                                                                                            delay-and-sum sees the same state. The reads and the status beat of that
-                                                                                            cycle reach the output FIFO while its write side is still flushed.
-======  =============================================  ===================================  ===========================================================================
+==========  =============================================  ===================================  ===========================================================================
+Number      Change                                         Result at the ports                  Why no run at the ports can show it
+==========  =============================================  ===================================  ===========================================================================
+4           scan_clk inverted into the clk_core test       no change                            The change acts only with ``test_mode`` high, which the runs hold only
+            multiplexer                                                                         for the first 0.5 ns, before scan_clk first rises. In test mode scan_clk
+                                                                                                clocks both sides, every crossing between them is synchronized, and the
+                                                                                                change moves the clk_core side by half a scan_clk period against the
+                                                                                                clk_acq side. That can change only the cycle in which a handshake
+                                                                                                happens, and the interface bounds no cycle count in test mode. The RTL
+                                                                                                has no scan chains, so ``scan_out`` is constant. Commit 732a1a9 has no
+                                                                                                separate test multiplexer on clk_core, so the second run has no such
+                                                                                                change.
+30, 29      ``u_das.readout_seen_count[5]`` stuck at 0     ``stalls`` only: the second          The delay-and-sum of a first pair sees the readout up to 32 pixels behind
+                                                           image's status beat 525 ns later,    its position, so it waits longer and never writes early. It waits only
+                                                           images unchanged                     where it catches up with a readout, which takes back-pressure on
+                                                                                                ``out_ready`` (see below). The interface bounds the pair interval only
+                                                                                                with neither stream stalled (Tiree-GWI interface, Throughput).
+90          ``u_twiddle.p0_reading`` never reset           no change                            The twiddle reads stop while the core is held in reset, and the memory
+                                                                                                gate is open then, so the flag falls at the first clock edge in reset.
+                                                                                                That edge captures one extra word into the port 0 read register, which
+                                                                                                the next read overwrites before the forward FFT uses it. The sign-off
+                                                                                                runs start from zero, where the flag is already low.
+91          ``cfg_req`` cleared at a table load's last     no change                            ``cfg_req`` reaches only the sequencer's grant register and the parser's
+            beat instead of at the end of its copy                                              flush branch. The parser reads the grant only while a packet waits, and
+                                                                                                takes the flush branch only when it is not copying. Both happen after the
+                                                                                                copy, and the request is then low with and without the change.
+98, 99      ``cfg_req`` not cleared when a register        ``monitor`` and ``config``: one      The next configuration packet finds its grant already computed, so it
+            write is applied                               image 75 ns (``monitor``) and one    applies one clk_core cycle sooner, on the buffer states of the cycle
+                                                           25 ns (``config``) sooner, with      before, which cannot leave the free state while the parser waits. The
+                                                           ``in_ready`` rising sooner around    interface gives no lower bound on when such a packet applies. The stale
+                                                           them; images and status beats        request stays until the next configuration packet ends, or until a flush
+                                                           unchanged                            from ``rst_acq_n`` ends it with a ``cfg_done`` that the sequencer ignores
+                                                                                                while the flush is high. The flush stays high while the reset is held,
+                                                                                                for at least five clk_core cycles at a reset of 400 ns, also when a rate
+                                                                                                change stops clk_core during it.
+103, 104    the input FIFO written while its write side    no change                            After ``rst_core_n`` the change writes one word, at the first clk_acq
+            is flushed                                                                          edge of the flush and at the write pointer, which the same edge returns
+                                                                                                to 0. The reading side is held in reset, and the word is written again
+                                                                                                before it is read. After ``rst_acq_n`` the write side is reset at once
+                                                                                                and ``in_ready`` falls at the first clk_acq edge, so no beat is taken at
+                                                                                                the second edge and there is nothing to write at the third, where the
+                                                                                                flush begins.
+106, 107    the inverse FFT's gate held open one cycle     no change                            The engine takes one more clock edge with ``busy`` and ``done`` low and
+            after its done                                                                      no start, at which it holds its state, and the memory gate stays open one
+                                                                                                cycle longer. Only the clock activity differs.
+108, 109    the readout's reads not stopped by the         no change                            The readout issues for one more clk_core cycle, the first of the flush,
+            stream flush                                                                        and its phase ends at the same edge with and without the change, so the
+                                                                                                delay-and-sum sees the same state. The reads and the status beat of that
+                                                                                                cycle reach the output FIFO while its write side is still flushed.
+==========  =============================================  ===================================  ===========================================================================
 
 Without back-pressure, change 30 has nothing to hold back. The readout
 reads a pixel every 25 ns, paced by the output. It starts when the
@@ -666,38 +679,40 @@ delay-and-sum of the frame's last pair ends, about 1,550 clk_core cycles
 after that delay-and-sum started, and the delay-and-sum of the next pair
 starts at least 4,608 cycles after the same start, one inverse FFT pass. In
 full mode the next delay-and-sum therefore starts about 37 us into a
-readout of 38.4 us, at about pixel 1,480, while it is at pixel 0. It does not reach the readout before the readout ends, even with the
-count it sees 32 lower. In monitor mode it starts after the readout has
+readout of 38.4 us, at about pixel 1,480, while it is at pixel 0. It does
+not reach the readout before the readout ends, even with the count it sees
+32 lower. In monitor mode it starts after the readout has
 ended. Under back-pressure the readout is slower, the delay-and-sum of a
 first pair catches up with it and waits, and the change makes it wait up
 to 32 readout beats longer (the second image of ``stalls``).
 
-The eight changes were also run through ``tiree_gwi_internal_tb``, with the
-RTL of commit 876af22 and the bench of commit 1f56cfc, in Verilator from random start values as
+The changes were also run through ``tiree_gwi_internal_tb`` on the RTL of
+commit 876af22 and again on that of 732a1a9 (change 4 only on the first),
+with the bench of 732a1a9, in Verilator from random start values as
 ``make internal-bench`` runs it. Each failed at least one run on its
-internal check, with the first failures of the tables below (see Internal
-checks). The sign-off does not run these checks.
+internal check, with the same runs and first failures on both (see
+Internal checks). The sign-off does not run these checks.
 
-======  ===========================  =============================================  ==========================================================
-Number  Check that failed            Runs failing                                   First failure
-======  ===========================  =============================================  ==========================================================
-4       test clock multiplexers      11 of 11                                       every run at 0.001 ns, clk_core 1 where scan_clk is 0
-30      readout position             7 of 11 (all with a first pair summed          ``workload`` at 379,780.20 ns, count 1,472 where the
-                                     during a readout)                              readout was at 1,504
-90      read flags in reset          8 of 11 (not ``idle``, ``reset_acq``,          ``workload`` at 0.501 ns, flags 100 with the core reset
-                                     ``reset_sweep``)                               held
-91      configuration request        11 of 11                                       ``workload`` at 4,035.96 ns, withdrawn while the packet
-                                                                                    is still held
-98      configuration request        11 of 11                                       ``workload`` at 30,590.88 ns, still up in the cycle that
-                                                                                    ends the packet
-103     FIFO write while flushed     3 of 11 (``stalls``, ``reset_core``,           ``stalls`` at 7.771 ns, slot 0 written while the write
-                                     ``reset_sweep``)                               side is flushed, from its random start
-106     unit gates after done        11 of 11                                       ``workload`` at 155,293.56 ns, inverse FFT gate open in
-                                                                                    the cycle after done
-108     readout against flush        1 of 11 (``reset_acq``)                        ``reset_acq`` at 405,886.68 ns
-======  ===========================  =============================================  ==========================================================
+==========  ===========================  =============================================  ==========================================================
+Number      Check that failed            Runs failing                                   First failure
+==========  ===========================  =============================================  ==========================================================
+4           test clock multiplexers      11 of 11                                       every run at 0.001 ns, clk_core 1 where scan_clk is 0
+30, 29      readout position             7 of 11 (all with a first pair summed          ``workload`` at 379,780.20 ns, count 1,472 where the
+                                         during a readout)                              readout was at 1,504
+90          read flags in reset          8 of 11 (not ``idle``, ``reset_acq``,          ``workload`` at 0.501 ns, flags 100 with the core reset
+                                         ``reset_sweep``)                               held
+91          configuration request        11 of 11                                       ``workload`` at 4,035.96 ns, withdrawn while the packet
+                                                                                        is still held
+98, 99      configuration request        11 of 11                                       ``workload`` at 30,590.88 ns, still up in the cycle that
+                                                                                        ends the packet
+103, 104    FIFO write while flushed     3 of 11 (``stalls``, ``reset_core``,           ``stalls`` at 7.771 ns, slot 0 written while the write
+                                         ``reset_sweep``)                               side is flushed, from its random start
+106, 107    unit gates after done        11 of 11                                       ``workload`` at 155,293.56 ns, inverse FFT gate open in
+                                                                                        the cycle after done
+108, 109    readout against flush        1 of 11 (``reset_acq``)                        ``reset_acq`` at 405,886.68 ns
+==========  ===========================  =============================================  ==========================================================
 
-The unchanged RTL passed all 11 runs of the same build. The records, the
+The unchanged RTL passed all 11 runs of the same builds. The records, the
 changed copies of the RTL and the scripts that made them were kept outside
 the repository.
 
@@ -707,16 +722,16 @@ Stream-side reset with a queued input FIFO
 A probe made for change 103 found a miss of the design itself. With
 ``rst_acq_n`` asserted in monitor mode while the input FIFO still holds
 words that the core side has not read, the beat taken at the last clk_acq
-edge before the assertion can replace one of those words. The write side
-is reset at once and takes the beat at pointer 0 on the next edge, and the
-core side keeps reading with the old write pointer until its own flush
-arrives, two clk_core edges after the assertion. When word 0 is next in
-turn, the parser takes the replacing beat in the cycle before the flush.
-Taken as a header, a data beat of a trace is almost always of an unknown
-type, so the parser counts an error, and the status beat of the open frame shows more
-errors than the packets gave. The interface loses the packet being
-received and empties both FIFOs at ``rst_acq_n`` (Tiree-GWI interface,
-Resets), and a lost packet counts no error.
+edge before the assertion can replace one of those words. The write side is
+reset at once and takes the beat at pointer 0 on the next edge, and the core
+side keeps reading with the old write pointer until its own flush arrives,
+two clk_core edges after the assertion. When word 0 is next in turn, the
+parser takes the replacing beat in the cycle before the flush. Taken as a
+header, a data beat of a trace is almost always of an unknown type, so the
+parser counts an error, and the status beat of the open frame shows more
+errors than the packets gave. The interface loses the packet being received
+and empties both FIFOs at ``rst_acq_n`` (Tiree-GWI interface, Resets), and a
+lost packet counts no error.
 
 The run ``reset_backlog`` shows it. It runs in monitor mode, with one pair
 in the open frame, and applies 128 stream-side resets. Before each, 20 to
@@ -724,7 +739,7 @@ in the open frame, and applies 128 stream-side resets. Before each, 20 to
 seven of its data beats are taken, so that the FIFO holds unread words, and
 the reset is asserted 0.3 to 24.6 ns after the last of them. The model sees
 none of these beats, and the status beat must show no error. On commit
-1f56cfc the run fails on both simulators (``make bench-reset_backlog`` and
+732a1a9 the run fails on both simulators (``make bench-reset_backlog`` and
 ``make sim-reset_backlog``), each in about a second:
 
 ::
@@ -739,8 +754,8 @@ RTL, outside the repository, in which the FIFO takes no write while its
 write side is held in reset passed the run and the other 11 runs in
 Verilator. ``reset_backlog`` is kept as a listed miss. It is not among the
 sign-off runs in ``design.json`` or in ``BENCH_RUNS``, because it fails on
-the current RTL. It catches none of the eight survivors, each of which
-fails it with the same line.
+the current RTL. It catches none of the survivors, each of which fails it
+with the same line.
 
 Earlier runs
 """"""""""""
@@ -762,8 +777,8 @@ its place, which the ``frame`` run caught.
 Before the internal checks were written, each survivor was run through the
 11 runs with every change of the stream outputs recorded, and the records
 were compared with those of the unchanged design. Further cases were tried
-where the table says so. The comparison was made again on commit 876af22
-for the survivors of signoff-7, as described above.
+where the table says so. The comparison was made again on commits 876af22
+and 732a1a9 for the survivors of signoff-7, as described above.
 
 ==================================  ==============================================  ==========================================================
 Signal                              Change                                          Result at the ports
