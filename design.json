@@ -83,7 +83,8 @@
       "+test=idle",
       "+test=reset_core",
       "+test=reset_acq",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_backlog"
     ]
   },
   "spec": "doc/specification.rst",

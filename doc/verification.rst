@@ -584,7 +584,8 @@ change counts as caught only when a run at the ports fails or hangs. It was
 run with ``--only lock,design,bench,coverage,mutants -j 2`` on two cores,
 beside other work, on commit 876af22 and on commit 732a1a9. The second has
 the clk_core multiplexer with its test multiplexer merged into the select,
-and adds the run ``reset_backlog`` outside the sign-off runs (see below).
+and adds the run ``reset_backlog``, which found a miss of the design (see
+below).
 The first drew the same changes as the mutation check of signoff-7 and gave
 every one the same verdict. The second drew the same changes as the first,
 several under new numbers, except three. A caught change of the clk_acq
@@ -752,10 +753,11 @@ passed, and with 160 and 200 it counted 5 and 7 errors. The same run in full
 mode, from a copy of the bench outside the repository, passed. A copy of the
 RTL, outside the repository, in which the FIFO takes no write while its
 write side is held in reset passed the run and the other 11 runs in
-Verilator. ``reset_backlog`` is kept as a listed miss. It is not among the
-sign-off runs in ``design.json`` or in ``BENCH_RUNS``, because it fails on
-the current RTL. It catches none of the survivors, each of which fails it
-with the same line.
+Verilator. The RTL now takes no write into a FIFO while its write side is
+held in reset (``rtl/fifo_async.sv``), and ``reset_backlog`` is among the
+sign-off runs in ``design.json`` and in ``BENCH_RUNS``. On the fixed RTL it
+passes in Verilator, and the sign-off bench check of the closing run lists
+it with the other runs.
 
 Earlier runs
 """"""""""""

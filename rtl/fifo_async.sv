@@ -40,7 +40,10 @@ module fifo_async #(
     logic [POINTER_WIDTH-1:0] read_pointer_seen;
 
     // write side
-    assign write = wr_en & ~wr_flush;
+    // The pointer returns to word 0 as soon as the write side's reset is asserted, while the
+    // read side still holds the old pointer for two edges of its clock, so no word is written
+    // during the reset.
+    assign write = wr_en & ~wr_flush & wr_rst_n;
     assign write_next = write_pointer + 1'b1;
 
     for (genvar word = 0; word < DEPTH; word++) begin : g_word
