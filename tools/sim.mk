@@ -12,7 +12,7 @@ BENCH_SOURCES = tb/tiree_gwi_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
 RATE_SOURCES = tests/rate_switch/tiree_gwi_rate_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
 INTERNAL_SOURCES = tb/tiree_gwi_internal_tb.sv $(BENCH_SOURCES)
 
-BENCH_RUNS = workload frame monitor rate_switch config stalls malformed idle reset_core reset_acq reset_sweep
+BENCH_RUNS = workload frame monitor rate_switch config stalls malformed idle reset_core reset_acq reset_sweep reset_backlog
 RUN_ARGS_stalls = +seed=1
 
 # a run passes when the simulator exits with 0 and its last line, past the simulator's own trailer
