@@ -55,3 +55,57 @@ Checked and found sound: the steady-state schedule from empty, the FFT
 needing no stall between stages, the word formats, 24-bit accumulation, the
 area and outline, pin counts, the per-stage logic budget, the SRAM read
 budget, the root gate enable slack and the single rate change.
+
+clk_core multiplexer
+--------------------
+
+The clk_core multiplexer was changed to shorten the clock's source path: NAND
+gates in place of the latch-based gates, the OR and the test multiplexer.
+The change was reviewed in the same way, by working the rate-change cases
+through it in swept four-state simulations of the RTL with the kit's cell
+models (reversals against both clocks, rate_sel glitches from 20 ps to
+160 ns, resets during changes, 720 power-on runs from random or unknown
+register states with clk_hi running or stopped, test_mode changes) and in
+timing sessions of hand netlists at the slow and fast corners. M1 to M10 are
+its findings.
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+M1      a reset in full mode while      serious   the reset clears the full side's token at once, so its      clock unit testbench, resets swept over the
+        clk_hi is high cuts that high             enable falls at the next falling edge of clk_hi; an         clk_hi phase in full mode and over the time
+        phase, down to 1 ps, below the            asynchronous clear two clk_lo edges later serves a clk_hi   after a change
+        memories' 0.978 ns pulse width            stopped high
+M2      the specification's text on     minor     text rewritten for the reset, the memories and the          none (text)
+        the reset named the wrong                 stopped clk_hi
+        reason and claimed that every
+        register is reset
+M3      the nand3 select cannot drive   serious   root buffers after the select, except the two farthest      own clock report, clock-rtl-4 and signoff-8
+        the root loads within the                 root gates; the slew limit holds on every clock net
+        0.5 ns slew limit
+M4      a test_mode change with the     minor     test_mode static and glitch-free, changed only while        clock unit testbench, test_mode changes at
+        functional clocks running cuts            scan_clk is low, with the functional clocks stopped low     swept offsets with scan_clk running
+        or starts a phase                         or the loss of state accepted; resets held across a
+                                                  return to operation; the multiplexer's own resets ignore
+                                                  test_mode
+M5      none: the timer's inferred      none      the constraints set case analysis only on the other         sign-off timing, gated-clock checks in full
+        gating checks time the enable             side's gate output and disable no gate                      and monitor mode
+        against both clock edges
+M6      none: hold of the enable at     none      none                                                        sign-off timing at ff_n40C_1v95
+        the gate at the fast corner
+M7      the NAND stages lengthen the    minor     the 6.06 ns bound stated at the source edges, the duty      none (text)
+        high phase by 0.17 ns                     cycle of the sources stated
+M8      six changes of the              minor     the testbench measures switch times at clk_core, attributes  clock unit testbench mutants
+        multiplexer survived the                  every clk_core edge to its source and starts from random
+        clock unit testbench                      register states with clk_hi held high
+M9      the specification's switch      minor     the figures restated with the synchronizer cycle that a     own rate-change testbench, run rate-change-1
+        times were low (156 ns                    near edge can cost
+        measured)
+M10     the flow's edits for the new    none      layouts built with them                                     clock-rtl-2 to clock-rtl-6, signoff-8
+        cells had not been run
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound: reversals at every offset against both clocks,
+glitches on rate_sel at either side, single changes, a reset released
+during a change, monitor mode with clk_hi stopped high or low and restarted
+just before rate_sel rises, and power-on from any register state.
