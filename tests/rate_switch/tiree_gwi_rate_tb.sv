@@ -8,8 +8,10 @@ module tiree_gwi_rate_tb;
     localparam real ACQ_PERIOD = 25.0;
     localparam real SCAN_PERIOD = 50.0;
     localparam real SWITCH_LIMIT_NS = 200.0;
-    localparam real REVERSAL_LIMIT_NS = 400.0;
-    localparam int CHANGES = 48;
+    // A reversal that only one side's synchronizer sees sends the token round once more, and
+    // from monitor to full and back the first clk_lo phase comes just under 200 ns after it.
+    localparam real REVERSAL_LIMIT_NS = 200.0;
+    localparam int OFFSETS = 24;
     localparam real STALL_LIMIT_NS = 2500000.0;
 
     logic clk_hi = 1'b0;
@@ -81,16 +83,25 @@ module tiree_gwi_rate_tb;
     real min_low = 1.0e9;
     real min_high_at = 0.0;
     real min_low_at = 0.0;
-    real change_time = 0.0;
-    bit change_pending = 1'b0;
-    bit change_reversed = 1'b0;
-    int changes = 0;
-    int switches = 0;
-    int reversals = 0;
-    real worst_switch = 0.0;
-    real worst_reversal = 0.0;
     int core_edges_hi = 0;
     int core_edges_lo = 0;
+
+    // the change in progress
+    int changes = 0;
+    bit changes_done = 1'b0;
+    real change_time = 0.0;
+    bit event_reversed = 1'b0;
+    bit event_to_full = 1'b0;
+    real event_offset = 0.0;
+    real event_gap = 0.0;
+    real event_min_phase = 1.0e9;
+    bit complete = 1'b0;
+    real completion = 0.0;
+
+    // longest hand-over and narrowest phase by kind and target: index reversed * 2 + to_full
+    real worst_switch [0:3] = '{0.0, 0.0, 0.0, 0.0};
+    real narrowest [0:3] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+    int completed [0:3] = '{0, 0, 0, 0};
 
     task automatic finish_run();
         if (finished)
@@ -196,6 +207,8 @@ module tiree_gwi_rate_tb;
                 min_low = $realtime - core_fall;
                 min_low_at = $realtime;
             end
+            if (core_fall >= 0.0 && $realtime - core_fall < event_min_phase)
+                event_min_phase = $realtime - core_fall;
             // an edge shared by both sources says nothing about the source
             if ($realtime == hi_rise && $realtime != lo_rise) begin
                 core_edges_hi++;
@@ -215,59 +228,117 @@ module tiree_gwi_rate_tb;
             min_high = $realtime - core_rise;
             min_high_at = $realtime;
         end
+        if (measuring && core_rise >= 0.0 && $realtime - core_rise < event_min_phase)
+            event_min_phase = $realtime - core_rise;
         core_fall = $realtime;
     end
 
+    // An edge of the deselected source undoes a hand-over, and after a plain change it is an error.
     task automatic source_edge(input bit from_hi);
-        real elapsed;
-        elapsed = $realtime - change_time;
-        if (change_pending && from_hi == rate_sel) begin
-            change_pending = 1'b0;
-            if (change_reversed) begin
-                reversals++;
-                if (elapsed > worst_reversal)
-                    worst_reversal = elapsed;
-                if (elapsed > REVERSAL_LIMIT_NS)
-                    fail($sformatf("hand-over after an early reversal took %0.3f ns", elapsed));
-            end else begin
-                switches++;
-                if (elapsed > worst_switch)
-                    worst_switch = elapsed;
-                if (elapsed > SWITCH_LIMIT_NS)
-                    fail($sformatf("rate change took %0.3f ns", elapsed));
-            end
-        end else if (!change_pending && from_hi != rate_sel) begin
+        if (changes == 0 || from_hi == rate_sel)
+            return;
+        if (complete && !event_reversed)
             fail("clk_core edge from the deselected source after the change completed");
+        complete = 1'b0;
+    endtask
+
+    // A hand-over is complete from the rising edge of the selected source after which every
+    // rising edge of that source reaches clk_core.
+    task automatic selected_rose();
+        real now;
+        now = $realtime;
+        #0.001;
+        if (!measuring || changes == 0)
+            return;
+        if (core_rise != now)
+            complete = 1'b0;
+        else if (!complete) begin
+            complete = 1'b1;
+            completion = now;
         end
     endtask
 
-    task automatic change_rate(input bit reversed);
-        if (change_pending && !reversed)
-            fail("a rate change began before the previous one completed");
+    always @(posedge clk_hi) if (rate_sel) selected_rose();
+    always @(posedge clk_lo) if (!rate_sel) selected_rose();
+
+    function automatic string change_name(input bit reversed, input bit to_full);
+        if (reversed && to_full)
+            return "reversal full_monitor_full";
+        if (reversed)
+            return "reversal monitor_full_monitor";
+        if (to_full)
+            return "plain monitor_to_full";
+        return "plain full_to_monitor";
+    endfunction
+
+    // one CHANGE line for each change, read by report.py
+    task automatic close_change();
+        int group;
+        real taken;
+        real limit;
+        if (changes == 0)
+            return;
+        group = event_reversed * 2 + event_to_full;
+        limit = event_reversed ? REVERSAL_LIMIT_NS : SWITCH_LIMIT_NS;
+        taken = complete ? completion - change_time : -1.0;
+        $display("CHANGE %0d %s offset_ns %0.3f gap_ns %0.3f switch_ns %0.3f min_phase_ns %0.3f", changes,
+                 change_name(event_reversed, event_to_full), event_offset, event_gap, taken, event_min_phase);
+        if (!complete)
+            fail($sformatf("change %0d at %0.3f ns: clk_core never ran from the selected source alone", changes, change_time));
+        else if (taken > limit)
+            fail($sformatf("change %0d at %0.3f ns took %0.3f ns", changes, change_time, taken));
+        if (taken > worst_switch[group])
+            worst_switch[group] = taken;
+        if (event_min_phase < narrowest[group])
+            narrowest[group] = event_min_phase;
+        if (complete)
+            completed[group]++;
+    endtask
+
+    task automatic change_rate(input real offset);
+        close_change();
         rate_sel = ~rate_sel;
         change_time = $realtime;
-        change_pending = 1'b1;
-        change_reversed = reversed;
+        event_reversed = 1'b0;
+        event_to_full = rate_sel;
+        event_offset = offset;
+        event_gap = 0.0;
+        event_min_phase = 1.0e9;
+        complete = 1'b0;
         changes++;
     endtask
 
-    // rate changes at offsets swept over a clk_lo period
-    // every fourth change is reversed after a swept gap shorter than the 200 ns hold
+    // the change is measured from the reversal, its phases from the first change
+    task automatic reverse_rate(input real gap);
+        rate_sel = ~rate_sel;
+        change_time = $realtime;
+        event_reversed = 1'b1;
+        event_to_full = rate_sel;
+        event_gap = gap;
+        complete = 1'b0;
+    endtask
+
+    // Every offset against clk_lo is swept in both directions, and a reversal after a swept gap
+    // shorter than the 200 ns hold follows each pair, from monitor and from full in turn.
     task automatic run_rate_changes();
         real offset;
         real gap;
-        for (int change = 0; change < CHANGES && !finished; change++) begin
-            @(posedge clk_lo);
-            offset = 0.13 + (LO_PERIOD / 24.0) * (change % 24);
-            #(offset);
-            change_rate(1'b0);
-            if (change % 4 == 3) begin
-                gap = 4.0 + 15.0 * ((change / 4) % 12);
-                #(gap);
-                change_rate(1'b1);
+        for (int step = 0; step < OFFSETS && !finished; step++) begin
+            offset = 0.13 + (LO_PERIOD / OFFSETS) * step;
+            gap = 4.0 + 15.0 * (step / 2);
+            for (int part = 0; part < 3; part++) begin
+                @(posedge clk_lo);
+                #(offset);
+                change_rate(offset);
+                if (part == 1 + step % 2) begin
+                    #(gap);
+                    reverse_rate(gap);
+                end
+                #(rate_sel ? 6000.0 : 14000.0);
             end
-            #(rate_sel ? 6000.0 : 14000.0);
         end
+        close_change();
+        changes_done = 1'b1;
     endtask
 
     initial begin
@@ -313,21 +384,26 @@ module tiree_gwi_rate_tb;
             run_rate_changes();
         join_none
 
-        wait (changes >= CHANGES && in_index >= in_total && out_index >= out_total);
+        wait (changes_done && in_index >= in_total && out_index >= out_total);
         #1000.0;
         phase_limit = hi_period / 2.0 < 6.06 ? hi_period / 2.0 : 6.06;
-        $display("%0d rate changes (%0d clean, %0d after early reversals), clk_core edges %0d from clk_hi, %0d from clk_lo",
-                 changes, switches, reversals, core_edges_hi, core_edges_lo);
+        $display("%0d rate changes (%0d plain, %0d reversed), clk_core edges %0d from clk_hi, %0d from clk_lo", changes,
+                 completed[0] + completed[1], completed[2] + completed[3], core_edges_hi, core_edges_lo);
         $display("narrowest high phase %0.3f ns at %0.3f ns, narrowest low phase %0.3f ns at %0.3f ns", min_high,
                  min_high_at, min_low, min_low_at);
-        $display("FIGURE switch_ns %0.1f", worst_switch);
-        $display("FIGURE reversal_switch_ns %0.1f", worst_reversal);
+        $display("FIGURE switch_ns %0.1f", worst_switch[0] > worst_switch[1] ? worst_switch[0] : worst_switch[1]);
+        $display("FIGURE reversal_switch_ns %0.1f", worst_switch[2] > worst_switch[3] ? worst_switch[2] : worst_switch[3]);
         $display("FIGURE min_phase_ns %0.3f", min_high < min_low ? min_high : min_low);
+        for (int group = 0; group < 4; group++) begin
+            $display("FIGURE %s switch_ns %0.1f", change_name(group / 2, group % 2), worst_switch[group]);
+            $display("FIGURE %s min_phase_ns %0.3f", change_name(group / 2, group % 2), narrowest[group]);
+        end
         // data errors do not stop the run, so the clock figures are always printed
         if (data_errors > 0)
             fail($sformatf("%0d output beats differ from the expected images", data_errors));
-        if (switches < CHANGES / 2)
-            fail($sformatf("only %0d clean rate changes completed", switches));
+        if (completed[0] + completed[1] != 2 * OFFSETS || completed[2] + completed[3] != OFFSETS)
+            fail($sformatf("%0d plain and %0d reversed changes completed, expected %0d and %0d", completed[0] + completed[1],
+                           completed[2] + completed[3], 2 * OFFSETS, OFFSETS));
         if (min_high < phase_limit - 0.001 || min_low < phase_limit - 0.001)
             fail("a clk_core phase is shorter than a clk_hi phase");
         finish_run();
