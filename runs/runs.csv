@@ -31,3 +31,4 @@ signoff-6,2026-12-23,5296270,10_eco,1.101,0.000,0.105,,0,264412,23788,"make sign
 signoff-7,2026-12-23,776df2e,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks with lock; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; figures recorded in runs/signoff.csv"
 clock-rtl-1,2026-12-23,776df2e (work tree),9_final,0.480,0.000,0.081,,not run,,,"buf_16 splitters after the test multiplexer and root gates copied per two chains; clk_core insertion 4.236 ns and skew 0.375 ns at ss (was 4.258 and 0.431); not kept"
 trunk-stage-1,2026-12-23,876af22 (work tree),scratch,,,,,0,,,"straight buf_16, clkbuf_16, buf_12 and clkbuf_8 chains at ss with the late derates; buf_16 on the block's trunk wire values (0.240 ohm/um, 0.157 fF/um): 0.458 ns/mm at 0.282 ns slew every 1000 um, 0.399 ns/mm at 0.402 ns every 1500 um; 3000 um in two stages 1.20 ns against 1.37 in three; double-width rule no gain; 39 of 66 first trunk stages of signoff-7 detour onto met2; router's count 0 on the chains"
+rate-change-1,2026-12-23,d622bc8,rtl,,,,,not run,,,"rate-change bench and clock unit testbench on the multiplexer of 719eba0; plain changes up to 155.9 ns and reversals up to 199.2 ns (unit testbench 199.8 ns) against 200 ns; narrowest clk_core phase 6.060 ns; 310 resets, 160 test_mode changes and 8 power-on seeds in the unit testbench; 18 of 18 mutants caught, 1 equivalent passes"
