@@ -17,7 +17,7 @@ POWER_CASES = $(wildcard tests/cases/idle/* tests/cases/workload/*)
 POWER_WINDOW_idle = idle
 POWER_WINDOW_workload = steady
 
-.PHONY: power-ratio
+.PHONY: power-ratio power-doc power-bad-input
 
 # poppy's own closing lines start with "poppy: "
 $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/%.vcd: $(POWER_SOURCES) $(POWER_CASES) tests/power/run.sh
@@ -26,7 +26,25 @@ $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/%.vcd: $(POW
 	    --top tiree_gwi_tb --top activity_dump --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
 	    --cache $(POWER_BUILD)/cache $(POWER_SOURCES) +test=$* +period_ns=$(POWER_PERIOD)
 
-power-ratio: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd scripts/power_ratio.tcl
-	MACRO_VIEWS=$(MACRO_VIEWS) taskset -c $(POWER_CPUS) tclsh scripts/power_ratio.tcl $(POWER_NETLIST) \
-	    $(POWER_RESULTS)/$(POWER_STAGE) $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd tiree_gwi_tb/dut \
-	    $(POWER_BUILD)/power_ratio.rpt
+POWER_DEF = $(POWER_RESULTS)/$(POWER_STAGE).def
+POWER_LIMITS = signoff/tiree_gwi.limits.toml
+POWER_VIEWS = $(foreach m,$(SRAM_MACROS),$(MACRO_VIEWS)/$(m).lib $(MACRO_VIEWS)/$(m).lef)
+POWER_RATIO = taskset -c $(POWER_CPUS) tclsh scripts/power_ratio.tcl $(POWER_NETLIST) \
+	$(POWER_RESULTS)/$(POWER_STAGE) $(POWER_DEF) $(POWER_LIMITS) tiree_gwi_tb/dut
+
+# figures in $(POWER_BUILD)/power_figures.txt, one line each, and the summary in power_ratio.rpt
+power-ratio: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd scripts/power_ratio.tcl $(POWER_VIEWS)
+	MACRO_VIEWS=$(MACRO_VIEWS) $(POWER_RATIO) $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd $(POWER_BUILD)
+
+# The document's tables are written from the figures even when the ratio is over its limit,
+# but never from the figures of an earlier run. POWER_RUN names the run record.
+power-doc:
+	@test -n "$(POWER_RUN)" || { echo "power-doc: name the run record with POWER_RUN=NAME"; exit 1; }
+	rm -f $(POWER_BUILD)/power_figures.txt
+	$(MAKE) --no-print-directory power-ratio || test -f $(POWER_BUILD)/power_figures.txt
+	python3 scripts/power_tables.py $(POWER_BUILD)/power_figures.txt doc/power_figures.rst --run $(POWER_RUN) \
+	    --command "make power-doc POWER_STAGE=$(POWER_STAGE) POWER_RUN=$(POWER_RUN)"
+
+# the ratio must refuse activity files that leave out units
+power-bad-input: $(POWER_BUILD)/idle.vcd scripts/power_ratio.tcl $(POWER_VIEWS)
+	MACRO_VIEWS=$(MACRO_VIEWS) sh tests/power/bad_input.sh $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/bad_input $(POWER_RATIO)
