@@ -30,3 +30,4 @@ signoff-5,2026-12-23,bd7c86b,10_eco,0.742,0.000,0.102,,0,265964,23946,"make sign
 signoff-6,2026-12-23,5296270,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; mutants 93.3 % and 70.0 % in control logic"
 signoff-7,2026-12-23,776df2e,10_eco,1.101,0.000,0.105,,0,264412,23788,"make signoff: SIGNOFF PASS, 29 checks with lock; idle/load 10.5 %; clk_core insertion 4.258 ns and skew 0.431 ns at ss; figures recorded in runs/signoff.csv"
 clock-rtl-1,2026-12-23,776df2e (work tree),9_final,0.480,0.000,0.081,,not run,,,"buf_16 splitters after the test multiplexer and root gates copied per two chains; clk_core insertion 4.236 ns and skew 0.375 ns at ss (was 4.258 and 0.431); not kept"
+power-report-1,2026-12-23,a62ed25,10_eco,,,,,not run,,23788,"make power-doc on the layout of a build of 876af22: standard cells at tt idle 2.860 mW and load 27.356 mW, idle/load 10.5 % against 15 % (ss 11.2 %); clock network 2.857 and 17.678 mW with register clock pins estimated; macros 0.169 and 16.075 mW by typical views; VDD 3.029 and 43.431 mW; sign-off power and ir passed (94.739 mW, 0.040 %); thinned activity refused"
