@@ -32,3 +32,4 @@ signoff-7,2026-12-23,776df2e,10_eco,1.101,0.000,0.105,,0,264412,23788,"make sign
 clock-rtl-1,2026-12-23,776df2e (work tree),9_final,0.480,0.000,0.081,,not run,,,"buf_16 splitters after the test multiplexer and root gates copied per two chains; clk_core insertion 4.236 ns and skew 0.375 ns at ss (was 4.258 and 0.431); not kept"
 trunk-stage-1,2026-12-23,876af22 (work tree),scratch,,,,,0,,,"straight buf_16, clkbuf_16, buf_12 and clkbuf_8 chains at ss with the late derates; buf_16 on the block's trunk wire values (0.240 ohm/um, 0.157 fF/um): 0.458 ns/mm at 0.282 ns slew every 1000 um, 0.399 ns/mm at 0.402 ns every 1500 um; 3000 um in two stages 1.20 ns against 1.37 in three; double-width rule no gain; 39 of 66 first trunk stages of signoff-7 detour onto met2; router's count 0 on the chains"
 rate-change-1,2026-12-23,d622bc8,rtl,,,,,not run,,,"rate-change bench and clock unit testbench on the multiplexer of 719eba0; plain changes up to 155.9 ns and reversals up to 199.2 ns (unit testbench 199.8 ns) against 200 ns; narrowest clk_core phase 6.060 ns; 310 resets, 160 test_mode changes and 8 power-on seeds in the unit testbench; 18 of 18 mutants caught, 1 equivalent passes"
+power-report-1,2026-12-23,a62ed25,10_eco,,,,,not run,,23788,"make power-doc on the layout of a build of 876af22: standard cells at tt idle 2.860 mW and load 27.356 mW, idle/load 10.5 % against 15 % (ss 11.2 %); clock network 2.857 and 17.678 mW with register clock pins estimated; macros 0.169 and 16.075 mW by typical views; VDD 3.029 and 43.431 mW; sign-off power and ir passed (94.739 mW, 0.040 %); thinned activity refused"
