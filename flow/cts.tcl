@@ -190,13 +190,16 @@ set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 # copies of the gates inside the units
 # The builder gave 32 capture registers behind one gate a tree five levels deep, the latest
 # branch of the whole clk_core tree. Each clk_core gate inside a unit is now copied, as the
-# unit gates are, once for each group of at most gate_copy_limit of its registers, and every
-# copy drives its group directly from the middle of it. Every copy takes its enable from the
-# same net and scan_en on its test enable. On the root net every copy takes a trunk chain of
-# its own, clocked at idle, so the groups there are larger (root_gate_copy_limit): with eight
+# unit gates are, once for each group of its registers, and every copy takes its enable from
+# the same net and scan_en on its test enable. Behind a unit gate each copy drives a group of
+# at most gate_copy_limit registers in a gate_copy_tile directly from the middle of it, which
+# keeps the clock pins within the sign-off's 150 ps slew at the typical corner. On the root
+# net every copy takes a trunk chain of its own, clocked at idle, so the groups there are
+# larger (root_gate_copy_limit) and each copy drives them through a tap beside it: with eight
 # registers to a copy the idle share rose from 9.3 to 16.2%.
 set core_nets [lmap net $drivers {$net getName}]
 set acq_gate_nets {}
+set index 0
 foreach gate [get_cells -hierarchical *u_icg] {
     set name [get_full_name $gate]
     if {[string match u_cg_*.u_icg $name]} {
@@ -209,15 +212,20 @@ foreach gate [get_cells -hierarchical *u_icg] {
         lappend acq_gate_nets [$net getName]
         continue
     }
-    set limit [expr {$clock_net eq $root_net ? $root_gate_copy_limit : $gate_copy_limit}]
-    if {[llength [$net getITerms]] - 1 <= $limit} {
+    if {[llength [$net getITerms]] - 1 <= $gate_copy_limit} {
         continue
     }
+    if {$clock_net eq $root_net} {
+        set groups [group_loads $net $gated_tap_tile $root_gate_copy_limit]
+    } else {
+        set groups [group_loads $net $gate_copy_tile $gate_copy_limit]
+    }
     set copy_index 0
-    foreach members [group_loads $net $gated_tap_tile $limit] {
+    foreach members $groups {
         lassign [middle $members] x y
         if {$copy_index == 0} {
             set copy $inst
+            set copy_net $net
         } else {
             set copy [odb::dbInst_create $block $gate_master [$inst getName]_$copy_index]
             set copy_net [odb::dbNet_create $block [$inst getName]_gclk_$copy_index]
@@ -234,20 +242,33 @@ foreach gate [get_cells -hierarchical *u_icg] {
         }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        if {$clock_net eq $root_net && [llength $members] > $gate_copy_limit} {
+            insert_buffer -buffer_cell $tap_cell \
+                -load_pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]}] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.0}]] \
+                -buffer_name core_tap_gate_$index -net_name core_tap_gate_$index
+            incr index
+        }
         incr copy_index
     }
 }
 detailed_placement
 
-# clk_acq tree
-# It stops at a clock gate, so the gates get their trees first and the tree above them is
-# built with their latency in place.
+# leaf trees and the clk_acq tree
+# The builder stops at a clock gate, so the clk_acq gates get their trees first and the tree
+# above them is built with their latency in place. Every tap gets a leaf tree of its own in
+# the same call, which keeps the register clock pins within the sign-off's 150 ps slew at the
+# typical corner: driven by the taps alone, 324 of them were over. Built alone, the clk_acq
+# tree planned skew for the data paths and came out 0.4 ns later.
 set tree_skew 0.3
 if {[llength $acq_gate_nets]} {
     clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $acq_gate_nets
 }
-clock_tree_synthesis -max_skew 0 -no_gate_clones \
-    -clk_nets [list [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]]
+set tree_nets [list [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]]
+foreach tap [get_cells -quiet core_tap_*] {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
+}
+clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
 report_cts -out_file $reports/7_cts.tree.rpt
 
 # clock trunk
@@ -530,7 +551,7 @@ set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_tap_* c
 
 # The later repair buffered the ends of some chains after the balance and spread the
 # registers by up to 0.3 ns, so the balanced nets are kept as they are.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_trunk_* core_delay*}] -filter "direction==output"]]
+puts "clock network: [protect_clock_network] nets kept from repair"
 
 source $platform/setRC.tcl
 delete_clock [get_clocks {core_tree acq_tree}]

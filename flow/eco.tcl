@@ -48,9 +48,7 @@ foreach inst [$block getInsts] {
 
 # repair
 set hold_margin 0.05
-# The hand trunk's nets were sized at the clock tree stage and balanced with them, and a
-# buffer put into one of them here made its branch the latest by 0.4 ns.
-set_dont_touch [get_nets -quiet core_trunk_*]
+puts "clock network: [protect_clock_network] nets kept from repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_cell_moves

@@ -31,9 +31,7 @@ report_stage 8_0_global_route
 # timing repair on global routes
 set setup_margin 0.05
 set hold_margin 0.1
-# The hand trunk's nets were sized at the clock tree stage and balanced with them, and a
-# buffer put into one of them here made its branch the latest by 0.4 ns.
-set_dont_touch [get_nets -quiet core_trunk_*]
+puts "clock network: [protect_clock_network] nets kept from repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

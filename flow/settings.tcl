@@ -65,12 +65,13 @@ set tap_tile {300 260}
 set tap_limit 60
 set gated_tap_tile {200 200}
 set gated_tap_limit 40
-set gate_copy_limit 8
+set gate_copy_tile {60 60}
+set gate_copy_limit 6
 set root_gate_copy_limit 32
 set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
-set trunk_spacing 1500
+set trunk_spacing 1300
 set root_fanout 10
 set root_buffer_limit 7
 set root_direct 2
@@ -126,4 +127,39 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/$stage.max.rpt
     report_checks -path_delay min -group_path_count 5 > $reports/$stage.min.rpt
     report_design_area >> $reports/$stage.rpt
+}
+
+# The clk_core tree above the registers is balanced at the clock tree stage. A repair buffer
+# put into one of its nets later made that branch the latest by up to 0.65 ns, so every net
+# from the select to the registers is kept from repair, the repair buffers of the clock tree
+# stage included.
+proc protect_clock_network {} {
+    set block [ord::get_db_block]
+    set root [[$block findInst u_clocks.u_core_mux.u_select] findITerm Y]
+    set queue [list [$root getNet]]
+    set nets {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [lsearch -exact {A CLK} [[$iterm getMTerm] getName]] < 0} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {__(clkbuf|buf|clkinv|inv|bufinv|clkdlybuf4s[0-9]+|sdlclkp)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set_dont_touch [get_nets [dict keys $nets]]
+    return [dict size $nets]
 }

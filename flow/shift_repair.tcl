@@ -21,8 +21,11 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_master -left 1 -right 1
 estimate_parasitics -placement
 
+puts "clock network: [protect_clock_network] nets kept from repair"
 set hold_margin 0.2
-repair_design
+# The scan_en tree is sized on placement estimates and came out at 0.51 ns on the routed
+# layout, against the 0.5 ns limit, so its slew keeps a margin.
+repair_design -slew_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
