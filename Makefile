@@ -106,6 +106,25 @@ integration-tables:
 		--scan-report $(PNR_REPORTS)/scan_chains.rpt --power-report $(INTEGRATION_POWER_REPORT) \
 		--signoff-report $(INTEGRATION_SIGNOFF_REPORT) --limits signoff/tiree_gwi.limits.toml --out $(INTEGRATION_TABLES)
 
+# floorplan and clock structure tables of the floorplan document, from the routed layout
+FLOORPLAN_TABLES = doc/floorplan_figures.rst
+FLOORPLAN_STAGE ?= $(FINAL_STAGE)
+# the run of runs/ whose layout the tables describe, named in the file
+FLOORPLAN_RUN ?=
+FLOORPLAN_ROUTE = $(if $(filter 10_eco,$(FLOORPLAN_STAGE)),10_1_eco_drc 10_1_eco_antenna,8_2_route_drc 8_2_antenna)
+
+.PHONY: floorplan-tables
+floorplan-tables:
+	taskset -c $(PNR_CPUS) python3 scripts/clock_structure.py --stage $(FLOORPLAN_STAGE) --run "$(FLOORPLAN_RUN)" \
+		--def $(PNR_RESULTS)/$(FLOORPLAN_STAGE).def --placed-def $(PNR_RESULTS)/6_detail_place.def \
+		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach m,$(SRAM_MACROS),--lef $(MACRO_VIEWS)/$(m).lef) --settings flow/settings.tcl \
+		--floorplan-log $(PNR_LOGS)/1_floorplan.log --cts-log $(PNR_LOGS)/7_cts.log \
+		--clock-report $(PNR_REPORTS)/$(FLOORPLAN_STAGE).clocks.rpt --reports $(PNR_REPORTS) \
+		--drc-report $(PNR_REPORTS)/$(word 1,$(FLOORPLAN_ROUTE)).rpt \
+		--antenna-report $(PNR_REPORTS)/$(word 2,$(FLOORPLAN_ROUTE)).rpt \
+		--scan-report $(PNR_REPORTS)/scan_chains.rpt --out $(FLOORPLAN_TABLES)
+
 own-checks: reset-x rate-switch own-scan-shift own-clock-report own-power-ratio
 
 own-scan-shift:
