@@ -161,6 +161,7 @@ def read_def(path, routes=True):
     section = None
     statement = []
     units = None
+    declared = {}
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
@@ -178,6 +179,7 @@ def read_def(path, routes=True):
                                            int(words[7]), float(words[11]) / units))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
                     section = words[0]
+                    declared[section] = int(words[1])
                 continue
             if stripped.startswith("END " + section):
                 section = None
@@ -222,9 +224,13 @@ def read_def(path, routes=True):
                 layout["blockages"] += 1
     if units is None or "die" not in layout:
         raise Missing(f"{path}: no UNITS or DIEAREA")
-    for kind in ("rows", "components", "pins", "nets"):
-        if not layout[kind]:
-            raise Missing(f"{path}: no {kind}")
+    if section is not None:
+        raise Missing(f"{path}: ends inside {section}")
+    for section, kind in (("COMPONENTS", "components"), ("PINS", "pins"), ("NETS", "nets")):
+        if not layout[kind] or declared.get(section) != len(layout[kind]):
+            raise Missing(f"{path}: {len(layout[kind])} {kind} where the DEF declares {declared.get(section)}")
+    if not layout["rows"]:
+        raise Missing(f"{path}: no rows")
     return layout
 
 
@@ -901,6 +907,17 @@ class ClockTrees:
         rounds = len(self.balance_log)
         if rounds > limit:
             raise Missing(f"the stage log shows {rounds} balance rounds, more than balance_rounds {limit}")
+
+        # A round pads only where the gap holds the shortest delay cell, and the balance stops
+        # after a round that pads nothing, so a log cut short shows as a last round with room.
+        shortest = min(delay for _, delay in self.settings["delay_cells"])
+        for index, earliest, latest in self.balance_log:
+            padded = latest - earliest >= shortest - 0.0005
+            last = index == rounds - 1
+            if not padded and not last or padded and last and rounds < limit:
+                raise Missing(f"trunk balance round {index} in the stage log spans {latest - earliest:.3f} ns "
+                              f"against the shortest delay cell of {shortest:g} ns, so the log is cut short or "
+                              f"the balance did not run as the settings give it")
         ending = ("the last of them found no load to pad" if rounds < limit else
                   "the limit ended the balance")
         text = (f"{rounds} rounds ran, of at most {limit} (``balance_rounds``), and {ending}. met3 and met4 were "
