@@ -982,7 +982,8 @@ class ClockTrees:
                 note = f"chain {chain}, {self.chains_log[chain]['buffers']} buffers over " \
                        f"{number(self.chains_log[chain]['length'])} um"
             else:
-                note = f"{self.fanout(inst)} loads"
+                loads = self.fanout(inst)
+                note = f"{loads} load" if loads == 1 else f"{loads} loads"
             rows.append((level, literal(inst), short(master), kind, f"{x:.1f}, {y:.1f}",
                          number(sum(self.wire(inst).values())), note))
         master, x, y, _, _ = self.layout["components"][latest.split("/")[0]]
@@ -1003,12 +1004,17 @@ class ClockTrees:
                      rows)
 
     def settings_table(self):
-        rows = [(literal(name), short(self.settings[name].strip("{}")))
+        units = {"trunk_spacing": "um", "trunk_radius": "um", "trunk_group_limit": "loads", "root_fanout": "chains",
+                 "root_buffer_limit": "loads", "root_direct": "loads", "gate_fanout": "chains", "tap_tile": "um",
+                 "tap_limit": "registers", "gated_tap_tile": "um", "gated_tap_limit": "registers",
+                 "gate_copy_limit": "registers", "root_gate_copy_limit": "registers", "balance_rounds": "rounds",
+                 "trunk_wire_resistance": "kohm/um", "trunk_wire_capacitance": "pF/um"}
+        rows = [(literal(name), short(self.settings[name].strip("{}")), units.get(name, ""))
                 for name in ("trunk_cell", "trunk_spacing", "trunk_radius", "trunk_group_limit", "root_fanout",
                              "root_buffer_limit", "root_direct", "gate_fanout", "tap_cell", "tap_tile", "tap_limit",
                              "gated_tap_tile", "gated_tap_limit", "gate_copy_limit", "root_gate_copy_limit",
                              "balance_rounds", "trunk_wire_resistance", "trunk_wire_capacitance", "clock_layers")]
-        return table(["Setting", "Value"], rows)
+        return table(["Setting", "Value", "Unit"], rows)
 
 
 # results
@@ -1113,9 +1119,8 @@ def document(arguments, commit):
     out.append(block("scan", f"From ``{arguments.scan_report}`` ({source}).\n\n{scan_table(chains)}"))
 
     out.append(block("clock-settings", f"From ``{arguments.settings}``.\n\n{trees.settings_table()}"))
-    out.append(block("clock-cells", f"From ``{arguments.layout}`` ({source}), traced from each clock pin through "
-                                    f"its gates and buffers to the clock pins of the registers and memories. "
-                                    f"Areas are those of the LEF.\n\n{trees.count_table()}"))
+    out.append(block("clock-cells", f"From ``{arguments.layout}`` ({source}). Areas are those of the LEF."
+                                    f"\n\n{trees.count_table()}"))
     out.append(block("clock-entry", trees.entry_table()))
     root, direct = trees.root_table()
     out.append(block("clock-root", f"{root}\n\nLoads that stay on the select: "
