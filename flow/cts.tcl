@@ -20,6 +20,30 @@ set clock_cells [get_cells {u_clocks.u_core_mux.u_gate_hi u_clocks.u_core_mux.u_
     u_clocks.u_core_mux.u_gate_test u_clocks.u_core_mux.u_select u_clocks.u_acq_test_mux.u_mux *.u_icg}]
 set_dont_touch $clock_cells
 
+# test_mode buffer
+# The test_mode net reaches the multiplexer's gates beside the pins and the reset
+# synchronizers far from them. Repair cannot put a buffer ahead of a pin of a cell under
+# set_dont_touch, so the net's other loads get a buffer of their own beside its driver: the
+# routed net came out at 1.06 ns against the 0.5 ns limit.
+set block [ord::get_db_block]
+set net [[[$block findInst u_clocks.u_core_mux.u_gate_hi] findITerm A_N] getNet]
+set box [[[$net getFirstOutput] getInst] getBBox]
+set far {}
+foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] || [string match u_clocks.u_core_mux.u_gate_* $name] || $name eq "u_clocks.u_acq_test_mux.u_mux"} {
+        continue
+    }
+    lappend far [get_pins $name/[[$iterm getMTerm] getName]]
+}
+if {[llength $far]} {
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 3.0}]] \
+        -buffer_name test_mode_buffer -net_name test_mode_buffered
+    set_dont_touch [get_cells test_mode_buffer*]
+}
+
 # scan enable tree
 # scan_en and test_mode are under case analysis in the functional constraints, and repair
 # leaves such nets unbuffered unless told otherwise.
