@@ -190,15 +190,29 @@ cannot be seen at the ports.
 
 The rate-change testbench, in ``tests/rate_switch/``, reads the same case
 files, checks the same output beats and watches the multiplexer output
-(``u_clocks.clk_core``). It makes 48 changes at offsets that step through the
-clk_lo period in 24 steps, and reverses every fourth change after a gap
-swept from 4 to 169 ns. For each change it measures the time from the change
-of ``rate_sel`` to the first rising edge of clk_core from the newly selected
-source, and it measures every high and low phase of clk_core. It fails if a
-change takes longer than 200 ns (400 ns after an early reversal), if a phase
-is shorter than a clk_hi phase, if clk_core has an edge from the deselected
-source after a change has completed, or if fewer than 24 changes complete
-without a reversal.
+(``u_clocks.clk_core``). It makes a plain change in each direction at each
+of 24 offsets that step through the clk_lo period, and 24 changes that are
+reversed after a gap swept from 4 to 169 ns. A hand-over ends at the rising
+edge of the selected source after which every rising edge of that source
+reaches clk_core and no edge of the other one does. The testbench measures
+every high and low phase of clk_core. It fails if a change or a reversal
+takes longer than 200 ns, if a phase is shorter than a clk_hi phase, or if
+clk_core has an edge from the deselected source after a change has
+completed. It prints a line for every change and the worst figures for each
+direction, from which ``tests/rate_switch/report.py`` writes the tables of
+run rate-change-1.
+
+The clock unit testbench, in ``tests/unit/clocks/``, drives ``clocks``
+alone in Verilator. Besides the changes and reversals it asserts the core
+reset across a clk_hi period in full mode and during changes in both
+directions, stops clk_hi high, sends pulses of ``rate_sel`` that only one
+side's synchronizer sees, changes ``test_mode`` at 20 offsets in both modes
+with the functional clocks running and stopped low, and powers on from
+random register values with clk_hi held high, for eight seeds. It
+attributes every clk_core edge to the source edge that made it.
+``tests/unit/clocks/mutants.sh`` runs it on 19 edited copies of the
+multiplexer, each of which must fail, and on one edit that is equivalent
+and must pass.
 
 Internal checks
 ---------------
@@ -984,8 +998,8 @@ reset from X    ``in_ready``, ``out_valid`` and ``out_last`` in a four-state    
                 both kinds, ``rst_acq_n`` unknown until that third clk_acq edge   ``in_ready`` high 8 clk_acq plus 8
                                                                                   clk_core cycles after release (plus
                                                                                   200 ns in full mode)
-rate change     longest clk_core stop and shortest clk_core phase over 48 rate    at most 200 ns, at least 6.06 ns      ``make rate-switch``
-                changes, 12 of them reversed early, on the RTL
+rate change     longest hand-over and shortest clk_core phase over 48 plain       at most 200 ns, at least 6.06 ns      ``make rate-switch``
+                changes and 24 reversals, on the RTL
 scan shift      cycles from ``scan_in`` to ``scan_out``, the pattern flushed      the register count and last register  ``make own-scan-shift``
                 through each of the eight chains of the routed netlist, and the   of each chain in the chain report,
                 bit that every register of every chain holds in each shift cycle  each register at its position in the

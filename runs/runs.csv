@@ -33,3 +33,8 @@ clock-rtl-1,2026-12-23,776df2e (work tree),9_final,0.480,0.000,0.081,,not run,,,
 trunk-stage-1,2026-12-23,876af22 (work tree),scratch,,,,,0,,,"straight buf_16, clkbuf_16, buf_12 and clkbuf_8 chains at ss with the late derates; buf_16 on the block's trunk wire values (0.240 ohm/um, 0.157 fF/um): 0.458 ns/mm at 0.282 ns slew every 1000 um, 0.399 ns/mm at 0.402 ns every 1500 um; 3000 um in two stages 1.20 ns against 1.37 in three; double-width rule no gain; 39 of 66 first trunk stages of signoff-7 detour onto met2; router's count 0 on the chains"
 rate-change-1,2026-12-23,d622bc8,rtl,,,,,not run,,,"rate-change bench and clock unit testbench on the multiplexer of 719eba0; plain changes up to 155.9 ns and reversals up to 199.2 ns (unit testbench 199.8 ns) against 200 ns; narrowest clk_core phase 6.060 ns; 310 resets, 160 test_mode changes and 8 power-on seeds in the unit testbench; 18 of 18 mutants caught, 1 equivalent passes"
 power-report-1,2026-12-23,a62ed25,10_eco,,,,,not run,,23788,"make power-doc on the layout of a build of 876af22: standard cells at tt idle 2.860 mW and load 27.356 mW, idle/load 10.5 % against 15 % (ss 11.2 %); clock network 2.857 and 17.678 mW with register clock pins estimated; macros 0.169 and 16.075 mW by typical views; VDD 3.029 and 43.431 mW; sign-off power and ir passed (94.739 mW, 0.040 %); thinned activity refused"
+clock-rtl-2,2026-12-23,876af22 (work tree),9_final,0.984,0.000,0.115,,not run,,,"NAND gates and select for the clk_core multiplexer, no clock pin buffer ahead of the gates; clk_core insertion 3.796 ns full and 3.826 ns monitor at ss (was 4.258 and 4.268), skew 0.513 ns; idle/load 9.6 % at tt; kept"
+clock-rtl-3,2026-12-23,876af22 (work tree),9_final,1.371,0.000,0.074,,not run,,,"trunk buffers every 1500 um and hand-built clock nets of clock type; clk_core insertion 3.485 ns full and 3.549 ns monitor at ss, skew 0.340 ns; idle/load 9.3 % at tt; kept"
+clock-rtl-4,2026-12-23,876af22 (work tree),9_final,1.353,0.000,0.149,,not run,,,"root buffers with the two farthest root gates on the select, gates inside the units copied for every 8 registers, clk_acq tree with -max_skew 0; clk_core insertion 3.250 ns full and 3.283 ns monitor, skew 0.434 ns; idle/load 16.2 % at tt, over 15 %; copies on the root net changed in clock-rtl-6"
+clock-rtl-5,2026-12-23,876af22 (work tree),9_final,1.417,0.000,0.162,,not run,,,"double spacing rule on the trunk nets over clock-rtl-4; clk_core insertion 3.287 ns full and 3.322 ns monitor, skew 0.456 ns; no gain, not kept"
+clock-rtl-6,2026-12-23,719eba0 (work tree),9_final,1.613,0.000,0.109,,not run,,,"gates on the root net copied for every 32 registers and the trunk balance timed with the routed trunk's wire values; clk_core insertion 3.285 ns full and 3.318 ns monitor, skew 0.502 ns; idle/load 10.7 % at tt; kept"
