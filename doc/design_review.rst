@@ -80,7 +80,7 @@ M2      the specification's text on     minor     text rewritten for the reset, 
         the reset named the wrong                 stopped clk_hi
         reason and claimed that every
         register is reset
-M3      the nand3 select cannot drive   serious   root buffers after the select, except the two farthest      own clock report, clock-rtl-4 and signoff-8
+M3      the nand3 select cannot drive   serious   root buffers after the select, except the two farthest      own clock report, clock-rtl-4 and signoff-9
         the root loads within the                 root gates; the slew limit holds on every clock net
         0.5 ns slew limit
 M4      a test_mode change with the     minor     test_mode static and glitch-free, changed only while        clock unit testbench, test_mode changes at
@@ -101,7 +101,7 @@ M8      six changes of the              minor     the testbench measures switch 
 M9      the specification's switch      minor     the figures restated with the synchronizer cycle that a     own rate-change testbench, run rate-change-1
         times were low (156 ns                    near edge can cost
         measured)
-M10     the flow's edits for the new    none      layouts built with them                                     clock-rtl-2 to clock-rtl-6, signoff-8
+M10     the flow's edits for the new    none      layouts built with them                                     clock-rtl-2 to clock-rtl-6, signoff-9
         cells had not been run
 ======  ==============================  ========  ==========================================================  ============================================
 

@@ -71,4 +71,4 @@ idle / load at tt (ss)                 16.2 % (17.1)   10.7 % (11.5)
 
 Every figure of the clock report is within its limit at every corner in
 both modes, and the idle share is within 15%. No sign-off check was run on
-these layouts; the whole run is signoff-8.
+these layouts; the whole runs are signoff-8 and signoff-9.
