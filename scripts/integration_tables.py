@@ -327,7 +327,8 @@ def power_tables(path):
     for line in text.splitlines():
         words = line.split()
         if words[:2] == ["corner", "run"]:
-            header = words[2:]
+            # column names may hold a space ("clock net"), and columns stand two spaces apart
+            header = re.split(r"\s{2,}", line.strip())[2:]
             inside = True
             continue
         if not words:
