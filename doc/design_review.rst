@@ -6,7 +6,7 @@ through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the run that covers it. R1 to R10 come from the review of
 the plan; S1 to S5 from a second reading of the plan and the requirements.
 Every bench run named below passed in the sign-off bench check of run
-signoff-7 (17 of 17 items), and shift-mode hold passed in its slack check.
+signoff-9 (18 of 18 items), and shift-mode hold passed in its slack check.
 
 ======  ==============================  ========  ==========================================================  ============================================
 ID      Failing case                    Severity  Fix                                                         Covered by
@@ -95,7 +95,7 @@ M6      none: hold of the enable at     none      none                          
         the gate at the fast corner
 M7      the NAND stages lengthen the    minor     the 6.06 ns bound stated at the source edges, the duty      none (text)
         high phase by 0.17 ns                     cycle of the sources stated
-M8      six changes of the              minor     the testbench measures switch times at clk_core, attributes  clock unit testbench mutants
+M8      six changes of the              minor     the testbench measures hand-overs at clk_core, attributes   clock unit testbench mutants
         multiplexer survived the                  every clk_core edge to its source and starts from random
         clock unit testbench                      register states with clk_hi held high
 M9      the specification's switch      minor     the figures restated with the synchronizer cycle that a     own rate-change testbench, run rate-change-1

@@ -585,8 +585,8 @@ The figures came from these runs:
 Figure              Value     Run
 ==================  ========  =====================================================================
 ``pair_cycles``     4,623     ``workload`` in the sign-off bench check
-``switch_ns``       147.3     rate-change testbench on the four-state simulator, which exits 1 on
-                              the sequencer assertions at 6.06 ns while its own checks pass
+``switch_ns``       155.9     rate-change testbench on the four-state simulator in the own checks
+                              of run signoff-9 (199.2 ns after a reversal)
 ``min_phase_ns``    6.060     the same run
 ==================  ========  =====================================================================
 
@@ -1109,9 +1109,11 @@ limits of 520 and 720 ns), and ``make own-scan-shift`` passed on the same
 commit with all eight chains at their reported lengths and all 3,954
 registers at their stitched positions, with no mismatch in 2,319 shift
 cycles. ``make rate-switch`` passed on commit eb01798 with ``switch_ns``
-147.3, ``reversal_switch_ns`` 150.7 and ``min_phase_ns`` 6.060. The
-rate-change bench stops at its eighth error, so the runs on the first two
-multiplexer changes printed no figures.
+147.3, ``reversal_switch_ns`` 150.7 and ``min_phase_ns`` 6.060, and on the
+new multiplexer in run signoff-9 with 155.9, 199.2 and 6.060 (run
+rate-change-1 gives each direction and offset). The rate-change bench stops
+at its eighth error, so the runs on the first two multiplexer changes
+printed no figures.
 
 On commit 876af22 the reset check asserted both resets together, and the
 scan shift check compared only what leaves ``scan_out``. Both missed some

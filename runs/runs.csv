@@ -38,3 +38,6 @@ clock-rtl-3,2026-12-23,876af22 (work tree),9_final,1.371,0.000,0.074,,not run,,,
 clock-rtl-4,2026-12-23,876af22 (work tree),9_final,1.353,0.000,0.149,,not run,,,"root buffers with the two farthest root gates on the select, gates inside the units copied for every 8 registers, clk_acq tree with -max_skew 0; clk_core insertion 3.250 ns full and 3.283 ns monitor, skew 0.434 ns; idle/load 16.2 % at tt, over 15 %; copies on the root net changed in clock-rtl-6"
 clock-rtl-5,2026-12-23,876af22 (work tree),9_final,1.417,0.000,0.162,,not run,,,"double spacing rule on the trunk nets over clock-rtl-4; clk_core insertion 3.287 ns full and 3.322 ns monitor, skew 0.456 ns; no gain, not kept"
 clock-rtl-6,2026-12-23,719eba0 (work tree),9_final,1.613,0.000,0.109,,not run,,,"gates on the root net copied for every 32 registers and the trunk balance timed with the routed trunk's wire values; clk_core insertion 3.285 ns full and 3.318 ns monitor, skew 0.502 ns; idle/load 10.7 % at tt; kept"
+views-1,2026-12-23,3bbee47,10_eco,,,,,not run,,,"make views on the layout of 876af22: stand-alone SDC for each mode and corner, LEF with met5 open, Liberty, SPEF, netlist and GDS, each checked and each check seen to fail on a broken copy"
+signoff-8,2026-12-23,2944209,10_eco,1.624,0.000,0.092,,0,271937,24725,"make signoff: SIGNOFF FAIL on electrical alone (test_mode net 1.06 ns); own checks passed; clk_core insertion 3.372 / 3.427 ns full / monitor at ss, skew 0.443 ns; idle/load 12.1 % at tt"
+signoff-9,2026-12-23,3404cd5,10_eco,1.350,0.000,0.106,,0,270782,24656,"make signoff: SIGNOFF PASS, 29 checks with lock; every own check passed; clk_core insertion 3.364 / 3.419 ns full / monitor at ss, skew 0.398 ns; idle/load 12.2 % at tt; figures recorded in runs/signoff.csv"
