@@ -41,3 +41,4 @@ clock-rtl-6,2026-12-23,719eba0 (work tree),9_final,1.613,0.000,0.109,,not run,,,
 views-1,2026-12-23,3bbee47,10_eco,,,,,not run,,,"make views on the layout of 876af22: stand-alone SDC for each mode and corner, LEF with met5 open, Liberty, SPEF, netlist and GDS, each checked and each check seen to fail on a broken copy"
 signoff-8,2026-12-23,2944209,10_eco,1.624,0.000,0.092,,0,271937,24725,"make signoff: SIGNOFF FAIL on electrical alone (test_mode net 1.06 ns); own checks passed; clk_core insertion 3.372 / 3.427 ns full / monitor at ss, skew 0.443 ns; idle/load 12.1 % at tt"
 signoff-9,2026-12-23,3404cd5,10_eco,1.350,0.000,0.106,,0,270782,24656,"make signoff: SIGNOFF PASS, 29 checks with lock; every own check passed; clk_core insertion 3.364 / 3.419 ns full / monitor at ss, skew 0.398 ns; idle/load 12.2 % at tt; figures recorded in runs/signoff.csv"
+release-1,2026-12-23,efdc9be,10_eco,1.350,0.000,0.106,,0,270782,24656,"signoff run --release on the build of signoff-9: SIGNOFF PASS, 30 checks with lock and record"

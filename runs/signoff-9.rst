@@ -56,3 +56,18 @@ build. The register clock pins are within 113 ps at the typical corner.
 Utilization is 46.4% with 24,656 placed cells and 13,586 cells after
 synthesis. The mutation check drew 30 changes over all modules and 20 in
 control logic and caught 93.3% and 70.0%.
+
+Release run
+-----------
+
+``signoff run signoff/tiree_gwi.toml -D stage=10_eco --release -j 8`` was
+then run on the same build, in the same checkout brought to commit efdc9be,
+which adds only the recorded ``runs/signoff.csv``. It took 25 minutes and
+ended **SIGNOFF PASS** with 30 checks passed, the lock and the record among
+them (``release: true`` in its report). Its DRC notes that density was not
+checked. Not applicable: frozen, rebuilt, levels, faults.
+
+::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tiree_gwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
