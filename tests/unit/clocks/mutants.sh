@@ -6,7 +6,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/tiree_gwi/top/clocks}/mutants
+build=${BUILD_DIR:-$root/build/unit/clocks}/mutants
 file=clock_mux_glitchfree.sv
 mkdir -p "$build"
 

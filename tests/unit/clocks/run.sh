@@ -6,7 +6,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=${BUILD_DIR:-/var/cache/tiree_gwi/top/clocks}
+build=${BUILD_DIR:-$root/build/unit/clocks}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seeds=${POWER_ON_SEEDS:-1 2 3 4 5 6 7 8}
 

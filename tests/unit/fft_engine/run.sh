@@ -7,7 +7,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=${BUILD_DIR:-/var/cache/tiree_gwi/fft/unit}
+build=${BUILD_DIR:-$root/build/unit/fft_engine}
 model=${MODEL:-$root/model/tiree_model.py}
 
 mkdir -p "$build"

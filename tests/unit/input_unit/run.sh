@@ -5,7 +5,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/tiree_gwi/io/input_unit}
+build=${BUILD_DIR:-$root/build/unit/input_unit}
 rtl=${RTL_DIR:-$root/rtl}
 seeds=${*:-1 2 3}
 

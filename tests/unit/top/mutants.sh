@@ -5,7 +5,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/tiree_gwi/top/top}/mutants
+build=${BUILD_DIR:-$root/build/unit/top}/mutants
 
 # file # sed edit # share of cycles with out_ready high # cases
 mutants=(

@@ -11,7 +11,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 engines=${FFT_ENGINES:-2}
 ready=${READY:-100}
-build=${BUILD_DIR:-/var/cache/tiree_gwi/top/top}/engines$engines
+build=${BUILD_DIR:-$root/build/unit/top}/engines$engines
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
