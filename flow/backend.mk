@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 
 export FAST_LIB ECO_PARASITICS
 
-.PHONY: cts route finish gds eco clock_report
+.PHONY: cts route finish gds eco clock_report estimate
 
 SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 GDS_INPUTS = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)
@@ -74,3 +74,10 @@ clock_report: $(PNR_RESULTS)/$(CLOCK_STAGE).odb
 	MACRO_VIEWS=$(MACRO_VIEWS) taskset -c $(PNR_CPUS) tclsh scripts/clock_report.tcl \
 		$(PNR_RESULTS)/$(CLOCK_STAGE).v $(PNR_RESULTS)/$(CLOCK_STAGE) \
 		$(PNR_REPORTS)/$(CLOCK_STAGE).clocks.rpt $(CLOCK_LIMITS)
+
+# a trial global route of the clock tree stage, with parasitics for the clock and power
+# reports (CLOCK_STAGE=7_estimate, POWER_STAGE=7_estimate)
+$(PNR_RESULTS)/7_estimate.odb: $(PNR_RESULTS)/7_cts.odb flow/estimate.tcl
+	$(call backend_run,7_estimate,flow/estimate.tcl)
+
+estimate: $(PNR_RESULTS)/7_estimate.odb
