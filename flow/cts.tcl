@@ -296,13 +296,13 @@ clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
 report_cts -out_file $reports/7_cts.tree.rpt
 
 # clock trunk
-# Loads of each driver, the multiplexer or a unit gate, are gathered in groups within
-# trunk_radius. Each band and side of the trunk channel gets one chain of buf_16 from the
-# driver, north in the channel and along the band to its farthest group, and the groups that
-# the chain passes hang on it through a side buffer. Every group used to get a chain of its
-# own, and the parallel chains in one channel took two thirds of the trunk's power. The clock
-# cells are released meanwhile, because no buffer can be put ahead of a pin of a cell under
-# set_dont_touch.
+# Every tap and gate on the root net or on a unit gate's net joins the group of the farthest
+# one within trunk_radius, up to trunk_group_limit loads. Each group gets its own chain of
+# buf_16 from the multiplexer or the unit gate, north in the trunk channel, along the nearest
+# band and on to the group, with one buffer for every trunk_spacing. Longer segments are
+# faster, but at 1.8 mm their slew passed the 0.5 ns limit of the constraints and the
+# router's repair put buffers into them. The clock cells are released meanwhile, because no
+# buffer can be put ahead of a pin of a cell under set_dont_touch.
 unset_dont_touch $clock_cells
 foreach {name row column orientation} $macro_plan {
     set box [[$block findInst $name.u_macro] getBBox]
@@ -318,48 +318,13 @@ foreach {lower upper} {1 2 2 3} {
 }
 lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core yMax]) / 2}]
 
-set spacing [expr {double($trunk_spacing) * $dbu}]
-set stage_load [expr {double($trunk_stage_load) * $dbu}]
-set side_wire [expr {[get_property [lindex [get_lib_pins */$trunk_side_cell/A] 0] capacitance] / $trunk_wire_capacitance * $dbu}]
-set load_wire [expr {[get_property [lindex [get_lib_pins */$tap_cell/A] 0] capacitance] / $trunk_wire_capacitance * $dbu}]
-set side_cell $trunk_side_cell
-set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
-
-# The farthest groups of the whole tree set its insertion delay, and a side buffer would add
-# a stage to them. Every group within trunk_express_margin of the farthest path therefore
-# gets a chain of its own, as the farthest group of a shared chain has.
-proc nearest_band {y} {
-    global band_y
-    set band 0
-    for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
-        if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
-            set band $candidate
-        }
-    }
-    return $band
-}
-set farthest 0
-foreach net $drivers {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [lsearch -exact $unit_gate_names [[$iterm getInst] getName]] >= 0} {
-            continue
-        }
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set farthest [expr {max($farthest, abs([lindex $band_y [nearest_band $y]] - $root_y) + abs($x - $spine_x))}]
-    }
-}
-set express_along [expr {$farthest - $trunk_express_margin * $dbu}]
-puts [format "clock trunk: farthest path %.0f um, chains of their own from %.0f um" [expr {$farthest / $dbu}] [expr {$express_along / $dbu}]]
-
 set radius [expr {round($trunk_radius * $dbu)}]
+set spacing [expr {double($trunk_spacing) * $dbu}]
+set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
 set chain 0
 set reach {}
 foreach net $drivers {
     set driver [$net getFirstOutput]
-
-    # groups of loads within trunk_radius of the farthest one, each on the band nearest it
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [lsearch -exact $unit_gate_names [[$iterm getInst] getName]] >= 0} {
@@ -371,18 +336,20 @@ foreach net $drivers {
         lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y \
             [expr {abs($x - $root_x) + abs($y - $root_y)}]]
     }
-    set load_count [llength $loads]
     set loads [lsort -integer -decreasing -index 3 $loads]
-    set chains {}
+
+    set heads {}
+    set lengths {}
     while {[llength $loads]} {
         lassign [lindex $loads 0] seed seed_x seed_y
         set near {}
         foreach load $loads {
             lappend near [list [expr {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y)}] $load]
         }
+        set near [lsort -integer -index 0 $near]
         set members {}
         set rest {}
-        foreach item [lsort -integer -index 0 $near] {
+        foreach item $near {
             lassign $item distance load
             if {$distance <= $radius && [llength $members] < $trunk_group_limit} {
                 lappend members $load
@@ -393,114 +360,62 @@ foreach net $drivers {
         set loads [lsort -integer -decreasing -index 3 $rest]
 
         lassign [middle $members] x y
-        set xs [lmap member $members {lindex $member 1}]
-        set ys [lmap member $members {lindex $member 2}]
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set band 0
         for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
             if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
                 set band $candidate
             }
         }
-        set side [expr {$x < $spine_x ? "west" : "east"}]
-        set along [expr {abs([lindex $band_y $band] - $root_y) + abs($x - $spine_x)}]
-        set key [list $band $side]
-        if {$along > $express_along} {
-            set key [list $band $side [llength [dict keys $chains]]]
+        set path [list $spine_x $root_y $spine_x [lindex $band_y $band] $x [lindex $band_y $band] $x $y]
+        set length 0
+        set legs {}
+        foreach {from to} {0 2 2 4 4 6} {
+            lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
+            lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
         }
-        dict lappend chains $key [list [lmap member $members {lindex $member 0}] $x $y $span \
-            [expr {abs([lindex $band_y $band] - $root_y) + abs($x - $spine_x)}]]
-    }
-
-    # each band and side gets one chain, with the farthest group at its end
-    set heads {}
-    set lengths {}
-    dict for {key groups} $chains {
-        lassign $key band side
-        set level [lindex $band_y $band]
-        set groups [lsort -real -index 4 $groups]
-        lassign [lindex $groups end] far_pins far_x far_y far_span far_along
-        set length [expr {$far_along + abs($far_y - $level)}]
-
-        # Stages are spread evenly along the path, one for each trunk_spacing, as a chain of
-        # one group had them before. A shared chain takes more where the wire and the input
-        # capacitance that it carries pass trunk_stage_load a stage, with capacitance counted
-        # as the wire of the same capacitance.
-        set carried [expr {$length + $far_span + $load_wire * [llength $far_pins] + $side_wire * ([llength $groups] - 1)}]
         set count [expr {max(1, int(ceil($length / $spacing)))}]
-        if {[llength $groups] > 1} {
-            set count [expr {max($count, int(ceil($carried / $stage_load)))}]
-        }
-        set last $length
-        set side_pins {}
-        foreach group [lrange $groups 0 end-1] {
-            lassign $group pins x y span along
-            if {$along >= $last} {
-                lappend far_pins {*}$pins
-                continue
-            }
-            set name core_side_${chain}
-            set cell $side_cell
-            if {[llength [lsearch -all -glob [lmap pin $pins {get_full_name $pin}] core_tap_*]]} {
-                set cell $trunk_cell
-            }
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-                -location [list [expr {double($x) / $dbu}] [expr {double($level) / $dbu}]] -buffer_name $name -net_name $name]
-            lappend side_pins [list [get_pins [get_full_name $buffer]/A] $along]
-        }
-        set path [list $spine_x $root_y $spine_x $level $far_x $level $far_x $far_y]
-        set pins $far_pins
+
+        set pins [lmap member $members {lindex $member 0}]
         for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
             set distance [expr {$length * $step / double($count)}]
-            set walked $distance
-            foreach {from to} {0 2 2 4 4 6} {
-                lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
-                set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-                if {$walked <= $leg || $from == 4} {
-                    set fraction [expr {$leg > 0 ? min(1.0, $walked / $leg) : 0.0}]
+            foreach leg $legs {
+                lassign $leg x0 y0 x1 y1 leg_length
+                if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+                    set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
                     set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
                     set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
                     break
                 }
-                set walked [expr {$walked - $leg}]
+                set distance [expr {$distance - $leg_length}]
             }
-            foreach item $side_pins {
-                if {[lindex $item 1] >= $distance} {
-                    lappend pins [lindex $item 0]
-                }
-            }
-            set side_pins [lmap item $side_pins {
-                if {[lindex $item 1] >= $distance} {
-                    continue
-                }
-                set item
-            }]
-            set name core_trunk_${chain}_$step
             set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
-                -buffer_name $name -net_name $name]
+                -buffer_name core_trunk_${chain}_$step -net_name core_trunk_${chain}_$step]
             set pins [list [get_pins [get_full_name $node]/A]]
         }
-        puts [format "clock trunk %d: %d groups on band %d %s, %d buffers over %.0f um" $chain [llength $groups] \
-            $band $side $count [expr {$length / $dbu}]]
+        puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
         lappend heads [lindex $pins 0]
         lappend lengths $length
         incr chain
     }
 
-    # The multiplexer's chain heads go to the root buffers below. A unit gate of more than
-    # gate_fanout chains is copied beside itself, so that its branch takes no extra stage.
-    # Every copy takes its enable from the same register and scan_en on its test enable.
+    # The multiplexer drives one buf_16 for every root_fanout chains. A unit gate of more than
+    # gate_fanout chains is copied beside itself instead, so that its branch takes no extra
+    # stage. Every copy takes its enable from the same register and scan_en on its test enable.
     set inst [$driver getInst]
     set box [$inst getBBox]
     if {$net eq $root_net} {
-        foreach head $heads length $lengths {
-            dict set reach [get_full_name [get_cells -of_objects $head]] $length
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {[$box yMax] / double($dbu) + 8.0}]
+        for {set first 0} {$first < [llength $heads]} {incr first $root_fanout} {
+            set last [expr {$first + $root_fanout - 1}]
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lrange $heads $first $last] \
+                -location [list [expr {$x + 6.0 * $first / $root_fanout}] $y] \
+                -buffer_name core_trunk_root -net_name core_trunk_root]
+            dict set reach [get_full_name $buffer] [tcl::mathfunc::max {*}[lrange $lengths $first $last]]
         }
     } else {
-        set order [lsort -real -decreasing -indices $lengths]
-        set heads [lmap index $order {lindex $heads $index}]
-        set lengths [lmap index $order {lindex $lengths $index}]
-        dict set reach [$inst getName] [lindex $lengths 0]
+        dict set reach [$inst getName] [tcl::mathfunc::max {*}[lrange $lengths 0 [expr {$gate_fanout - 1}]]]
         for {set first $gate_fanout} {$first < [llength $heads]} {incr first $gate_fanout} {
             set index [expr {$first / $gate_fanout}]
             set copy [odb::dbInst_create $block $gate_master [$inst getName]_$index]
@@ -515,20 +430,19 @@ foreach net $drivers {
                 $iterm disconnect
                 $iterm connect $copy_net
             }
-            dict set reach [$copy getName] [lindex $lengths $first]
+            dict set reach [$copy getName] [tcl::mathfunc::max {*}[lrange $lengths $first [expr {$first + $gate_fanout - 1}]]]
             $copy setLocation [$box xMin] [expr {[$box yMin] + round(3 * $index * $dbu)}]
             $copy setPlacementStatus PLACED
         }
     }
-    puts [format "clock driver %s: %d loads, %d chains" [$inst getName] $load_count [llength $heads]]
+    puts [format "clock driver %s: %d chains" [$inst getName] [llength $heads]]
 }
 detailed_placement
 
 # root buffers
 # The nand3 of the multiplexer cannot drive the root gates and the chain heads at a sharp
-# slew, and repair gave them one buf_6 at 0.41 ns. The loads whose chains reach within
-# trunk_express_margin of the farthest stay on the multiplexer, since they set the insertion
-# delay of the whole tree.
+# slew, and repair gave them one buf_6 at 0.41 ns. The root_direct loads whose chains reach
+# farthest stay on the multiplexer, since they set the insertion delay of the whole tree.
 # Every root_buffer_limit of the others get a buffer of their own beside the root, ordered
 # by position.
 set loads {}
@@ -541,12 +455,7 @@ foreach iterm [$root_net getITerms] {
     set length [expr {[dict exists $reach [$inst getName]] ? [dict get $reach [$inst getName]] : 0}]
     lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $length]
 }
-set loads [lsort -integer -index 1 [lmap load $loads {
-    if {[lindex $load 3] > $express_along} {
-        continue
-    }
-    set load
-}]]
+set loads [lsort -integer -index 1 [lrange [lsort -real -decreasing -index 3 $loads] $root_direct end]]
 set count [expr {int(ceil([llength $loads] / double($root_buffer_limit)))}]
 set size [expr {int(ceil([llength $loads] / double($count)))}]
 for {set first 0} {$first < [llength $loads]} {incr first $size} {
@@ -584,14 +493,11 @@ mark_clock_nets
 # trunk balance
 # Each tap or gate whose registers are reached early gets the longest delay cell that fits
 # the gap to the latest register, in a few rounds.
-# A register's trunk load is the last cell on its way up that serves its own group: a tap,
-# a gate, a delay cell or a leaf buffer of the builder. Whatever drives that cell, a trunk or
-# side buffer or a repair buffer on a trunk net, is shared with other groups.
 proc trunk_load {pin} {
     for {set level 0} {$level < 64} {incr level} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         set inst [get_full_name [get_cells -of_objects $driver]]
-        if {![regexp {^(core_tap_|core_delay|clkbuf_)|u_icg} $inst]} {
+        if {[string match core_trunk_* $inst] || $inst eq "u_clocks.u_core_mux.u_select"} {
             return [get_full_name $pin]
         }
         set pin [lindex [get_pins -quiet [list $inst/A $inst/CLK]] 0]
@@ -665,7 +571,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 mark_clock_nets
 set_dont_touch $clock_cells
-set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_side_* core_tap_* core_delay*}]
+set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_tap_* core_delay*}]
 
 # The later repair buffered the ends of some chains after the balance and spread the
 # registers by up to 0.3 ns, so the balanced nets are kept as they are.

@@ -66,16 +66,15 @@ set tap_limit 60
 set gated_tap_tile {200 200}
 set gated_tap_limit 40
 set gate_copy_tile {60 60}
-set gate_copy_limit 4
+set gate_copy_limit 6
 set root_gate_copy_limit 32
 set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
 set trunk_spacing 1300
-set trunk_stage_load 1300
-set trunk_express_margin 800
-set trunk_side_cell sky130_fd_sc_hd__clkbuf_8
+set root_fanout 10
 set root_buffer_limit 7
+set root_direct 2
 set gate_fanout 4
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 1.0

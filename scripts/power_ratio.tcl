@@ -88,7 +88,7 @@ proc clock_part {name cell} {
     if {[string match u_clocks.* $name] || [string match *_pin_buffer* $name]} {
         return multiplexers
     }
-    foreach {pattern part} {core_trunk_* trunk core_side_* trunk core_tap_* taps core_delay* delay clkbuf_* leaf} {
+    foreach {pattern part} {core_trunk_* trunk core_tap_* taps core_delay* delay clkbuf_* leaf} {
         if {[string match $pattern $name]} {
             return $part
         }

@@ -22,7 +22,7 @@ UNIT_ROWS = (
 
 CLOCK_ROWS = (
     ("multiplexers", "clock multiplexer, test multiplexers and clock pin buffers"),
-    ("trunk", "clk_core trunk and side buffers (``core_trunk_*``, ``core_side_*``)"),
+    ("trunk", "clk_core trunk buffers (``core_trunk_*``)"),
     ("taps", "clk_core tap buffers (``core_tap_*``)"),
     ("delay", "clk_core balance delay cells (``core_delay*``)"),
     ("leaf", "tree builder's buffers: clk_acq tree, trees below the taps and gates (``clkbuf_*``)"),
