@@ -17,7 +17,7 @@ POWER_CASES = $(wildcard tests/cases/idle/* tests/cases/workload/*)
 POWER_WINDOW_idle = idle
 POWER_WINDOW_workload = steady
 
-.PHONY: power-ratio power-doc power-bad-input
+.PHONY: power-ratio power-doc power-bad-input register-edges
 
 # poppy's own closing lines start with "poppy: "
 $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd: $(POWER_BUILD)/%.vcd: $(POWER_SOURCES) $(POWER_CASES) tests/power/run.sh
@@ -48,3 +48,26 @@ power-doc:
 # the ratio must refuse activity files that leave out units
 power-bad-input: $(POWER_BUILD)/idle.vcd scripts/power_ratio.tcl $(POWER_VIEWS)
 	MACRO_VIEWS=$(MACRO_VIEWS) sh tests/power/bad_input.sh $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/bad_input $(POWER_RATIO)
+
+# register clock edges of the RTL over the same windows, as an estimate of the register clock pins
+# before a layout: every level of the RTL is dumped, and the synthesized netlist tells which gate
+# clocks each register
+EDGES_BUILD ?= $(BUILD_REAL)/register_edges
+EDGES_SOURCES = tb/tiree_gwi_tb.sv tests/power/rtl_activity_dump.sv $(BENCH_RTL) $(wildcard tb/models/*.v) \
+	$(POWER_CELLS)/primitives.v $(POWER_CELLS)/sky130_fd_sc_hd.v
+# power of a register clocked in every clk_core cycle, in uW, for the estimate
+EDGES_UW ?= 1.33
+
+$(EDGES_BUILD)/idle.vcd $(EDGES_BUILD)/workload.vcd: $(EDGES_BUILD)/%.vcd: $(EDGES_SOURCES) $(POWER_CASES) tests/power/run.sh
+	sh tests/power/run.sh $@ $(POWER_WINDOW_$*) '^poppy: ' \
+	    taskset -c $(POWER_CPUS) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+	    --top tiree_gwi_tb --top rtl_activity_dump --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
+	    --cache $(EDGES_BUILD)/cache $(EDGES_SOURCES) +test=$* +period_ns=$(POWER_PERIOD)
+
+register-edges: $(EDGES_BUILD)/idle.vcd $(EDGES_BUILD)/workload.vcd
+	@test -f $(SYNTH_NETLIST) || { echo "register edges: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	@for run in idle workload; do \
+	    taskset -c $(POWER_CPUS) python3 scripts/register_edges.py $(SYNTH_NETLIST) $(EDGES_BUILD)/$$run.vcd \
+	        --uw-per-register $(EDGES_UW) > $(EDGES_BUILD)/$$run.txt || exit 1; \
+	    grep '^register edges' $(EDGES_BUILD)/$$run.txt | sed "s/^register edges/$$run/"; \
+	done
