@@ -42,3 +42,6 @@ views-1,2026-12-23,3bbee47,10_eco,,,,,not run,,,"make views on the layout of 876
 signoff-8,2026-12-23,2944209,10_eco,1.624,0.000,0.092,,0,271937,24725,"make signoff: SIGNOFF FAIL on electrical alone (test_mode net 1.06 ns); own checks passed; clk_core insertion 3.372 / 3.427 ns full / monitor at ss, skew 0.443 ns; idle/load 12.1 % at tt"
 signoff-9,2026-12-23,3404cd5,10_eco,1.350,0.000,0.106,,0,270782,24656,"make signoff: SIGNOFF PASS, 29 checks with lock; every own check passed; clk_core insertion 3.364 / 3.419 ns full / monitor at ss, skew 0.398 ns; idle/load 12.2 % at tt; figures recorded in runs/signoff.csv"
 release-1,2026-12-23,efdc9be,10_eco,1.350,0.000,0.106,,0,270782,24656,"signoff run --release on the build of signoff-9: SIGNOFF PASS, 30 checks with lock and record"
+trunk-share-1,2026-12-23,76f4316,7_estimate,,,,,not run,,,"one clk_core trunk chain for each driver, band and side with side buffers, at the clock tree stage estimate: 28 chains, insertion 3.456 / 3.495 ns full / monitor at ss, skew 0.399 ns; idle / load 2.477 / 25.91 mW at tt on estimated parasitics, against 3.776 / 30.52 mW for the flow of signoff-9"
+signoff-10,2026-12-23,76f4316,10_eco,1.519,0.000,0.087,,0,269789,24607,"make signoff of the shared trunk: SIGNOFF PASS, 29 checks with lock; own clock report failed, clk_core insertion 3.523 / 3.563 ns full / monitor at ss against 3.5 ns, skew 0.552 ns; standard cells 2.419 / 25.345 mW idle / load at tt, idle/load 9.6 %; not kept"
+power-rtl-4,2026-12-23,4c8d6ef (trial RTL),RTL,,,,,not run,,13505,"gates on the FFT engines' half-rate registers and the parser's table copy path; register clock edges under load -14.4 %, estimated net saving 0.2 to 0.7 mW before the cost of their trunk chains; no layout; not kept"
