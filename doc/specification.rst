@@ -326,6 +326,25 @@ clock pins of the gates. ``u_cg_memory`` and the unit gates are placed near
 the root of the tree, so that their branches across the die are silent at
 idle.
 
+Release 1.1 adds targets of its own beside the specification's limits,
+because the instrument runs on battery. They are measured as the power
+report measures, on the routed layout after the ECO round, in full mode, and
+with the clock report of the same run.
+
+=============================================  ============================  ================================
+Figure                                         Release 1.1 target            Specification's limit
+=============================================  ============================  ================================
+Standard-cell power under load, typical        at most 24.0 mW
+Standard-cell power at idle, typical           at most 3.0 mW
+Idle / load, typical                                                         at most 15 %
+clk_core insertion at ss, full and monitor     at most 3.35 ns               at most 3.5 ns
+clk_core skew, each functional mode, corner                                  at most 0.6 ns
+=============================================  ============================  ================================
+
+The 0.15 ns between the insertion target and the limit is kept for the
+spread that placement alone gives between layouts of one flow. The
+project's own power and clock checks keep the specification's limits.
+
 A gate whose branches need more than four buffer chains is copied beside
 itself at the root. A clk_core gate inside a unit with more than eight
 registers is copied once for each group of its registers and placed among
