@@ -295,14 +295,59 @@ foreach tap [get_cells -quiet core_tap_*] {
 clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $tree_nets
 report_cts -out_file $reports/7_cts.tree.rpt
 
+# taps of one load
+# The builder gives most small groups a tree of one root inverter, so that their tap drives
+# that inverter alone and only adds a stage to the branch. Such a tap is taken out and the
+# inverter joins the tap's driver net, where the trunk below reaches it. A tap that drives a
+# lone register stays, since that register's clock pin would see the slew of a trunk stage,
+# which is not held to the 150 ps that the sign-off allows at the typical corner.
+set removed 0
+foreach tap [get_cells -quiet core_tap_*] {
+    set inst [$block findInst [get_full_name $tap]]
+    set out [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [lindex $loads 0]
+    if {![regexp {__(clk)?(inv|buf)_} [[[$load getInst] getMaster] getName]]} {
+        continue
+    }
+    set in [[$inst findITerm A] getNet]
+    $load disconnect
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    $load connect $in
+    incr removed
+}
+puts "clock taps: $removed taps of one load taken out"
+
 # clock trunk
 # Every tap and gate on the root net or on a unit gate's net joins the group of the farthest
-# one within trunk_radius, up to trunk_group_limit loads. Each group gets its own chain of
+# one within trunk_radius, up to trunk_group_limit loads. Each group is reached by a chain of
 # buf_16 from the multiplexer or the unit gate, north in the trunk channel, along the nearest
-# band and on to the group, with one buffer for every trunk_spacing. Longer segments are
-# faster, but at 1.8 mm their slew passed the 0.5 ns limit of the constraints and the
+# band and on to the group, with one buffer for every trunk_spacing at most. Longer segments
+# are faster, but at 1.8 mm their slew passed the 0.5 ns limit of the constraints and the
 # router's repair put buffers into them. The clock cells are released meanwhile, because no
 # buffer can be put ahead of a pin of a cell under set_dont_touch.
+#
+# The groups of one driver on one band and side share the start of their path. The stage
+# length is that of the farthest group's chain, and one shared chain of such stages runs
+# from the driver up the trunk channel to a cluster point: the first stage boundary at or
+# past the band, but at least one stage short of the farthest group. The chain heads of the
+# groups stand side by side there on the shared chain's last net, and each group's own chain
+# goes on with stages of the same length, so that no group takes a stage more than the
+# farthest one of its band and side, and none hangs behind a side buffer. Every chain head
+# adds the input of a buf_16 to the shared stage, so the groups within trunk_share_margin of
+# the farthest path of the whole tree keep chains of their own from the driver, and a
+# cluster point holds at most trunk_cluster_limit heads.
 unset_dont_touch $clock_cells
 foreach {name row column orientation} $macro_plan {
     set box [[$block findInst $name.u_macro] getBBox]
@@ -321,10 +366,57 @@ lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core y
 set radius [expr {round($trunk_radius * $dbu)}]
 set spacing [expr {double($trunk_spacing) * $dbu}]
 set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
-set chain 0
-set reach {}
+
+proc nearest_band {y} {
+    global band_y
+    set band 0
+    for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
+        if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
+            set band $candidate
+        }
+    }
+    return $band
+}
+
+# length of a path given as x y pairs, with right-angled legs between its points
+proc path_length {path} {
+    set length 0
+    for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+        lassign [lrange $path $i [expr {$i + 3}]] x0 y0 x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Puts count buffers along a path, the first at its start and one every length / count, the
+# last driving the given pins. Returns the input pin of the first.
+proc build_chain {pins path count name} {
+    global trunk_cell dbu
+    set length [path_length $path]
+    for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
+        set walked [expr {$length * $step / double($count)}]
+        for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+            lassign [lrange $path $i [expr {$i + 3}]] x0 y0 x1 y1
+            set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$walked <= $leg || $i + 4 >= [llength $path] - 1} {
+                set fraction [expr {$leg > 0 ? min(1.0, $walked / $leg) : 0.0}]
+                set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
+                set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
+                break
+            }
+            set walked [expr {$walked - $leg}]
+        }
+        set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
+            -buffer_name ${name}_$step -net_name ${name}_$step]
+        set pins [list [get_pins [get_full_name $node]/A]]
+    }
+    return [lindex $pins 0]
+}
+
+# groups of every driver, each as pins, middle, band, side and path length from the root
+set groups_of {}
+set farthest 0
 foreach net $drivers {
-    set driver [$net getFirstOutput]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [lsearch -exact $unit_gate_names [[$iterm getInst] getName]] >= 0} {
@@ -337,19 +429,16 @@ foreach net $drivers {
             [expr {abs($x - $root_x) + abs($y - $root_y)}]]
     }
     set loads [lsort -integer -decreasing -index 3 $loads]
-
-    set heads {}
-    set lengths {}
+    set groups {}
     while {[llength $loads]} {
         lassign [lindex $loads 0] seed seed_x seed_y
         set near {}
         foreach load $loads {
             lappend near [list [expr {abs([lindex $load 1] - $seed_x) + abs([lindex $load 2] - $seed_y)}] $load]
         }
-        set near [lsort -integer -index 0 $near]
         set members {}
         set rest {}
-        foreach item $near {
+        foreach item [lsort -integer -index 0 $near] {
             lassign $item distance load
             if {$distance <= $radius && [llength $members] < $trunk_group_limit} {
                 lappend members $load
@@ -358,46 +447,107 @@ foreach net $drivers {
             }
         }
         set loads [lsort -integer -decreasing -index 3 $rest]
-
         lassign [middle $members] x y
-        set band 0
-        for {set candidate 1} {$candidate < [llength $band_y]} {incr candidate} {
-            if {abs([lindex $band_y $candidate] - $y) < abs([lindex $band_y $band] - $y)} {
-                set band $candidate
-            }
-        }
-        set path [list $spine_x $root_y $spine_x [lindex $band_y $band] $x [lindex $band_y $band] $x $y]
-        set length 0
-        set legs {}
-        foreach {from to} {0 2 2 4 4 6} {
-            lassign [lrange $path $from [expr {$from + 3}]] x0 y0 x1 y1
-            lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-        }
-        set count [expr {max(1, int(ceil($length / $spacing)))}]
-
-        set pins [lmap member $members {lindex $member 0}]
-        for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
-            set distance [expr {$length * $step / double($count)}]
-            foreach leg $legs {
-                lassign $leg x0 y0 x1 y1 leg_length
-                if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
-                    set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
-                    set node_x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
-                    set node_y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
-                    break
-                }
-                set distance [expr {$distance - $leg_length}]
-            }
-            set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
-                -buffer_name core_trunk_${chain}_$step -net_name core_trunk_${chain}_$step]
-            set pins [list [get_pins [get_full_name $node]/A]]
-        }
-        puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $members] $count [expr {$length / $dbu}]]
-        lappend heads [lindex $pins 0]
-        lappend lengths $length
-        incr chain
+        set band [nearest_band $y]
+        set level [lindex $band_y $band]
+        set side [expr {$x < $spine_x ? "west" : "east"}]
+        set length [expr {abs($level - $root_y) + abs($x - $spine_x) + abs($y - $level)}]
+        set farthest [expr {max($farthest, $length)}]
+        lappend groups [list [lmap member $members {lindex $member 0}] $x $y $band $side $length]
     }
+    dict set groups_of [$net getName] $groups
+}
+set share_below [expr {$farthest - $trunk_share_margin * $dbu}]
+puts [format "clock sharing: farthest path %.0f um, chains of their own above %.0f um" [expr {$farthest / $dbu}] \
+    [expr {$share_below / $dbu}]]
+
+set chain 0
+set reach {}
+set saved 0
+foreach net $drivers {
+    set driver [$net getFirstOutput]
+    set first_chain $chain
+    set heads {}
+    set lengths {}
+    set buckets {}
+    foreach group [dict get $groups_of [$net getName]] {
+        lassign $group pins x y band side length
+        if {$length > $share_below} {
+            dict lappend buckets [list own [dict size $buckets]] $group
+        } else {
+            dict lappend buckets [list $band $side] $group
+        }
+    }
+    # Each band and side is served in chunks of at most trunk_cluster_limit groups, the
+    # farthest first, since every chain head adds the input of a buf_16 to the shared stage.
+    set chunks {}
+    dict for {key groups} $buckets {
+        set groups [lsort -real -decreasing -index 5 $groups]
+        for {set first 0} {$first < [llength $groups]} {incr first $trunk_cluster_limit} {
+            lappend chunks [list $key [lrange $groups $first [expr {$first + $trunk_cluster_limit - 1}]]]
+        }
+    }
+    foreach item $chunks {
+        lassign $item key groups
+        set longest [lindex $groups 0 5]
+        set count [expr {max(1, int(ceil($longest / $spacing)))}]
+        set stage [expr {$longest / double($count)}]
+        lassign [lindex $groups 0] pins x y band side
+        set level [lindex $band_y $band]
+        set rise [expr {abs($level - $root_y)}]
+        set shared [expr {min($count - 1, max(1, int(ceil($rise / $stage))))}]
+        if {[lindex $key 0] eq "own" || [llength $groups] < 2 || $shared < 1} {
+            foreach group $groups {
+                lassign $group pins x y band side length
+                set level [lindex $band_y $band]
+                set count [expr {max(1, int(ceil($length / $spacing)))}]
+                set head [build_chain $pins [list $spine_x $root_y $spine_x $level $x $level $x $y] $count core_trunk_$chain]
+                puts [format "clock trunk %d: %d loads, %d buffers over %.0f um" $chain [llength $pins] $count [expr {$length / $dbu}]]
+                lappend heads $head
+                lappend lengths $length
+                incr chain
+            }
+            continue
+        }
+        # cluster point: the end of the shared stages, each of the farthest group's stage
+        # length, in the trunk channel or on the band
+        set along [expr {$shared * $stage}]
+        if {$along <= $rise} {
+            set cluster_x $spine_x
+            set cluster_y [expr {$root_y + ($level > $root_y ? 1 : -1) * $along}]
+            set shared_path [list $spine_x $root_y $spine_x $cluster_y]
+        } else {
+            set cluster_x [expr {$spine_x + ($side eq "west" ? -1 : 1) * ($along - $rise)}]
+            set cluster_y $level
+            set shared_path [list $spine_x $root_y $spine_x $level $cluster_x $level]
+        }
+        set shared_chain $chain
+        incr chain
+        set cluster_pins {}
+        foreach group $groups {
+            lassign $group pins x y band side length
+            set path [list $cluster_x $cluster_y $spine_x $level $x $level $x $y]
+            if {$cluster_y == $level} {
+                set path [list $cluster_x $level $x $level $x $y]
+            }
+            set rest [path_length $path]
+            set own [expr {max(1, int(ceil($rest / $stage)))}]
+            lappend cluster_pins [build_chain $pins $path $own core_trunk_$chain]
+            puts [format "clock trunk %d: %d loads, %d buffers over %.0f um from chain %d" \
+                $chain [llength $pins] $own [expr {$rest / $dbu}] $shared_chain]
+            set saved [expr {$saved + $length - $rest}]
+            incr chain
+        }
+        set head [build_chain $cluster_pins $shared_path $shared core_trunk_$shared_chain]
+        set saved [expr {$saved - $along}]
+        puts [format "clock trunk %d: %d chains, %d buffers over %.0f um" \
+            $shared_chain [llength $groups] $shared [expr {$along / $dbu}]]
+        lappend heads $head
+        lappend lengths $longest
+    }
+    set order [lsort -real -decreasing -indices $lengths]
+    set heads [lmap index $order {lindex $heads $index}]
+    set lengths [lmap index $order {lindex $lengths $index}]
 
     # The multiplexer drives one buf_16 for every root_fanout chains. A unit gate of more than
     # gate_fanout chains is copied beside itself instead, so that its branch takes no extra
@@ -435,8 +585,9 @@ foreach net $drivers {
             $copy setPlacementStatus PLACED
         }
     }
-    puts [format "clock driver %s: %d chains" [$inst getName] [llength $heads]]
+    puts [format "clock driver %s: %d chains" [$inst getName] [expr {$chain - $first_chain}]]
 }
+puts [format "clock sharing: %.0f um of chain wire saved" [expr {$saved / $dbu}]]
 detailed_placement
 
 # root buffers
@@ -530,7 +681,51 @@ foreach layer {met3 met4} {
     set_layer_rc -layer $layer -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
 }
 
+# The SRAMs' clock pins count as sinks as well: behind their port gates they are loads of the
+# trunk like any register, and the clock report measures them.
 set sinks [all_registers -clock [get_clocks core_tree] -clock_pins -edge_triggered]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && [string match clk* [[$iterm getMTerm] getName]]
+                && ![catch {late_arrival $pin}]} {
+            lappend sinks [get_pins $pin]
+        }
+    }
+}
+# The goal is the latest arrival before any padding. A delay cell is chosen by its delay
+# into a light load, and one that drives a larger load, such as a builder's root inverter,
+# can overshoot the goal: the next round gives it the next shorter cell, or takes it out.
+proc remove_delay_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    set pins {}
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    odb::dbNet_destroy $out
+    return $pins
+}
+
+set placed {}
+set barred {}
+set cell_names [lmap {cell delay} $delay_cells {set cell}]
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -global_routing
     set latest {}
@@ -545,27 +740,51 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts [format "trunk balance %d: registers reached from %.3f to %.3f ns" $round \
         [tcl::mathfunc::min {*}[dict values $latest]] $target]
     if {$round == 0} {
+        set goal $target
         set order [lsort -real -decreasing -stride 2 -index 1 $latest]
         foreach {load arrival} [lrange $order 0 11] {
             puts [format "trunk balance: latest %.3f ns at %s" $arrival $load]
         }
     }
     set added 0
+    set changed 0
     global_route -start_incremental
     dict for {load arrival} $latest {
+        set name [get_full_name [get_cells -of_objects [get_pins $load]]]
+        if {$arrival > $goal + $balance_tolerance && [dict exists $placed $name]} {
+            set index [expr {[dict get $placed $name] + 1}]
+            dict unset placed $name
+            if {$index < [llength $cell_names]} {
+                replace_cell $name [lindex $cell_names $index]
+                dict set placed $name $index
+            } else {
+                foreach pin [remove_delay_cell $name] {
+                    dict set barred $pin 1
+                }
+            }
+            incr changed
+            continue
+        }
+        if {[dict exists $barred [get_full_name [get_pins $load]]]} {
+            continue
+        }
+        set index 0
         foreach {cell delay} $delay_cells {
-            if {$target - $arrival >= $delay} {
-                set box [[$block findInst [get_full_name [get_cells -of_objects [get_pins $load]]]] getBBox]
-                insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name core_delay -net_name core_delay \
-                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            if {$goal - $arrival >= $delay} {
+                set box [[$block findInst $name] getBBox]
+                set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name core_delay -net_name core_delay \
+                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+                dict set placed [get_full_name $new] $index
                 incr added
                 break
             }
+            incr index
         }
     }
+    puts "trunk balance $round: $added delay cells added, $changed made shorter or taken out"
     detailed_placement
     global_route -end_incremental
-    if {$added == 0} {
+    if {$added == 0 && $changed == 0} {
         break
     }
 }

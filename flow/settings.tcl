@@ -72,6 +72,8 @@ set trunk_cell sky130_fd_sc_hd__buf_16
 set trunk_radius 200
 set trunk_group_limit 6
 set trunk_spacing 1300
+set trunk_share_margin 400
+set trunk_cluster_limit 6
 set root_fanout 10
 set root_buffer_limit 7
 set root_direct 2
@@ -81,7 +83,8 @@ set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.7
     sky130_fd_sc_hd__clkbuf_2 0.33
 }
-set balance_rounds 5
+set balance_rounds 6
+set balance_tolerance 0.02
 # wire values of the routed trunk, kohm and pF per um
 set trunk_wire_resistance 2.40e-4
 set trunk_wire_capacitance 1.57e-4
