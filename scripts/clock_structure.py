@@ -372,18 +372,32 @@ def read_floorplan_log(path):
 
 
 def read_cts_log(path):
+    """Chains, drivers, balance rounds and the sharing and tap lines of the clock tree stage log.
+
+    A chain line is one of three kinds: a chain of its own from its driver, a chain from the
+    cluster point of a shared chain ("from chain M"), or a shared chain ("G chains"), whose
+    loads are the heads of the chains that start at its cluster point.
+    """
     text = read(path, "clock tree stage log")
     chains = {}
     drivers = []
     pending = []
     balance = []
+    rounds = []
+    extra = {}
     for line in text.splitlines():
-        match = re.match(r"^clock trunk (\d+): (\d+) loads, (\d+) buffers over (\d+) um$", line)
+        match = re.match(r"^clock trunk (\d+): (\d+) (loads|chains), (\d+) buffers over (\d+) um(?: from chain (\d+))?$",
+                         line)
         if match:
-            chain, loads, buffers, length = (int(value) for value in match.groups())
+            chain, count, what, buffers, length, shared = match.groups()
+            chain = int(chain)
             if chain in chains:
                 raise Missing(f"{path}: clock trunk {chain} twice")
-            chains[chain] = {"loads": loads, "buffers": buffers, "length": length}
+            if what == "chains" and shared is not None:
+                raise Missing(f"{path}: unparsed line '{line}'")
+            chains[chain] = {"loads": int(count), "buffers": int(buffers), "length": int(length),
+                             "kind": "shared" if what == "chains" else "cluster" if shared is not None else "own",
+                             "from": int(shared) if shared is not None else None}
             pending.append(chain)
             continue
         match = re.match(r"^clock driver (\S+): (\d+) chains$", line)
@@ -399,9 +413,25 @@ def read_cts_log(path):
         if match:
             balance.append((int(match.group(1)), float(match.group(2)), float(match.group(3))))
             continue
+        match = re.match(r"^trunk balance (\d+): (\d+) delay cells added, (\d+) made shorter or taken out$", line)
+        if match:
+            rounds.append(tuple(int(value) for value in match.groups()))
+            continue
         if re.match(r"^trunk balance: latest [-\d.]+ ns at \S+$", line):
             continue
-        if line.startswith(("clock trunk", "clock driver", "trunk balance")):
+        match = re.match(r"^clock sharing: farthest path (\d+) um, chains of their own above (-?\d+) um$", line)
+        if match:
+            extra["farthest"], extra["own_above"] = (int(value) for value in match.groups())
+            continue
+        match = re.match(r"^clock sharing: (-?\d+) um of chain wire saved$", line)
+        if match:
+            extra["saved"] = int(match.group(1))
+            continue
+        match = re.match(r"^clock taps: (\d+) taps of one load taken out$", line)
+        if match:
+            extra["taps_removed"] = int(match.group(1))
+            continue
+        if line.startswith(("clock trunk", "clock driver", "trunk balance", "clock sharing", "clock taps")):
             raise Missing(f"{path}: unparsed line '{line}'")
     if not chains or not drivers or not balance:
         raise Missing(f"{path}: no 'clock trunk', 'clock driver' or 'trunk balance' line")
@@ -409,9 +439,27 @@ def read_cts_log(path):
         raise Missing(f"{path}: clock trunks {pending} have no 'clock driver' line")
     if sorted(chains) != list(range(len(chains))):
         raise Missing(f"{path}: the clock trunks are not numbered 0 to {len(chains) - 1}")
+    for chain, item in chains.items():
+        if item["kind"] == "cluster":
+            shared = chains.get(item["from"])
+            if shared is None or shared["kind"] != "shared" or shared.get("driver") != item["driver"]:
+                raise Missing(f"{path}: clock trunk {chain} starts from chain {item['from']}, which is not a shared "
+                              f"chain of the same driver")
+    for chain, item in chains.items():
+        if item["kind"] == "shared":
+            starting = sum(1 for other in chains.values() if other["from"] == chain)
+            if starting != item["loads"]:
+                raise Missing(f"{path}: shared clock trunk {chain} names {item['loads']} chains, {starting} start "
+                              f"from it")
     if [item[0] for item in balance] != list(range(len(balance))):
         raise Missing(f"{path}: the trunk balance rounds are not numbered from 0")
-    return chains, drivers, balance
+    if [item[0] for item in rounds] != [item[0] for item in balance]:
+        raise Missing(f"{path}: the trunk balance rounds have no line of cells added for every round")
+    missing = [key for key in ("farthest", "own_above", "saved", "taps_removed") if key not in extra]
+    if missing:
+        raise Missing(f"{path}: no 'clock sharing' or 'clock taps' line for {', '.join(missing)}")
+    extra["rounds"] = rounds
+    return chains, drivers, balance, extra
 
 
 def read_clock_report(path):
@@ -701,7 +749,7 @@ class ClockTrees:
         self.layout = netlist.layout
         self.masters = masters
         self.settings = settings
-        self.chains_log, self.drivers_log, self.balance_log = cts
+        self.chains_log, self.drivers_log, self.balance_log, self.sharing_log = cts
         self.limits, self.report = report
 
         self.select_net = netlist.net_of(SELECT, "Y")
@@ -847,19 +895,34 @@ class ClockTrees:
         if not total:
             raise Missing("the trunk nets carry no routed wire in the DEF")
         lower = sum(wire["met1"] + wire["met2"] for wire in wires.values())
-        lengths = [log[chain]["length"] for chain in log]
-        routed = [sum(wire.values()) for wire in wires.values()]
+        kinds = Counter(log[chain]["kind"] for chain in log)
+        ends = [chain for chain in log if log[chain]["kind"] != "shared"]
+        lengths = [log[chain]["length"] for chain in ends]
+        routed = [sum(wires[chain].values()) for chain in log]
         per_chain = Counter(log[chain]["buffers"] for chain in log)
-        longest = max(log, key=lambda chain: log[chain]["length"])
+        longest = max(ends, key=lambda chain: log[chain]["length"])
+        shared = [chain for chain in log if log[chain]["kind"] == "shared"]
+        sharing = self.sharing_log
         rows = [
             ("chains", len(log), "stage log and DEF"),
+            ("of their own from a driver", kinds["own"], "reaching a group from the select or a unit gate"),
+            ("shared", kinds["shared"], "from a driver to a cluster point"),
+            ("from a cluster point", kinds["cluster"], "reaching a group from a shared chain"),
             ("buffers per chain", ", ".join(f"{count} chains of {buffers}"
                                             for buffers, count in sorted(per_chain.items())), ""),
-            ("loads per chain", span(log[chain]["loads"] for chain in log), "taps and gates"),
-            ("planned path", f"{span(lengths)} um, median {number(statistics.median(lengths))}",
-             f"the longest is chain {longest}, from {literal(log[longest]['driver'])}"),
+            ("loads per chain reaching a group", span(log[chain]["loads"] for chain in ends), "taps, gates and "
+             "the builder's root inverters"),
+            ("chains from each shared chain", span(log[chain]["loads"] for chain in shared) if shared else "none",
+             f"at most {literal('trunk_cluster_limit')} {setting(self.settings, 'trunk_cluster_limit', int)}"),
+            ("planned path of a chain reaching a group", f"{span(lengths)} um, median "
+             f"{number(statistics.median(lengths))}", f"the longest is chain {longest}, from "
+             f"{literal(log[longest]['driver'])}"),
+            ("farthest group", f"{number(sharing['farthest'])} um", f"groups beyond {number(sharing['own_above'])} um "
+             f"keep chains of their own ({literal('trunk_share_margin')})"),
+            ("planned chain path saved by sharing", f"{number(sharing['saved'])} um", "stage log"),
             ("routed wire of a chain", f"{span(routed)} um, median {number(statistics.median(routed))}",
              "the nets that its buffers drive"),
+            ("routed trunk wire", f"{number(total)} um", ""),
             ("routed trunk wire on met1 and met2", f"{100 * lower / total:.1f} %", f"of {number(total)} um"),
         ]
         return table(["Trunk", "Value", "Note"], rows)
@@ -878,6 +941,7 @@ class ClockTrees:
                 loads = [self.fanout(inst) for inst in members]
                 rows.append((side, len(members), span(loads), f"{statistics.mean(loads):.1f}",
                              f"{literal(limit)} {setting(self.settings, limit, int)}"))
+        rows.append(("taken out, one root inverter each", self.sharing_log["taps_removed"], "1", "1", "stage log"))
         return table(["Taps", "Count", "Loads each", "Mean", "Setting"], rows)
 
     def gate_table(self):
@@ -908,24 +972,28 @@ class ClockTrees:
         if rounds > limit:
             raise Missing(f"the stage log shows {rounds} balance rounds, more than balance_rounds {limit}")
 
-        # A round pads only where the gap holds the shortest delay cell, and the balance stops
-        # after a round that pads nothing, so a log cut short shows as a last round with room.
-        shortest = min(delay for _, delay in self.settings["delay_cells"])
-        for index, earliest, latest in self.balance_log:
-            padded = latest - earliest >= shortest - 0.0005
+        # The balance stops after a round that adds, shortens and takes out no cell, so a log cut
+        # short shows as a last round that changed cells, with rounds to spare.
+        for index, added, changed in self.sharing_log["rounds"]:
+            quiet = added == 0 and changed == 0
             last = index == rounds - 1
-            if not padded and not last or padded and last and rounds < limit:
-                raise Missing(f"trunk balance round {index} in the stage log spans {latest - earliest:.3f} ns "
-                              f"against the shortest delay cell of {shortest:g} ns, so the log is cut short or "
-                              f"the balance did not run as the settings give it")
-        ending = ("the last of them found no load to pad" if rounds < limit else
-                  "the limit ended the balance")
-        text = (f"{rounds} rounds ran, of at most {limit} (``balance_rounds``), and {ending}. met3 and met4 were "
+            if quiet and not last or not quiet and last and rounds < limit:
+                raise Missing(f"trunk balance round {index} in the stage log added {added} and changed {changed} "
+                              f"delay cells, so the log is cut short or the balance did not run as the settings "
+                              f"give it")
+        ending = ("the last of them changed no cell" if rounds < limit else "the limit ended the balance")
+        added = sum(item[1] for item in self.sharing_log["rounds"])
+        changed = sum(item[2] for item in self.sharing_log["rounds"])
+        text = (f"{rounds} rounds ran, of at most {limit} (``balance_rounds``), and {ending}. They added {added} "
+                f"delay cells and gave {changed} of them a shorter cell or took them out, where a load passed the "
+                f"goal by more than {setting(self.settings, 'balance_tolerance'):g} ns "
+                f"(``balance_tolerance``). met3 and met4 were "
                 f"timed at {setting(self.settings, 'trunk_wire_resistance') * 1000:.3f} ohm/um and "
                 f"{setting(self.settings, 'trunk_wire_capacitance') * 1000:.3f} fF/um "
                 f"(``trunk_wire_resistance``, ``trunk_wire_capacitance``).")
-        rounds_table = table(["Round", "Earliest load (ns)", "Latest load (ns)"],
-                             [(item[0], f"{item[1]:.3f}", f"{item[2]:.3f}") for item in self.balance_log])
+        rounds_table = table(["Round", "Earliest load (ns)", "Latest load (ns)", "Cells added", "Shorter or out"],
+                             [(item[0], f"{item[1]:.3f}", f"{item[2]:.3f}", counts[1], counts[2])
+                              for item, counts in zip(self.balance_log, self.sharing_log["rounds"])])
         return cells, text, rounds_table
 
     def acq_table(self):
@@ -1008,12 +1076,15 @@ class ClockTrees:
                  "root_buffer_limit": "loads", "root_direct": "loads", "gate_fanout": "chains", "tap_tile": "um",
                  "tap_limit": "registers", "gated_tap_tile": "um", "gated_tap_limit": "registers",
                  "gate_copy_limit": "registers", "root_gate_copy_limit": "registers", "balance_rounds": "rounds",
+                 "trunk_share_margin": "um", "trunk_cluster_limit": "chain heads", "balance_tolerance": "ns",
                  "trunk_wire_resistance": "kohm/um", "trunk_wire_capacitance": "pF/um"}
         rows = [(literal(name), short(self.settings[name].strip("{}")), units.get(name, ""))
-                for name in ("trunk_cell", "trunk_spacing", "trunk_radius", "trunk_group_limit", "root_fanout",
+                for name in ("trunk_cell", "trunk_spacing", "trunk_radius", "trunk_group_limit", "trunk_share_margin",
+                             "trunk_cluster_limit", "root_fanout",
                              "root_buffer_limit", "root_direct", "gate_fanout", "tap_cell", "tap_tile", "tap_limit",
                              "gated_tap_tile", "gated_tap_limit", "gate_copy_limit", "root_gate_copy_limit",
-                             "balance_rounds", "trunk_wire_resistance", "trunk_wire_capacitance", "clock_layers")]
+                             "balance_rounds", "balance_tolerance", "trunk_wire_resistance", "trunk_wire_capacitance",
+                             "clock_layers")]
         return table(["Setting", "Value", "Unit"], rows)
 
 
