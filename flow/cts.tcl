@@ -345,9 +345,11 @@ puts "clock taps: $removed taps of one load taken out"
 # groups stand side by side there on the shared chain's last net, and each group's own chain
 # goes on with stages of the same length, so that no group takes a stage more than the
 # farthest one of its band and side, and none hangs behind a side buffer. Every chain head
-# adds the input of a buf_16 to the shared stage, so the groups within trunk_share_margin of
-# the farthest path of the whole tree keep chains of their own from the driver, and a
-# cluster point holds at most trunk_cluster_limit heads.
+# adds its input to the shared stage, so the groups within trunk_share_margin of the
+# farthest path of the whole tree keep chains of their own from the driver, a cluster point
+# holds at most trunk_cluster_limit heads, and the heads are trunk_cluster_head_cell: with
+# six buf_16 heads (13 fF each) on 1,154 um, a shared stage came out at 0.505 ns of slew in
+# extraction, over the 0.5 ns limit, where a clkbuf_16 takes 7.5 fF.
 unset_dont_touch $clock_cells
 foreach {name row column orientation} $macro_plan {
     set box [[$block findInst $name.u_macro] getBBox]
@@ -389,8 +391,9 @@ proc path_length {path} {
 }
 
 # Puts count buffers along a path, the first at its start and one every length / count, the
-# last driving the given pins. Returns the input pin of the first.
-proc build_chain {pins path count name} {
+# last driving the given pins. The first is head_cell where one is given. Returns the input
+# pin of the first.
+proc build_chain {pins path count name {head_cell ""}} {
     global trunk_cell dbu
     set length [path_length $path]
     for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
@@ -406,7 +409,8 @@ proc build_chain {pins path count name} {
             }
             set walked [expr {$walked - $leg}]
         }
-        set node [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $node_x $node_y] \
+        set cell [expr {$step == 0 && $head_cell ne "" ? $head_cell : $trunk_cell}]
+        set node [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $node_x $node_y] \
             -buffer_name ${name}_$step -net_name ${name}_$step]
         set pins [list [get_pins [get_full_name $node]/A]]
     }
@@ -532,7 +536,7 @@ foreach net $drivers {
             }
             set rest [path_length $path]
             set own [expr {max(1, int(ceil($rest / $stage)))}]
-            lappend cluster_pins [build_chain $pins $path $own core_trunk_$chain]
+            lappend cluster_pins [build_chain $pins $path $own core_trunk_$chain $trunk_cluster_head_cell]
             puts [format "clock trunk %d: %d loads, %d buffers over %.0f um from chain %d" \
                 $chain [llength $pins] $own [expr {$rest / $dbu}] $shared_chain]
             set saved [expr {$saved + $length - $rest}]

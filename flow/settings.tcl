@@ -74,6 +74,7 @@ set trunk_group_limit 6
 set trunk_spacing 1300
 set trunk_share_margin 400
 set trunk_cluster_limit 6
+set trunk_cluster_head_cell sky130_fd_sc_hd__clkbuf_16
 set root_fanout 10
 set root_buffer_limit 7
 set root_direct 2
