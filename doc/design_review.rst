@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the run that covers it. R1 to R10 come from the review of
 the plan; S1 to S5 from a second reading of the plan and the requirements.
-Every bench run named below passed in the sign-off bench check of run
-signoff-9 (18 of 18 items), and shift-mode hold passed in its slack check.
+Every bench run named below passed in the sign-off bench check of runs
+signoff-9 and signoff-12 (18 of 18 items), and shift-mode hold passed in
+their slack checks.
 
 ======  ==============================  ========  ==========================================================  ============================================
 ID      Failing case                    Severity  Fix                                                         Covered by

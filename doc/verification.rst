@@ -586,7 +586,7 @@ Figure              Value     Run
 ==================  ========  =====================================================================
 ``pair_cycles``     4,623     ``workload`` in the sign-off bench check
 ``switch_ns``       155.9     rate-change testbench on the four-state simulator in the own checks
-                              of run signoff-9 (199.2 ns after a reversal)
+                              of runs signoff-9 and signoff-12 (199.2 ns after a reversal)
 ``min_phase_ns``    6.060     the same run
 ==================  ========  =====================================================================
 

@@ -4,16 +4,16 @@ tiree_gwi,bench_idle_start_ns,45183
 tiree_gwi,bench_pair_cycles,4623
 tiree_gwi,bench_steady_end_ns,609333
 tiree_gwi,bench_steady_start_ns,105158
-tiree_gwi,cell_area_um2,270782
+tiree_gwi,cell_area_um2,267363
 tiree_gwi,core_area_um2,6.65321e+06
 tiree_gwi,die_area_um2,6.76507e+06
 tiree_gwi,excepted_endpoints,556
 tiree_gwi,exceptions,17
-tiree_gwi,hold_slack_ns,0.106024
+tiree_gwi,hold_slack_ns,0.061641
 tiree_gwi,max_delays_ns,6
 tiree_gwi,period_ns,12.12
-tiree_gwi,power_mw,96.4249
-tiree_gwi,setup_slack_ns,1.35028
+tiree_gwi,power_mw,92.2464
+tiree_gwi,setup_slack_ns,1.81155
 tiree_gwi,synth_cells,13586
-tiree_gwi,timed_endpoints,32776
-tiree_gwi,wire_length_um,1.85132e+06
+tiree_gwi,timed_endpoints,32732
+tiree_gwi,wire_length_um,1.78739e+06
