@@ -48,3 +48,4 @@ power-rtl-4,2026-12-23,4c8d6ef (trial RTL),RTL,,,,,not run,,13505,"gates on the 
 trunk-share-2,2026-12-23,b96eb34,7_estimate,1.908,0.000,0.150,,not run,,,"shared start of the clk_core trunk chains to a cluster point per driver, band and side, no side stage; 64 taps of one root inverter taken out; balance shortening overshooting delay cells; at the clock tree stage estimate: insertion 3.243 / 3.281 ns full / monitor at ss, skew 0.413 ns, 126 trunk buffers; idle / load 2.742 / 25.72 mW at tt on estimated parasitics, against 3.776 / 30.52 mW for the flow of signoff-9"
 signoff-11,2026-12-23,6b81c2a,10_eco,,,,,not run,,,"make signoff of the shared trunk with buf_16 cluster heads: electrical failed, 11 cluster-head pins over the 0.5 ns clock slew at ss (worst 0.505 ns); stopped after the slack check; own clock report by hand 3.165 / 3.201 ns, skew 0.506 ns; power by hand 2.697 / 25.695 mW; not kept"
 signoff-12,2026-12-23,b96eb34,10_eco,1.812,0.000,0.062,,0,267363,24426,"make signoff of the shared trunk with clkbuf_16 cluster heads: SIGNOFF PASS, 29 checks with lock; own checks pass; clk_core insertion 3.148 / 3.182 ns full / monitor at ss, skew 0.421 ns; standard cells 2.652 / 25.040 mW idle / load at tt, idle/load 10.6 %; kept, release 1.1"
+release-2,2026-12-23,3f80c82,10_eco,1.812,0.000,0.062,,0,267363,24426,"signoff run --release on the build of signoff-12: SIGNOFF PASS, 30 checks with lock and record; release 1.1"

@@ -79,4 +79,17 @@ POWER_RUN=signoff-12``, ``make picture PICTURE_STAGE=10_eco``).
 Release run
 -----------
 
-Not run yet.
+``signoff run signoff/tiree_gwi.toml -D stage=10_eco --release -j 8 --out
+build/signoff/release`` was then run on the same build, in the same
+checkout brought to commit 3f80c82, which adds only documents, generated
+tables, run records, the pending list and the recorded ``runs/signoff.csv``. It took 48
+minutes and ended **SIGNOFF PASS** with 30 checks passed, the lock and the
+record among them (``release: true`` in its report). Its DRC notes that
+density was not checked. Not applicable: frozen, rebuilt, levels, faults.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2836 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tiree_gwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
