@@ -110,3 +110,61 @@ Checked and found sound: reversals at every offset against both clocks,
 glitches on rate_sel at either side, single changes, a reset released
 during a change, monitor mode with clk_hi stopped high or low and restarted
 just before rate_sel rises, and power-on from any register state.
+
+Release 1.2: saturation flag
+----------------------------
+
+The change of release 1.2 (SATURATED in bit 15 of the status beat, made as
+a functional ECO on the routed layout of release 1.1) was reviewed twice
+before its patch was written. E1 to E5 come from a review of the plan's
+section on release 1.2. N1 to N5 come from a second review, which was given
+only the requirements, that section and the changed specification, and
+worked cases through them. The runs named in the last column are those of
+the level ``tiree_gwi_eco1`` (Tiree-GWI verification plan, Release 1.2).
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+E1      a frame ended by a              serious   one rule for every cause of a frame end: the flag is        @E1@
+        first-of-frame trace with                 complete only when the frame's last pair is summed, and
+        pairs in flight gives its                 the next frame's first pair never touches it
+        clamps to the next frame
+E2      the ECO's targets and the base  serious   the RTL of release 1.1 is locked; the ECO's own targets     lock check of both levels
+        RTL are outside the lock                  stand in the level's configuration
+E3      "cells added within twice the   serious   the bound is the ECO stage's own count of copied cone       sign-off frozen figures and goals, run
+        patch's synthesized count" is             cells and registers plus an allowance derived in the run    record eco1-1
+        unsound, since synthesis moves            record; cells removed bounded alike
+        by tens of cells
+E4      a new register clocked from     serious   each new register takes the clock and gate of the           sign-off equivalence of the ECO netlist with
+        its unit's gated branch breaks            synthesized patched netlist, through a base register that   the patched RTL and its synthesis
+        equivalence                               that netlist clocks and resets from the same nets
+E5      "chain lengths within one       minor     a new register joins the shortest chain of its tree that    own scan shift check on the ECO layout
+        register" is false (469 to 470            passes within 150 um, and no chain takes more than two
+        registers)
+N1      ``rst_acq_n`` soon after a      minor     a trace is a pair once the core has taken its last beat;    bench runs ``reset_acq`` and
+        trace's last beat: the pair is            one still in the input FIFO is lost, and the next status    ``reset_sweep``; no sweep aimed at a trace's
+        kept or lost depending on the             beat's pairs field shows which happened (Tiree-GWI          last beat was run (open)
+        FIFO                                      interface, Resets)
+N2      ``rst_acq_n`` just before a     minor     a readout that starts before the flush arrives is cut,      @N2@
+        readout start: the image is               and the image is lost whole with its flag; either outcome
+        sent or lost whole, which the             is correct (Tiree-GWI interface, Resets)
+        pins cannot tell apart
+N3      a first pair over a saturated   serious   a first pair takes the stored value as 0 without reading    @N3@
+        image: a clamp computed from              it, so it never clamps (Tiree-GWI specification,
+        the readout's data would set              Saturation flag)
+        the flag
+N4      the clock of the new flag       serious   ``frame_saturated`` is a sequencer flag on the ungated      sign-off equivalence and frozen clock tree
+        register is unstated, and a               clk_core, ``clamp`` sits behind ``u_cg_das``, and the       (two added sinks, no added gate), own power
+        new gate would break the                  status bit uses the existing status gates                   ratio
+        frozen clock tree
+N5      "shortest chain within a        minor     a chain takes at most two new registers, and the distance   own scan shift check on the ECO layout
+        distance" can grow one chain              (150 um) is stated in the ECO stage
+        by three
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound in the second review: the 25-bit sum cannot overflow
+(contributions lie within +65,534 and -65,536), sums of exactly either limit
+are not clamped, a full 136-pair frame cannot clamp, a pixel pulled back
+inside the range keeps the flag, every way a frame ends with one flag,
+queued frames, ``rst_core_n`` alone and with ``rst_acq_n``, rate changes,
+and the status fields.

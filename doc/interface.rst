@@ -166,7 +166,7 @@ beat with ``out_last`` high.
 Beat           ``out_data``
 =============  ==================================================================
 0 to 1535      accumulator of pixel p, sign-extended from 24 to 32 bits
-1536           ``[31:16]`` error count, ``[15:0]`` pairs summed in this frame
+1536           ``[31:16]`` error count, ``[15]`` SATURATED, ``[14:0]`` pairs summed in this frame
 =============  ==================================================================
 
 Pixel p is column ``c = p mod 16`` and row ``z = p / 16`` (row 0 to 95),
@@ -177,7 +177,27 @@ taken and cleared by the packet that ends the frame, and errors of later
 packets belong to the next frame even when they arrive before the image
 is sent. A frame that lost a trace still sends its image, and the status
 beat shows the loss. A configuration packet that is dropped for its length
-does not end the frame.
+does not end the frame. The pairs summed field is at most 255, so bits 14
+to 8 are 0.
+
+SATURATED is 1 when at least one accumulator write made for a pair of this
+frame was clamped, and 0 otherwise. A write is clamped when the 25-bit sum
+of the stored accumulator and the pair's contribution lies below -8,388,608
+or above 8,388,607, so that the limit is stored instead of the sum (see
+Pair arithmetic). A sum of exactly -8,388,608 or 8,388,607 is not clamped.
+Only writes that are made count. A pixel that is out of range for a later
+pair is not written and never sets the flag, and the first pair of a frame
+writes its own contribution over the old image, so it is never clamped. A
+pixel that was clamped at one pair and brought back inside the range by
+later pairs still sets the flag, because its value is not the true sum.
+
+The flag belongs to the frame of the pair that made the write, whatever ends
+the frame. A frame can end with pairs still in flight (its count reached
+PAIRS_PER_FRAME, or a first-of-frame trace arrived before its last pair was
+summed) or with every pair summed (a configuration packet, which waits for
+all pairs, or a first-of-frame trace that came late). In every case the
+flag is complete when the frame's last pair has been summed, and no pair of
+the next frame changes it. Releases 1.0 and 1.1 send 0 in bit 15.
 
 Pair arithmetic
 ^^^^^^^^^^^^^^^
@@ -187,7 +207,10 @@ warp, inverse FFT and delay-and-sum), and the reference model computes it.
 A pair with ``tx`` not equal to ``rx`` is added twice, for the reciprocal
 pair that is not sent. The first pair of a frame writes every pixel, with
 zero where its path is out of range, so no pixel keeps the previous frame's
-sum. Each accumulator saturates at -8,388,608 and 8,388,607.
+sum. Each accumulator saturates at -8,388,608 and 8,388,607. A later pair
+adds its contribution once, doubled where ``tx`` is not equal to ``rx``, so
+such a pair clamps only when the doubled contribution takes the sum out of
+range.
 
 Throughput
 ^^^^^^^^^^
@@ -208,6 +231,7 @@ table load cut short or with a wrong length   the table keeps every old word (th
 first pair of a frame against image readout   the first pair's writes trail the readout address, so the old image is read before it is overwritten
 two images                                    sent in frame order, each complete, never interleaved
 register write against a frame                an applied register write ends the frame, so a frame uses one configuration
+clamped write against the end of its frame    the clamp counts in the frame of its pair, even when the next frame has begun; that frame's status beat is sent only after its last pair is summed
 ``rst_core_n`` alone                          see Resets below
 ``rst_acq_n`` alone                           see Resets below
 rate change against traffic                   no beat is lost or repeated; processing pauses during the hand-over
@@ -226,12 +250,13 @@ Beats accepted on the input in that window are discarded.
 Reset         Effect
 ============  ==========================================================================================
 rst_core_n    Resets the core: registers to their reset values, all pairs in flight and the open frame
-              are lost, a readout in progress stops, the error count clears. Both clock-crossing FIFOs
+              are lost, a readout in progress stops, the error count and SATURATED clear. Both clock-crossing FIFOs
               are emptied. The tables and the image memories keep their contents. clk_core restarts
               from clk_lo and then follows ``rate_sel``.
 rst_acq_n     Resets the stream side: both clock-crossing FIFOs are emptied, the packet being received
-              is lost, a readout in progress stops and its remaining beats are lost. Pairs already
-              accepted and the open frame continue. The registers keep their values.
+              is lost, a readout in progress stops and its remaining beats are lost. Pairs whose
+              trace the core has taken whole, and the open frame, continue and keep their SATURATED
+              flag. The registers keep their values.
 both          As ``rst_core_n``.
 ============  ==========================================================================================
 
@@ -239,6 +264,15 @@ A table load whose ``in_last`` has arrived is copied from its staging
 buffer to the table in 512 cycles or fewer. ``rst_acq_n`` does not stop the
 copy, but ``rst_core_n`` does, and that table is then partly written and
 must be loaded again.
+
+The flush that ``rst_acq_n`` sends into the core arrives up to 3 clk_core
+cycles after the reset is asserted, or up to 320 ns in monitor mode during a
+rate change. A trace whose last beat the core takes before the flush
+arrives is a pair of its frame, and one still in the input FIFO is lost. A
+readout that starts in that window is cut, and that image is lost whole
+with its status beat and SATURATED flag. Which of these happens depends on
+where the reset falls in that window, so either outcome is correct, and
+the pairs field of the next status beat shows which pairs were summed.
 
 After either reset the parser waits for the first ``in_last`` (see Start-up
 after a reset), and traces are discarded until the next first-of-frame

@@ -175,9 +175,46 @@ with c = p mod 16 and z = p / 16:
    else:         v = ((128 - f) * y[i].re + f * y[i+1].re + 64) >>> 7
    w  = 2 if tx != rx else 1
    first pair:   acc[p] = w * v            (zero when out of range)
-   other pairs:  acc[p] = sat24(acc[p] + w * v)
+   other pairs:  if in range:  t = acc[p] + w * v        (25 bits)
+                               acc[p] = sat24(t)
+                               clamped when t < -2^23 or t > 2^23 - 1
 
 v lies within 16 bits, because it interpolates between two 16-bit values.
+A later pair writes no pixel that is out of range for it, and a first pair
+never clamps, since its contribution is at most 65,536 in size.
+
+Saturation flag
+^^^^^^^^^^^^^^^
+
+From release 1.2 the status beat carries SATURATED in bit 15 (Tiree-GWI
+interface, Frames and images). The delay-and-sum raises ``clamp`` for one
+cycle with each accumulator write whose sum ``t`` was clamped, qualified
+exactly as the write enable is. A first pair takes the stored value as 0
+without reading it, so its ``t`` is its own contribution and never clamps,
+even over an image that the readout has not yet sent. The sequencer holds one flag,
+``frame_saturated``, which ``clamp`` sets. When the readout of the oldest
+closed frame starts (``output_go``), the flag is taken into the status word
+with that frame's error and pair counts, and cleared in the same cycle.
+
+This gives every clamp to the frame of its pair, whatever ended the frame.
+Pairs are summed in order. A frame's readout starts only once its last pair
+has been summed, and the next frame's first pair starts its delay-and-sum
+only after that readout has started, so at ``output_go`` the flag holds
+the clamps of exactly the pairs of the frame being read out. ``clamp`` is
+high in the cycle of its write, so the last clamp of a pair comes ahead of
+the pair's ``done`` and of the count that makes the frame ready.
+
+``clamp`` is a register of the delay-and-sum behind the unit's gate
+``u_cg_das``, and ``frame_saturated`` is one of the sequencer's flags on the
+ungated clk_core, like the other flags of the sequencer that stay clocked at
+idle (see Clock gates). The status bit itself is taken by the existing
+gates ``u_sequencer.u_cg_status`` and ``u_output.u_readout.u_cg_status``.
+
+``rst_core_n`` clears the flag with the frame. ``rst_acq_n`` leaves it, because
+the open frame and the pairs in flight continue. A readout that
+``rst_acq_n`` cuts short has already taken and cleared the flag, and its
+image has no status beat. Releases 1.0 and 1.1 hold bit 15 of the status
+word at 0.
 
 Reference model
 ^^^^^^^^^^^^^^^
