@@ -125,10 +125,11 @@ the level ``tiree_gwi_eco1`` (Tiree-GWI verification plan, Release 1.2).
 ======  ==============================  ========  ==========================================================  ============================================
 ID      Failing case                    Severity  Fix                                                         Covered by
 ======  ==============================  ========  ==========================================================  ============================================
-E1      a frame ended by a              serious   one rule for every cause of a frame end: the flag is        @E1@
-        first-of-frame trace with                 complete only when the frame's last pair is summed, and
-        pairs in flight gives its                 the next frame's first pair never touches it
-        clamps to the next frame
+E1      a frame ended by a              serious   one rule for every cause of a frame end: the flag is        bench run ``frame,saturation_ends``: a
+        first-of-frame trace with                 complete only when the frame's last pair is summed, and     clamp in the last pair of frames ended by
+        pairs in flight gives its                 the next frame's first pair never touches it                count, by early and late first-of-frame
+        clamps to the next frame                                                                              traces and by a register write, each
+                                                                                                              followed by a frame with flag 0
 E2      the ECO's targets and the base  serious   the RTL of release 1.1 is locked; the ECO's own targets     lock check of both levels
         RTL are outside the lock                  stand in the level's configuration
 E3      "cells added within twice the   serious   the bound is the ECO stage's own count of copied cone       sign-off frozen figures and goals, run
@@ -145,13 +146,13 @@ N1      ``rst_acq_n`` soon after a      minor     a trace is a pair once the cor
         trace's last beat: the pair is            one still in the input FIFO is lost, and the next status    ``reset_sweep``; no sweep aimed at a trace's
         kept or lost depending on the             beat's pairs field shows which happened (Tiree-GWI          last beat was run (open)
         FIFO                                      interface, Resets)
-N2      ``rst_acq_n`` just before a     minor     a readout that starts before the flush arrives is cut,      @N2@
-        readout start: the image is               and the image is lost whole with its flag; either outcome
-        sent or lost whole, which the             is correct (Tiree-GWI interface, Resets)
+N2      ``rst_acq_n`` just before a     minor     a readout that starts before the flush arrives is cut,      bench run ``reset_acq,saturation_resets``
+        readout start: the image is               and the image is lost whole with its flag; either outcome   (readout of a clamped frame cut at beat
+        sent or lost whole, which the             is correct (Tiree-GWI interface, Resets)                    300); the window was not swept (open)
         pins cannot tell apart
-N3      a first pair over a saturated   serious   a first pair takes the stored value as 0 without reading    @N3@
-        image: a clamp computed from              it, so it never clamps (Tiree-GWI specification,
-        the readout's data would set              Saturation flag)
+N3      a first pair over a saturated   serious   a first pair takes the stored value as 0 without reading    bench run ``frame,saturation_ends`` (2-pair
+        image: a clamp computed from              it, so it never clamps (Tiree-GWI specification,            frames whose first pair lands on a
+        the readout's data would set              Saturation flag)                                            saturated image read 0)
         the flag
 N4      the clock of the new flag       serious   ``frame_saturated`` is a sequencer flag on the ungated      sign-off equivalence and frozen clock tree
         register is unstated, and a               clk_core, ``clamp`` sits behind ``u_cg_das``, and the       (two added sinks, no added gate), own power
