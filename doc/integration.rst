@@ -13,8 +13,10 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 layout, 10_eco after ``make signoff`` (``FINAL_STAGE=9_final`` takes the
-layout before the ECO round). Each view is named with the command that
-made it.
+layout before the ECO round). ``make eco1-views`` writes the same set for
+the level ``tiree_gwi_eco1`` into ``build/eco1/views`` from its layout
+11_eco1, with the same recipe and checks. Each view is named with the
+command that made it.
 
 ================  ==================================  ===================================================================
 View              File                                Made by
@@ -23,8 +25,9 @@ layout            ``tiree_gwi.gds``                   ``flow/gds.py`` (``make gd
                                                       routed DEF with KLayout and merges the cell and SRAM layouts
 abstract          ``tiree_gwi.lef``                   ``write_abstract_lef -bloat_occupied_layers`` in
                                                       ``flow/views.tcl``, then ``scripts/open_lef_layer.py --layer met5``
-timing            ``tiree_gwi_<corner>.lib``          ``write_timing_model`` in ``flow/views.tcl``, one corner a session,
-                                                      from ``tiree_gwi_full_<corner>.sdc`` without its driving cell
+timing            ``tiree_gwi_<mode>_<corner>.lib``   ``write_timing_model`` in ``flow/views.tcl``, one mode and one corner
+                                                      a session, from ``tiree_gwi_<mode>_<corner>.sdc`` without its
+                                                      driving cell
 netlist           ``tiree_gwi.v``                     ``write_verilog -remove_cells`` (fill and tap cells) in
                                                       ``flow/finish.tcl``, with the scan chains
 parasitics        ``tiree_gwi_<corner>.spef``         ``extract_parasitics`` with the kit's maximum, nominal and minimum
@@ -34,8 +37,8 @@ constraints       ``tiree_gwi_<mode>_<corner>.sdc``   ``scripts/write_sdc.tcl`` 
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes
 full, monitor and shift. ``make views`` fails unless every check below
-passes. Each check was seen to fail on a broken copy of its view (run
-views-1 in ``runs/``).
+passes. Each check was seen to fail on a broken copy of its view (runs
+views-1 and views-2 in ``runs/``).
 
 =========  ===================================  =====================================================================
 View       Check                                What it holds
@@ -48,8 +51,15 @@ abstract   ``scripts/check_lef.py``             every pin of the routed DEF with
                                                 the size of the die, the obstruction over the core on met1 to met4,
                                                 the supply pins on met5 alone and unobstructed, and no wire on met5
                                                 but those pins
-timing     ``scripts/check_views.py liberty``   read by ``sta`` without a message, and every signal pin of the LEF
-                                                with its direction, the bus members and the supply pins
+timing     ``scripts/check_views.py liberty``   read by ``sta`` without a message, the library name of its level,
+                                                mode and corner, every signal pin of the LEF with its direction, the
+                                                bus members and the supply pins, setup and hold arcs (inputs) or
+                                                clock-to-output arcs (outputs) at every pin with a port delay in the
+                                                mode's SDC, on the pin of its own clock alone, no arc at a pin held
+                                                by case analysis, the earliest and latest tree paths at the pin of
+                                                each clock that times a port, and clk_core from clk_hi in full mode
+                                                and from clk_lo in monitor mode, every port delay of shift mode on
+                                                scan_clk
 layout     ``scripts/check_views.py gds``       every SRAM instance of the DEF in the GDS at its place and
                                                 orientation, and every cell of each SRAM's tree with the shapes and
                                                 instances of the kit's layout
@@ -82,27 +92,72 @@ register follows the arrivals of the session.
 Liberty
 ^^^^^^^
 
-Each view is an extracted model of one cell, ``tiree_gwi``, in a library
-``tiree_gwi_<corner>``, made from the full-mode SDC. It holds setup and hold
-checks from the inputs to their registers, clock-to-output arcs, the clock
-pins with their earliest and latest tree paths, minimum period and pulse
-width, pin capacitances and limits, and the supply pins VDD and VSS. The
-asynchronous inputs (``rate_sel``, ``rst_core_n``, ``rst_acq_n``) have setup
-checks only, which come from their 6 ns bound. ``scan_clk``, ``scan_en`` and
-``test_mode`` have no arc, because full mode holds them. Figures, Liberty
-timing groups lists the groups of every pin.
+Each view is an extracted model of one cell, ``tiree_gwi``, made from the
+written SDC of one mode at one corner in a timing session of its own. The
+library is named after the level, the mode and the corner, for example
+``tiree_gwi_monitor_ss_100C_1v60`` (``tiree_gwi_eco1_monitor_ss_100C_1v60``
+for the ECO level). The chip times the block with the view of the mode
+that it runs in.
 
-The model writer leaves out path exceptions that have ``-through`` or
-``-to``, and warns that the model may then be too tight. The constraints'
-exceptions with ``-to`` are the clock crossings between clk_hi and clk_lo
-and between clk_core and clk_acq. In the views every stream and scan pin has
-arcs to its own clock alone (Figures, Liberty timing groups).
+=======  ==================================  ==========================  ==============================
+Mode     View                                Port arcs on                Pins held
+=======  ==================================  ==========================  ==============================
+full     ``tiree_gwi_full_<corner>.lib``     clk_hi (clk_core), clk_acq  ``test_mode``, ``scan_en`` low
+monitor  ``tiree_gwi_monitor_<corner>.lib``  clk_lo (clk_core), clk_acq  ``test_mode``, ``scan_en`` low
+shift    ``tiree_gwi_shift_<corner>.lib``    scan_clk                    ``test_mode`` high
+=======  ==================================  ==========================  ==============================
 
-There is no model of monitor or shift mode. In full mode clk_lo reaches only
-the multiplexer's monitor side (Tiree-GWI specification, clk_core
-multiplexer), so the model cannot stand for the block in monitor mode, and
-the chip times monitor and shift mode from the netlist, the parasitics and
-the SDC of that mode.
+Every view holds setup and hold checks from the inputs to their registers,
+clock-to-output arcs, the clock pins with their earliest and latest tree
+paths, minimum period and pulse width, pin capacitances and limits, and the
+supply pins VDD and VSS. The path from an input to its first register is
+folded into the setup and hold arcs of the pin, and the path from the last
+register to an output into its clock-to-output arc, each with the block's
+clock tree from the clock pin. The paths between registers inside the block
+are in no view, because they are signed off with the block. The minimum
+period written at a clock pin does not stand for them either. It is the
+same in views where the clock reaches only the clk_core multiplexer.
+Figures, Liberty timing groups lists the groups of every pin in each view.
+
+clk_core is generated inside the block, so its arcs are written against the
+clock pin that it comes from: clk_hi in the full view and clk_lo in the
+monitor view. The pins of the seven clk_core scan chains therefore have
+arcs to clk_hi in one and to clk_lo in the other. The latest sink behind
+clk_hi is the clk_core tree's in the full view and the multiplexer's full
+side alone in the monitor view, and the reverse holds for clk_lo (Figures,
+Clock insertion and skew). In the shift view every stream and scan pin and
+``scan_en`` has setup and hold or clock-to-output arcs to scan_clk, and
+clk_acq has no arc, because every one of its registers is behind a test
+clock multiplexer. clk_hi and clk_lo keep short tree paths in every view,
+because the registers of the clk_core multiplexer take them directly and are
+on no chain.
+
+The asynchronous inputs (``rate_sel``, ``rst_core_n``, ``rst_acq_n``) have
+setup checks only, which come from their 6 ns bound, against the clocks of
+the registers that they reach in that mode. Pins that the mode holds by case analysis
+have no arc, and a view is valid only with those pins at the mode's values.
+``scan_clk`` has no arc in the full and monitor views, where it is no clock.
+
+The views leave out the following, which the chip must not expect from them:
+
+- The model writer leaves out path exceptions that have ``-through`` or
+  ``-to``, and warns that the model may then be too tight. The constraints'
+  exceptions with ``-to`` are the clock crossings between clk_hi and clk_lo
+  and between clk_core and clk_acq, which lie inside the block, so every
+  stream and scan pin has arcs to its own clock alone.
+- No view models a rate change. Each has clk_core on one side of the
+  multiplexer. A change of ``rate_sel`` moves the block from one view to
+  the other under the rules of Rate changes below, and neither view times
+  it.
+- The shift view times shift and capture on scan_clk with ``scan_en`` free,
+  and has no functional clock on the chains. A test clocked otherwise is not
+  covered.
+- The port budgets of the written SDC are not in the arcs, which hold the
+  block's own delays from and to its pins. The chip's constraints on the
+  paths outside the block take the budgets' place.
+- The input driving cell of the project's SDC is left out, and the chip's
+  own drivers take its place. The parasitics are the block's own at the
+  view's corner.
 
 Abstract and layout
 ^^^^^^^^^^^^^^^^^^^

@@ -274,6 +274,126 @@ def read_by_timer(path, cell):
     return result.returncode, (result.stdout + result.stderr).strip().splitlines()
 
 
+# The clock pin that each clock with port delays comes from, in each mode. clk_core is
+# generated inside from clk_hi in full mode and from clk_lo in monitor mode.
+MODE_CLOCKS = {
+    "full": {"clk_core": "clk_hi", "clk_acq": "clk_acq"},
+    "monitor": {"clk_core": "clk_lo", "clk_acq": "clk_acq"},
+    "shift": {"scan_clk": "scan_clk"},
+}
+DATA_ARCS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge",
+             "combinational", "combinational_rise", "combinational_fall"}
+
+
+def sdc_ports(text, path):
+    found = re.search(r"\[get_ports (\{[^}]*\}|\S+?)\]", text)
+    if not found:
+        raise Unreadable(f"{path}: no ports in '{text}'")
+    return found.group(1).strip("{}").split()
+
+
+def read_mode_sdc(path):
+    """Clocks with their source port, port delays by port and the ports held by case analysis."""
+    with open(path) as handle:
+        text = re.sub(r"\\\n\s*", " ", handle.read())
+    clocks, delays, held = {}, {}, set()
+    for line in text.splitlines():
+        line = line.split(";#")[0].strip()
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "create_clock":
+            name = re.search(r"-name (\S+)", line)
+            if not name:
+                raise Unreadable(f"{path}: unnamed clock in '{line}'")
+            clocks[name.group(1)] = ("port", sdc_ports(line, path)[0])
+        elif words[0] == "create_generated_clock":
+            name, master = re.search(r"-name (\S+)", line), re.search(r"-master_clock (\S+)", line)
+            if not (name and master):
+                raise Unreadable(f"{path}: generated clock without name or master in '{line}'")
+            clocks[name.group(1)] = ("clock", master.group(1))
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock (\S+)", line)
+            if not clock:
+                raise Unreadable(f"{path}: port delay without a clock in '{line}'")
+            side = "input" if words[0] == "set_input_delay" else "output"
+            for port in sdc_ports(line, path):
+                delays.setdefault(port, set()).add((side, clock.group(1)))
+        elif words[0] == "set_case_analysis" and "get_ports" in line:
+            held.update(sdc_ports(line, path))
+    if not clocks or not delays:
+        raise Unreadable(f"{path}: no clock or no port delay")
+
+    def source(name, depth=0):
+        if name not in clocks or depth > len(clocks):
+            raise Unreadable(f"{path}: clock {name} is not defined")
+        kind, value = clocks[name]
+        return value if kind == "port" else source(value, depth + 1)
+
+    pins = {name: source(name) for name in clocks}
+    for port, items in sorted(delays.items()):
+        for _, clock in items:
+            if clock not in pins:
+                raise Unreadable(f"{path}: the port delay on {port} is on {clock}, which the SDC does not define")
+    return pins, delays, held
+
+
+def port_pattern(pattern):
+    return re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+
+
+def check_mode(liberty, path, mode):
+    """Problems of a mode's model against the clocks, port delays and held ports of its SDC."""
+    problems = []
+    clock_pins, delays, held = read_mode_sdc(path)
+    pins = liberty["pins"]
+    timed = {clock for items in delays.values() for _, clock in items}
+    expected = MODE_CLOCKS[mode]
+    if timed != set(expected):
+        problems.append(f"the SDC puts port delays on clocks {sorted(timed)}, {mode} mode on {sorted(expected)}")
+    for clock in sorted(timed & set(expected)):
+        if clock_pins[clock] != expected[clock]:
+            problems.append(f"{clock} comes from {clock_pins[clock]} in the SDC, from {expected[clock]} in {mode} mode")
+
+    by_port = {}
+    for pattern, items in delays.items():
+        matched = [name for name in pins if port_pattern(pattern).match(name)]
+        if not matched:
+            problems.append(f"the SDC's port delay on {pattern} names no pin of the Liberty")
+        for name in matched:
+            by_port.setdefault(name, set()).update(items)
+    related_everywhere = {arc["related"] for pin in pins.values() for arc in pin["arcs"]}
+    for name, items in sorted(by_port.items()):
+        allowed = {clock_pins[clock] for _, clock in items}
+        side = next(iter(items))[0]
+        data = [arc for arc in pins[name]["arcs"] if arc["type"] in DATA_ARCS]
+        kinds = {arc["type"] for arc in data}
+        wanted = {"setup_rising", "hold_rising"} if side == "input" else {"rising_edge"}
+        missing = wanted - kinds
+        if missing:
+            problems.append(f"pin {name}: no {', '.join(sorted(missing))} arc, though its delay is on "
+                            f"{', '.join(sorted(clock for _, clock in items))}")
+        strays = sorted({arc["related"] for arc in data} - allowed)
+        if strays:
+            problems.append(f"pin {name}: arcs related to {', '.join(strays)}, its clocks come from "
+                            f"{', '.join(sorted(allowed))}")
+    for name in sorted(held):
+        if name not in pins:
+            problems.append(f"held pin {name} is not in the Liberty")
+        elif pins[name]["arcs"] or name in related_everywhere:
+            problems.append(f"pin {name} is held by case analysis in {mode} mode and has arcs")
+    for clock in sorted(timed & set(clock_pins)):
+        name = clock_pins[clock]
+        trees = {arc["type"] for arc in pins.get(name, {}).get("arcs", [])}
+        trees &= {"min_clock_tree_path", "max_clock_tree_path"}
+        if name not in pins or not pins[name]["clock"] or len(trees) != 2:
+            problems.append(f"clock pin {name} of {clock} is no clock pin with earliest and latest tree paths")
+    strays = sorted(related_everywhere - set(clock_pins.values()) - {""})
+    if strays:
+        problems.append(f"arcs related to {', '.join(strays)}, which carry no clock in {mode} mode")
+    return problems, by_port
+
+
 def check_liberty(arguments):
     try:
         liberty = liberty_pins(arguments.liberty)
@@ -282,6 +402,14 @@ def check_liberty(arguments):
         print(f"Liberty check: {error}")
         return 2
     problems = []
+    if liberty["library"] != arguments.library:
+        problems.append(f"the library is {liberty['library']}, not {arguments.library}")
+    try:
+        mode_problems, by_port = check_mode(liberty, arguments.sdc, arguments.mode)
+    except (OSError, Unreadable) as error:
+        print(f"Liberty check: {error}")
+        return 2
+    problems.extend(mode_problems)
     directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
     signals = {name: value for name, value in lef.items() if value[1] == "SIGNAL"}
     for name in sorted(set(signals) - set(liberty["pins"])):
@@ -320,8 +448,10 @@ def check_liberty(arguments):
         print(f"Liberty check: {len(problems)} problems")
         return 1
     arcs = sum(len(pin["arcs"]) for pin in liberty["pins"].values())
-    print(f"Liberty check {arguments.liberty}: read by the timer without a message ({counted[0]}); "
-          f"{len(liberty['pins'])} pins and {len(liberty['buses'])} buses as in the LEF, {arcs} timing groups")
+    clocks = ", ".join(f"{clock} from {pin}" for clock, pin in sorted(MODE_CLOCKS[arguments.mode].items()))
+    print(f"Liberty check {arguments.liberty}: library {liberty['library']} read by the timer without a message "
+          f"({counted[0]}); {len(liberty['pins'])} pins and {len(liberty['buses'])} buses as in the LEF, {arcs} timing "
+          f"groups; the {len(by_port)} pins with port delays have arcs to their own clock pin alone ({clocks})")
     return 0
 
 
@@ -464,6 +594,9 @@ def main():
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--lef", required=True)
     liberty.add_argument("--cell", default="tiree_gwi")
+    liberty.add_argument("--sdc", required=True, help="the written SDC that the model was made from")
+    liberty.add_argument("--mode", required=True, choices=sorted(MODE_CLOCKS))
+    liberty.add_argument("--library", required=True, help="the library name that the view must carry")
 
     gds = commands.add_parser("gds", help="the SRAM layouts in the GDS where the DEF places them")
     gds.add_argument("--gds", required=True)

@@ -346,7 +346,8 @@ def read_settings(path):
     needed = ("core_utilization", "die_aspect", "tap_distance", "stream_band_width", "channel_width", "east_margin",
               "macro_halo", "tap_cell", "tap_tile", "tap_limit", "gated_tap_tile", "gated_tap_limit",
               "gate_copy_limit", "root_gate_copy_limit", "trunk_cell", "trunk_radius", "trunk_group_limit",
-              "trunk_spacing", "root_fanout", "root_buffer_limit", "root_direct", "gate_fanout", "balance_rounds",
+              "trunk_spacing", "trunk_share_margin", "trunk_cluster_limit", "trunk_cluster_head_cell", "root_fanout",
+              "root_buffer_limit", "root_direct", "gate_fanout", "balance_rounds", "balance_tolerance",
               "trunk_wire_resistance", "trunk_wire_capacitance", "clock_layers", "signal_layers")
     for name in needed:
         if name not in values:
@@ -1080,7 +1081,7 @@ class ClockTrees:
                  "trunk_wire_resistance": "kohm/um", "trunk_wire_capacitance": "pF/um"}
         rows = [(literal(name), short(self.settings[name].strip("{}")), units.get(name, ""))
                 for name in ("trunk_cell", "trunk_spacing", "trunk_radius", "trunk_group_limit", "trunk_share_margin",
-                             "trunk_cluster_limit", "root_fanout",
+                             "trunk_cluster_limit", "trunk_cluster_head_cell", "root_fanout",
                              "root_buffer_limit", "root_direct", "gate_fanout", "tap_cell", "tap_tile", "tap_limit",
                              "gated_tap_tile", "gated_tap_limit", "gate_copy_limit", "root_gate_copy_limit",
                              "balance_rounds", "balance_tolerance", "trunk_wire_resistance", "trunk_wire_capacitance",

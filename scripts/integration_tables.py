@@ -149,30 +149,33 @@ def clock_report_table(path):
     return table(header, rows), limits, modes
 
 
-def liberty_clock_table(view_dir, corners):
+def liberty_clock_table(view_dir, modes, corners):
     rows = []
-    for corner in corners:
-        path = os.path.join(view_dir, f"tiree_gwi_{corner}.lib")
-        if not os.path.isfile(path):
-            raise Missing(f"no Liberty view at {path}")
-        liberty = check_views.liberty_pins(path)
-        for name, pin in sorted(liberty["pins"].items()):
-            trees = {}
-            for arc in pin["arcs"]:
-                if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path") and arc["sense"] == "positive_unate":
-                    trees[arc["type"]] = check_views.table_value(arc["tables"]["cell_rise"])
-            if pin["clock"] and len(trees) == 2:
-                rows.append((f"``{name}``", corner, f"{trees['min_clock_tree_path']:.3f}",
-                             f"{trees['max_clock_tree_path']:.3f}"))
-            elif pin["clock"] and trees:
-                raise Missing(f"{path}: clock pin {name} has only {sorted(trees)}")
-    if not rows:
-        raise Missing(f"no clock tree arcs in the Liberty views of {view_dir}")
-    return table(["Clock pin", "Corner", "Earliest sink (ns)", "Latest sink (ns)"], rows)
+    for mode in modes:
+        for corner in corners:
+            path = os.path.join(view_dir, f"tiree_gwi_{mode}_{corner}.lib")
+            if not os.path.isfile(path):
+                raise Missing(f"no Liberty view at {path}")
+            liberty = check_views.liberty_pins(path)
+            found = False
+            for name, pin in sorted(liberty["pins"].items()):
+                trees = {}
+                for arc in pin["arcs"]:
+                    if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path") and arc["sense"] == "positive_unate":
+                        trees[arc["type"]] = check_views.table_value(arc["tables"]["cell_rise"])
+                if pin["clock"] and len(trees) == 2:
+                    rows.append((mode, corner, f"``{name}``", f"{trees['min_clock_tree_path']:.3f}",
+                                 f"{trees['max_clock_tree_path']:.3f}"))
+                    found = True
+                elif pin["clock"] and trees:
+                    raise Missing(f"{path}: clock pin {name} has only {sorted(trees)}")
+            if not found:
+                raise Missing(f"{path}: no clock tree arcs")
+    return table(["Mode", "Corner", "Clock pin", "Earliest sink (ns)", "Latest sink (ns)"], rows)
 
 
-def liberty_arc_table(view_dir, corner):
-    path = os.path.join(view_dir, f"tiree_gwi_{corner}.lib")
+def liberty_arc_table(view_dir, mode, corner):
+    path = os.path.join(view_dir, f"tiree_gwi_{mode}_{corner}.lib")
     if not os.path.isfile(path):
         raise Missing(f"no Liberty view at {path}")
     liberty = check_views.liberty_pins(path)
@@ -437,8 +440,9 @@ def main():
         commit = git_commit(root)
         pins = pin_tables(arguments.layout)
         clocks, clock_limits, clock_modes = clock_report_table(arguments.clock_report)
-        model_clocks = liberty_clock_table(arguments.views, corners)
-        arcs = {corner: liberty_arc_table(arguments.views, corner) for corner in corners}
+        model_clocks = liberty_clock_table(arguments.views, modes, corners)
+        arcs = {(mode, corner): liberty_arc_table(arguments.views, mode, corner)
+                for mode in modes for corner in corners}
         slacks = sdc_slack_table(arguments.view_work, modes, corners)
         logs = sdc_logs(arguments.view_work, modes, corners)
         arrivals = arrival_table(logs)
@@ -463,21 +467,22 @@ def main():
                        f"the spread of the sinks, at each corner in a session of its own. The report covers "
                        f"{' and '.join(clock_modes)} mode; shift mode is not in it.\n\n{clocks}\n\n"
                        f"The Liberty views carry the insertion below (``make views``, ``{arguments.views}``): the "
-                       f"earliest and latest sink behind each clock pin in full mode, for a rising clock at the "
-                       f"table's fastest slew.\n\n{model_clocks}"))
+                       f"earliest and latest sink behind each clock pin in each mode's view, for a rising clock at "
+                       f"the table's fastest slew.\n\n{model_clocks}"))
 
     out.append(section("Timing with the written SDC",
                        f"From the SDC sessions of ``make views`` (``{arguments.view_work}/sdc_*.log``), on the "
                        f"netlist and parasitics of layout {stage}. Each written SDC was read in a session of its own "
                        f"and timed as the project's SDC was in the session that wrote it.\n\n{slacks}"))
 
-    if len(set(arcs.values())) == 1:
-        arc_text = (f"The timing groups of each pin, the same in the views of all three corners "
-                    f"(``{arguments.views}/tiree_gwi_CORNER.lib``).\n\n{arcs[corners[0]]}")
-    else:
-        arc_text = "The views of the three corners hold different timing groups.\n\n" + "\n\n".join(
-            f"{corner}:\n\n{arcs[corner]}" for corner in corners)
-    out.append(section("Liberty timing groups", arc_text))
+    arc_parts = [f"The timing groups of each pin in the view of each mode "
+                 f"(``{arguments.views}/tiree_gwi_MODE_CORNER.lib``)."]
+    for mode in modes:
+        if len({arcs[(mode, corner)] for corner in corners}) == 1:
+            arc_parts.append(f"{mode.capitalize()} mode, the same at all three corners:\n\n{arcs[(mode, corners[0])]}")
+        else:
+            arc_parts.extend(f"{mode.capitalize()} mode at {corner}:\n\n{arcs[(mode, corner)]}" for corner in corners)
+    out.append(section("Liberty timing groups", "\n\n".join(arc_parts)))
 
     out.append(section("Clock arrivals behind the port delays",
                        f"From the SDC sessions of ``make views`` (``{arguments.view_work}/sdc_*.write.log``). The "
