@@ -18,6 +18,9 @@ include tools/tools.mk
 include tools/backend.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/copy.mk
+include tools/eco1.mk
+include flow/eco1.mk
 
 SIGNOFF_CONFIG = signoff/tiree_gwi.toml
 # extra options of the whole run, for example --record to write runs/signoff.csv
@@ -33,6 +36,15 @@ check:
 	$(MAKE) --no-print-directory place check-placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/equivalence
+	$(MAKE) --no-print-directory check-eco1
+
+# the release 1.2 level: its patched copy's model tests and bench, and the early sign-off on its
+# synthesized netlist
+.PHONY: check-eco1
+check-eco1: $(ECO1_SRC)/copied $(ECO1_NETLIST)
+	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider tests/model
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_function
+	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(ECO1_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/eco1_early
 
 check-placed: $(PNR_RESULTS)/6_detail_place.odb
 	taskset -c $(PNR_CPUS) $(call pnr_stage,flow/check_placed.tcl,$(PNR_LOGS)/check_placed.log) > /dev/null \
@@ -51,47 +63,63 @@ signoff: gds
 	$(MAKE) --no-print-directory eco
 	signoff run $(SIGNOFF_CONFIG) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/final; \
 	status=$$?; $(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
-# hand-off views of the final layout, one corner a session
+# Hand-off views of a level's final layout. Every Liberty view is made in a session of its
+# own, one mode and one corner, from that mode's written SDC. eco1-views runs the same
+# recipe on the ECO's layout.
+VIEW_LEVEL = tiree_gwi
+VIEW_STAGE = $(FINAL_STAGE)
+VIEW_RESULTS = $(PNR_RESULTS)
 VIEW_DIR = $(BUILD)/views
 VIEW_WORK = $(BUILD)/views_work
+VIEW_LOGS = $(PNR_LOGS)
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = full monitor shift
 VIEW_SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
 # mode, corner: a timing session of the routed netlist that writes the standalone SDC
-view_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_STAGE=$(FINAL_STAGE) SDC_NETLIST=$(PNR_RESULTS)/$(FINAL_STAGE).v \
-	SDC_SPEF=$(PNR_RESULTS)/$(FINAL_STAGE).$(2).spef MACRO_VIEWS=$(MACRO_VIEWS) taskset -c $(PNR_CPUS) \
+view_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_STAGE=$(VIEW_STAGE) SDC_NETLIST=$(VIEW_RESULTS)/$(VIEW_STAGE).v \
+	SDC_SPEF=$(VIEW_RESULTS)/$(VIEW_STAGE).$(2).spef MACRO_VIEWS=$(MACRO_VIEWS) taskset -c $(PNR_CPUS) \
 	sta -no_init -no_splash -exit scripts/write_sdc.tcl
 
+.PHONY: eco1-views
+
 # Each SDC is written from the project's own in one session and read back in a second,
-# whose timing must equal the first's. The Liberty views are made from the full-mode SDC.
-views: $(PNR_RESULTS)/$(FINAL_STAGE).gds
+# whose timing must equal the first's.
+views: $(VIEW_RESULTS)/$(VIEW_STAGE).gds
 	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
-	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(VIEW_LOGS)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 		sdc=$(VIEW_DIR)/tiree_gwi_$${mode}_$${corner}.sdc; log=$(VIEW_WORK)/sdc_$${mode}_$${corner}; \
 		SDC_PROJECT=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_DUMP=$$log.project.sdc $(call view_sdc,$$mode,$$corner) \
 			> $$log.write.log 2>&1 || { tail -n 20 $$log.write.log; exit 1; }; \
 		SDC_READ=$$sdc SDC_DUMP=$$log.written.sdc $(call view_sdc,$$mode,$$corner) > $$log.read.log 2>&1; \
 		python3 scripts/check_views.py sdc --project $$log.write.log --written $$log.read.log \
-			--project-dump $$log.project.sdc --written-dump $$log.written.sdc --label $$mode/$$corner || exit 1; \
+			--project-dump $$log.project.sdc --written-dump $$log.written.sdc --label $(VIEW_LEVEL)/$$mode/$$corner || exit 1; \
 	done; done
-	@for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
-			taskset -c $(PNR_CPUS) $(call pnr_stage,flow/views.tcl,$(PNR_LOGS)/views_$$corner.log) > /dev/null \
-			|| { tail -n 20 $(PNR_LOGS)/views_$$corner.log; exit 1; }; \
-	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(VIEW_LOGS)/views_$${mode}_$$corner.log; \
+		VIEW_LEVEL=$(VIEW_LEVEL) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
+			VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
+			taskset -c $(PNR_CPUS) $(call pnr_stage,flow/views.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
+	done; done
 	@python3 scripts/open_lef_layer.py $(VIEW_WORK)/tiree_gwi.abstract.lef $(VIEW_DIR)/tiree_gwi.lef --layer met5
-	python3 scripts/check_lef.py --lef $(VIEW_DIR)/tiree_gwi.lef --def $(PNR_RESULTS)/$(FINAL_STAGE).def
-	@for corner in $(VIEW_CORNERS); do \
-		python3 scripts/check_views.py liberty --liberty $(VIEW_DIR)/tiree_gwi_$$corner.lib \
-			--lef $(VIEW_DIR)/tiree_gwi.lef || exit 1; \
-	done
+	python3 scripts/check_lef.py --lef $(VIEW_DIR)/tiree_gwi.lef --def $(VIEW_RESULTS)/$(VIEW_STAGE).def
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		python3 scripts/check_views.py liberty --liberty $(VIEW_DIR)/tiree_gwi_$${mode}_$$corner.lib \
+			--lef $(VIEW_DIR)/tiree_gwi.lef --sdc $(VIEW_DIR)/tiree_gwi_$${mode}_$$corner.sdc --mode $$mode \
+			--library $(VIEW_LEVEL)_$${mode}_$$corner || exit 1; \
+	done; done
 	taskset -c $(PNR_CPUS) $(PYTHON_EXE) scripts/check_views.py gds --gds $(VIEW_DIR)/tiree_gwi.gds \
-		--def $(PNR_RESULTS)/$(FINAL_STAGE).def --macro-gds $(VIEW_SRAM_GDS)
+		--def $(VIEW_RESULTS)/$(VIEW_STAGE).def --macro-gds $(VIEW_SRAM_GDS)
 	@ls $(VIEW_DIR)
+
+eco1-views:
+	$(MAKE) --no-print-directory views VIEW_LEVEL=tiree_gwi_eco1 VIEW_STAGE=11_eco1 \
+		VIEW_RESULTS=$(BUILD)/eco1/pnr/results VIEW_DIR=$(BUILD)/eco1/views VIEW_WORK=$(BUILD)/eco1/views_work \
+		VIEW_LOGS=$(BUILD)/eco1/pnr/logs
 
 # figure tables of the integration notes, from the reports of the final layout
 INTEGRATION_TABLES = doc/integration_figures.rst
