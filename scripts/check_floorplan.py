@@ -105,7 +105,7 @@ def read_def(path):
     for statement in section("NETS"):
         name = unescape(statement.split()[1])
         nets[name] = [(unescape(c), p) for c, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
-                      if not re.match(r"-?\d", c)]
+                      if not re.match(r"-?\d|\*$", c)]
         wire_layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
     return die, rows, components, pins, nets, wire_layers
 
