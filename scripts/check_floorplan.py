@@ -29,7 +29,7 @@ SETTINGS = {
     "scan_chains_core": 7, "scan_chains_acq": 1, "scan_exclude": "u_clocks.u_core_mux.*",
 }
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)")
+BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf4s\d+|dlygate|dlymetal|inv|clkinv)")
 SEQUENTIAL = re.compile(r"__(s?e?df|dl[^y])")
 SCAN_FLOP = re.compile(r"__se?df")
 
@@ -106,7 +106,8 @@ def read_def(path):
         name = unescape(statement.split()[1])
         nets[name] = [(unescape(c), p) for c, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
                       if not re.match(r"-?\d|\*$", c)]
-        wire_layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
+        # a wire has two points; a via alone (a cell pin's li1 to met1 access) is no wire
+        wire_layers[name] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\([^)]*\)\s+\(", statement))
     return die, rows, components, pins, nets, wire_layers
 
 
