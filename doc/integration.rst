@@ -284,6 +284,42 @@ gate follows its own enable register, and the result is shifted out while
 the next pattern is shifted in. Shift and capture are both timed in shift
 mode at up to 20 MHz. No test patterns are delivered with the block.
 
+Release 1.2
+-----------
+
+Release 1.2 is the level ``tiree_gwi_eco1``, a functional ECO on the
+routed layout of release 1.1. Its ports, pins, pin order, outline, supply
+straps and clock tree are those of release 1.1, and so is every placed cell
+of that release. The chip takes its views from ``make eco1-views``
+(``build/eco1/views``) in place of those of release 1.1.
+
+At the ports, only the status beat changes: bit 15 of beat 1,536 is
+SATURATED (Tiree-GWI interface, Frames and images), where releases 1.0 and
+1.1 send 0. The pairs field keeps bits 14 to 0, and never exceeds 255. A
+controller that reads the pairs count from bits 15 to 0 must mask bit 15.
+
+The ECO's changes to the layout, as the sign-off's frozen check of the
+level counts them against the routed layout of release 1.1 (run
+eco1-signoff-1):
+
+=====================  =====  ==========================================================================
+Change                 Count  Cells and nets
+=====================  =====  ==========================================================================
+cells added            32     24 cells of the new logic's fan-in cones, the registers ``u_das.clamp``
+                              and ``u_sequencer.frame_saturated``, and 6 repair buffers on the new nets
+cells removed          0
+cells resized          0
+cells moved            0
+nets rerouted          63     the new nets, the nets that gained a load (cone inputs, the added
+                              registers' clock, reset and scan enable leaves), the changed data input
+                              of ``u_sequencer.output_status[15]``, and the scan inputs of chains 5
+                              and 6 where the added registers joined them
+=====================  =====  ==========================================================================
+
+Chains 5 and 6 hold 471 registers each, one more than in release 1.1, and
+the other chains are unchanged (Tiree-GWI floorplan). The clock tree has two
+more sinks, on existing leaf nets, and no new buffer or gate.
+
 Estimates
 ---------
 

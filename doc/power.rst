@@ -22,6 +22,13 @@ Every table in this document is written by ``make power-doc`` from the
 figures of ``make power-ratio`` (see Regenerating). The slow corner is given
 for reference only.
 
+The ECO of release 1.2 (level ``tiree_gwi_eco1``) adds 32 cells and two
+registers to this layout, one of them on the ungated clk_core. ``make
+eco1-power-ratio`` measures it in the same way: 2.660 mW at idle and
+25.049 mW under load at the typical corner, 10.6 %, against 2.652 and
+25.040 mW for release 1.1 (run eco1-signoff-1). The tables below are those
+of release 1.1.
+
 Method
 ------
 

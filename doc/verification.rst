@@ -1211,3 +1211,86 @@ Limits
   register. A chain stitched in a wrong order that keeps its length and
   last register is not seen, since no other record of the order exists.
   The routed layout must come from the same run as the stitched one.
+
+Release 1.2
+-----------
+
+Release 1.2 (level ``tiree_gwi_eco1``) adds SATURATED to the status beat
+(Tiree-GWI interface, Frames and images). Its RTL, reference model, bench
+and cases are the base's with the patches of ``eco/`` applied, in this
+order, to a copy under ``build/eco1/src`` by ``make eco1-src``:
+
+====================  ===================================================================================
+Patch                 Change
+====================  ===================================================================================
+``eco/rtl.patch``     ``clamp`` in the delay-and-sum, ``frame_saturated`` and status bit 15 in the
+                      sequencer, and the connection between them
+``eco/model.patch``   the flag in the reference model, trace shapes that reach the limits (constant and
+                      stepped samples), a path table that puts whole columns out of range, pause and rate
+                      events, a reset that cuts a readout at a given beat, and 15 model tests
+``eco/bench.patch``   ``+cases=DIR``, several cases in one run (``+test=a,b``, both resets between them),
+                      pauses, rate changes and cut readouts where a case asks for them, and a status-beat
+                      message that names SATURATED
+``eco/cases.patch``   the scenarios of three new cases; their hex files are generated in the copy
+====================  ===================================================================================
+
+The copy's model regenerates every case. No base case changes its expected
+output, because none takes an accumulator past a limit, so bit 15 stays 0
+in all of them (``build/eco1/src/changed_cases.txt`` is empty).
+
+Every clamping frame needs at least 129 pairs, because a later pair adds at
+most 65,536 to a pixel and the first pair of a frame overwrites the old
+image. The new cases are:
+
+=====================  =======================================================================  ================
+Case                   Frames (pairs: expected SATURATED)                                       Covers
+=====================  =======================================================================  ================
+``saturation_ends``    129 pairs with a rate change inside, whose last pair clamps only         E1, N3, doubled
+                       because it is doubled, ended by the pair count: 1; 2 pairs, the first    pair, rate
+                       over the saturated image: 0; 129 pairs ended by a first-of-frame         change
+                       trace with pairs in flight: 1; 2 pairs: 0; 130 pairs and a pause, then
+                       a first-of-frame trace after the last pair is summed: 1; 2 pairs: 0;
+                       129 pairs ended by a register write: 1; 2 pairs: 0
+``saturation_values``  131 pairs in which pixels clamp high and low and are pulled back         pull-back,
+                       inside the range: 1; 1 pair: 0; 138 pairs whose sums land exactly on      limits
+                       8,388,607 and -8,388,608: 0; 2 pairs: 0
+``saturation_resets``  ``rst_core_n`` in mid-frame after a clamp, then a frame: 0; a frame       resets, N2
+                       that clamps in its last pair and whose readout ``rst_acq_n`` cuts at
+                       beat 300, then a frame: 0
+=====================  =======================================================================  ================
+
+The sign-off bench of the level still has twelve runs. Three of them take a
+new case after a base case in one simulation: ``+test=frame,saturation_ends``,
+``+test=config,saturation_values`` and ``+test=reset_acq,saturation_resets``.
+The other nine are the base's runs, and every run reads the copy's cases
+(``+cases=build/eco1/src/tests/cases/``).
+
+Checks of the change
+^^^^^^^^^^^^^^^^^^^^
+
+- An expected status beat with bit 15 flipped failed its run with
+  ``image 2 status beat: got 1:00000002, expected 1:00008002 (SATURATED got
+  0, expected 1)``, and a model that kept the flag through a core reset
+  failed two model tests.
+- The functional sign-off of the level (design, bench, coverage and
+  mutants, run on the patched copy) passed: lines 97.9 %, branches 97.1 %,
+  mutants 29 of 30 and 14 of 20 in control logic, ``bench_pair_cycles``
+  4,623.
+- ``rtl.patch`` adds an assertion in the sequencer that no clamp arrives
+  in the cycle that takes and clears the flag. It held in every run.
+
+Limits of the release 1.2 runs:
+
+- The twelve runs take 61 s together in Verilator, against the 40 s that
+  the sign-off command's guide gives for the bench, because of the eight
+  clamping frames. The bench check passes, and its gate-level runs take
+  longer in proportion.
+- The high and the low pull-back share one frame, so a flag raised by only
+  one sign is tested only where a whole frame clamps one way (the frames
+  of ``saturation_ends``).
+- Whether two closed frames wait for their readout at the same time in
+  ``saturation_ends`` was not measured.
+- No mutant of the sign-off's draw lies in the new logic. Extra draws are
+  recorded in run eco1-func-1.
+- ``rst_acq_n`` is not swept over the window in which a trace's last beat
+  or a readout start meets the flush (review findings N1 and N2).
