@@ -49,3 +49,6 @@ trunk-share-2,2026-12-23,b96eb34,7_estimate,1.908,0.000,0.150,,not run,,,"shared
 signoff-11,2026-12-23,6b81c2a,10_eco,,,,,not run,,,"make signoff of the shared trunk with buf_16 cluster heads: electrical failed, 11 cluster-head pins over the 0.5 ns clock slew at ss (worst 0.505 ns); stopped after the slack check; own clock report by hand 3.165 / 3.201 ns, skew 0.506 ns; power by hand 2.697 / 25.695 mW; not kept"
 signoff-12,2026-12-23,b96eb34,10_eco,1.812,0.000,0.062,,0,267363,24426,"make signoff of the shared trunk with clkbuf_16 cluster heads: SIGNOFF PASS, 29 checks with lock; own checks pass; clk_core insertion 3.148 / 3.182 ns full / monitor at ss, skew 0.421 ns; standard cells 2.652 / 25.040 mW idle / load at tt, idle/load 10.6 %; kept, release 1.1"
 release-2,2026-12-23,3f80c82,10_eco,1.812,0.000,0.062,,0,267363,24426,"signoff run --release on the build of signoff-12: SIGNOFF PASS, 30 checks with lock and record; release 1.1"
+signoff-13,2026-12-23,d0dafa0 (work tree),10_eco,1.812,0.000,0.062,,0,267363,24426,"make signoff of release 1.1 from an empty build, the start of the release 1.2 ECO: SIGNOFF PASS, 30 checks with lock and record; every figure equal to signoff-12"
+eco1-1,2026-12-24,bc8c5ff,11_eco1,1.748,0.000,0.100,,0,,24458,"ECO stage of release 1.2 on 10_eco: 24 cone cells and 2 registers copied, 6 repair buffers on the new nets alone, 59 nets rerouted; a build with a far cone input (slew 0.81 ns) and one with repair on the whole design (7 base buffers resized, 10 added) not kept; slacks of the stage's own session"
+eco1-signoff-1,2026-12-24,de7f28f (work tree),11_eco1,1.812,0.000,0.071,,0,267613,24458,"make eco1-signoff: SIGNOFF PASS, 30 checks with lock and frozen (32 added, 0 removed, 0 moved, 63 nets rerouted); own checks pass; idle / load 2.660 / 25.049 mW at tt, 10.6 %; clk_core insertion 3.148 / 3.182 ns"

@@ -17,3 +17,21 @@ tiree_gwi,setup_slack_ns,1.81155
 tiree_gwi,synth_cells,13586
 tiree_gwi,timed_endpoints,32732
 tiree_gwi,wire_length_um,1.78739e+06
+tiree_gwi_eco1,bench_idle_end_ns,245183
+tiree_gwi_eco1,bench_idle_start_ns,45183
+tiree_gwi_eco1,bench_pair_cycles,4623
+tiree_gwi_eco1,bench_steady_end_ns,609333
+tiree_gwi_eco1,bench_steady_start_ns,105158
+tiree_gwi_eco1,cell_area_um2,267613
+tiree_gwi_eco1,core_area_um2,6.65321e+06
+tiree_gwi_eco1,die_area_um2,6.76507e+06
+tiree_gwi_eco1,excepted_endpoints,556
+tiree_gwi_eco1,exceptions,17
+tiree_gwi_eco1,hold_slack_ns,0.070939
+tiree_gwi_eco1,max_delays_ns,6
+tiree_gwi_eco1,period_ns,12.12
+tiree_gwi_eco1,power_mw,92.2567
+tiree_gwi_eco1,setup_slack_ns,1.81155
+tiree_gwi_eco1,synth_cells,13376
+tiree_gwi_eco1,timed_endpoints,32753
+tiree_gwi_eco1,wire_length_um,1.79027e+06
