@@ -119,4 +119,4 @@ eco1-integration-tables:
 		--views $(BUILD)/eco1/views --view-work $(BUILD)/eco1/views_work \
 		--clock-report $(ECO1_REPORTS)/$(ECO1_STAGE).clocks.rpt --scan-report $(ECO1_REPORTS)/scan_chains.rpt \
 		--power-report $(BUILD_REAL)/eco1/power/power_ratio.rpt --signoff-report $(BUILD)/signoff/eco1_final/report.json \
-		--limits signoff/tiree_gwi_eco1.limits.toml --out $(INTEGRATION_TABLES)
+		--limits signoff/tiree_gwi_eco1.limits.toml --out $(INTEGRATION_TABLES) --command "make eco1-integration-tables"
