@@ -78,7 +78,7 @@
       "+test=monitor +cases=build/eco1/src/tests/cases/",
       "+test=rate_switch +cases=build/eco1/src/tests/cases/",
       "+test=config,saturation_values +cases=build/eco1/src/tests/cases/",
-      "+test=stalls +seed=1 +cases=build/eco1/src/tests/cases/",
+      "+test=stalls,saturation_queue +seed=1 +cases=build/eco1/src/tests/cases/",
       "+test=malformed +cases=build/eco1/src/tests/cases/",
       "+test=idle +cases=build/eco1/src/tests/cases/",
       "+test=reset_core +cases=build/eco1/src/tests/cases/",

@@ -1229,9 +1229,9 @@ Patch                 Change
                       stepped samples), a path table that puts whole columns out of range, pause and rate
                       events, a reset that cuts a readout at a given beat, and 15 model tests
 ``eco/bench.patch``   ``+cases=DIR``, several cases in one run (``+test=a,b``, both resets between them),
-                      pauses, rate changes and cut readouts where a case asks for them, and a status-beat
-                      message that names SATURATED
-``eco/cases.patch``   the scenarios of three new cases; their hex files are generated in the copy
+                      pauses, rate changes and cut readouts where a case asks for them, a status-beat
+                      message that names SATURATED, and a count of the frames that wait for their readout
+``eco/cases.patch``   the scenarios of four new cases; their hex files are generated in the copy
 ====================  ===================================================================================
 
 The copy's model regenerates every case. No base case changes its expected
@@ -1257,17 +1257,38 @@ Case                   Frames (pairs: expected SATURATED)                       
 ``saturation_resets``  ``rst_core_n`` in mid-frame after a clamp, then a frame: 0; a frame       resets, N2
                        that clamps in its last pair and whose readout ``rst_acq_n`` cuts at
                        beat 300, then a frame: 0
+``saturation_queue``   129 pairs ended by a first-of-frame trace with pairs in flight: 1;       queued frames
+                       three frames of 1 pair, each ended at once by the next: 0, 0, 0;
+                       129 pairs: 1; three frames of 1 pair: 0, 0, 0
 =====================  =======================================================================  ================
 
-The sign-off bench of the level still has twelve runs. Three of them take a
+Frames wait for their readout only when a frame ends with pairs in flight
+and the next frames end as fast. A readout (1,537 beats of 25 ns, 38.4 us)
+is shorter than a pair interval (4,623 cycles of 12.12 ns, 56.0 us), and a
+long frame's last pair is summed about three pair intervals after its trace
+(181.2 us measured), so the short frames of ``saturation_queue`` are closed
+before the long frame's readout starts. The bench counts, from the streams
+alone, the frames closed by a first-of-frame trace whose image has not yet
+started, and fails this case unless both clamping images start with at
+least three frames waiting; three waited at each. Only the first frame of a
+queue can clamp, because a clamping frame takes at least 129 pairs, over
+which every earlier image is read out, so the flags alternate from one queue
+to the next (1, 0, 0, 0, 1, 0, 0, 0) and not within one.
+
+The sign-off bench of the level still has twelve runs. Four of them take a
 new case after a base case in one simulation: ``+test=frame,saturation_ends``,
-``+test=config,saturation_values`` and ``+test=reset_acq,saturation_resets``.
+``+test=config,saturation_values``, ``+test=reset_acq,saturation_resets`` and
+``+test=stalls,saturation_queue +seed=1``.
 The other nine are the base's runs, and every run reads the copy's cases
 (``+cases=build/eco1/src/tests/cases/``).
 
 Checks of the change
 ^^^^^^^^^^^^^^^^^^^^
 
+- ``saturation_queue`` failed with ``image 0 started with 1 closed frames
+  waiting, at least 3 needed`` when a 300 us pause was put after its first
+  long frame, and with ``SATURATED got 1, expected 0`` on image 4 when bit 15
+  of that expected status beat was flipped.
 - An expected status beat with bit 15 flipped failed its run with
   ``image 2 status beat: got 1:00000002, expected 1:00008002 (SATURATED got
   0, expected 1)``, and a model that kept the flag through a core reset
@@ -1281,15 +1302,17 @@ Checks of the change
 
 Limits of the release 1.2 runs:
 
-- The twelve runs take 61 s together in Verilator, against the 40 s that
-  the sign-off command's guide gives for the bench, because of the eight
+- The twelve runs take 83 s together in Verilator, against the 40 s that
+  the sign-off command's guide gives for the bench, because of the ten
   clamping frames. The bench check passes, and its gate-level runs take
   longer in proportion.
+- The queue of ``saturation_queue`` reaches three frames with 13.1 us to
+  spare (about a quarter of a pair interval), and its last short frame is
+  ended by a register write. The count is taken at the ports, not from the
+  sequencer's own queue.
 - The high and the low pull-back share one frame, so a flag raised by only
   one sign is tested only where a whole frame clamps one way (the frames
   of ``saturation_ends``).
-- Whether two closed frames wait for their readout at the same time in
-  ``saturation_ends`` was not measured.
 - No mutant of the sign-off's draw lies in the new logic. Extra draws are
   recorded in run eco1-func-1.
 - ``rst_acq_n`` is not swept over the window in which a trace's last beat

@@ -1,7 +1,7 @@
 diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
 --- a/tb/tiree_gwi_tb.sv
 +++ b/tb/tiree_gwi_tb.sv
-@@ -2,11 +2,12 @@
+@@ -2,11 +2,14 @@
  
  module tiree_gwi_tb;
  
@@ -12,10 +12,12 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
      localparam int MAX_TRACES = 4096;
      localparam int MAX_INJECT = 64;
 +    localparam int MAX_CASES = 8;
++    localparam int MAX_IMAGES = 64;
++    localparam int QUEUE_MIN = 3;
      localparam int IMAGE_BEATS = 1537;
      localparam real ACQ_PERIOD = 25.0;
      localparam real LO_PERIOD = 40.0;
-@@ -18,6 +19,7 @@
+@@ -18,6 +21,7 @@
      localparam real CORE_WAKE_NS = 100.0;
      localparam real STALL_LIMIT_NS = 2500000.0;
      localparam real RUN_LIMIT_NS = 30000000.0;
@@ -23,7 +25,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
      localparam real TAIL_NS = 30000.0;
  
      // ports
-@@ -65,7 +67,13 @@
+@@ -65,7 +69,13 @@
  
      // run settings
      string test_name = "workload";
@@ -37,7 +39,18 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
      int unsigned seed = 1;
      int unsigned random_state = 32'h1234_5678;
      real hi_period = 12.12;
-@@ -136,6 +144,10 @@
+@@ -131,11 +141,21 @@
+     real trace_end [0:MAX_TRACES-1];
+     int trace_count = 0;
+ 
++    // frames that have ended but whose image has not started, seen from the streams
++    bit trace_first = 1'b0;
++    int first_traces = 0;
++    real first_trace_end = 0.0;
++    int queued_frames [0:MAX_IMAGES-1];
++
+     int error_count = 0;
+     int error_limit = 8;
      bit finished = 1'b0;
      string reset_names [1:3] = '{"core", "acq", "both"};
  
@@ -48,7 +61,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
      // reset plan of the current mark
      real plan_delay = 0.0;
      int plan_cut = -1;
-@@ -225,7 +237,7 @@
+@@ -225,7 +245,7 @@
              finish_run();
          end
          mark_total = terminator;
@@ -57,8 +70,40 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
                   mark_total);
      endtask
  
-@@ -390,8 +402,9 @@
+@@ -337,14 +357,20 @@
+             if (offer_kind == 2) begin
+                 inject_sent++;
+             end else if (offer_kind == 1) begin
+-                if (!packet_open)
++                if (!packet_open) begin
+                     packet_type = in_data[63:56];
++                    trace_first = in_data[8];
++                end
+                 if (in_last) begin
+                     packet_open = 1'b0;
+                     if (packet_type == 8'h01 && trace_count < MAX_TRACES) begin
+                         trace_end[trace_count] = $realtime;
+                         trace_count++;
+                     end
++                    if (packet_type == 8'h01 && trace_first) begin
++                        first_traces++;
++                        first_trace_end = $realtime;
++                    end
+                 end else begin
+                     packet_open = 1'b1;
+                 end
+@@ -388,10 +414,19 @@
+         expected = out_beats[out_index];
+         image = out_index / IMAGE_BEATS;
          beat = out_index % IMAGE_BEATS;
++        if (beat == 0) begin
++            // counts only the frames that a first-of-frame trace ended, which is every frame of
++            // saturation_queue before its last
++            if (image < MAX_IMAGES)
++                queued_frames[image] = first_traces - 1 - image;
++            $display("image %0d starts at %0.3f ns, %0d traces taken, %0d first-of-frame (last %0.3f ns)",
++                     image, $realtime, trace_count, first_traces, first_trace_end);
++        end
          if (s_out_last !== expected[32] || s_out_data !== expected[31:0]) begin
              if (beat == IMAGE_BEATS - 1)
 -                fail($sformatf("image %0d status beat: got %0d:%08h, expected %0d:%08h", image,
@@ -69,7 +114,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
              else
                  fail($sformatf("image %0d pixel %0d (row %0d column %0d): got %0d:%08h, expected %0d:%08h",
                                 image, beat, beat / 16, beat % 16, s_out_last, s_out_data, expected[32],
-@@ -465,7 +478,7 @@
+@@ -465,7 +500,7 @@
                                 $realtime - last_progress, in_index, in_total, out_index, out_total));
                  finish_run();
              end
@@ -78,7 +123,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
                  fail("watchdog: run time limit");
                  finish_run();
              end
-@@ -490,7 +503,7 @@
+@@ -490,7 +525,7 @@
  
      // resets
  
@@ -87,7 +132,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
          plan_delay = 1000.0;
          plan_cut = -1;
          plan_inject = 0;
-@@ -554,23 +567,69 @@
+@@ -554,23 +589,69 @@
              end
              default: ;
          endcase
@@ -164,7 +209,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
  
          in_limit = in_before;
          if (plan_cut >= 0) begin
-@@ -753,7 +812,7 @@
+@@ -753,7 +834,7 @@
          real dwell;
          change = 0;
          wait (in_index > 600);
@@ -173,8 +218,24 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
              @(posedge clk_lo);
              offset = 0.45 + 5.71 * (change % 7) + 0.9 * (change / 7);
              if (offset >= LO_PERIOD)
-@@ -802,42 +861,85 @@
+@@ -800,44 +881,105 @@
+             fail($sformatf("pair interval %0d clk_core cycles exceeds 4800", worst));
+     endtask
  
++    // each clamping frame of saturation_queue must find its short frames already closed behind it
++    // when its readout starts, or the case no longer tests a queue
++    task automatic check_queue();
++        int clamping [0:1] = '{0, 4};
++        foreach (clamping[i]) begin
++            if (out_total < (clamping[i] + 1) * IMAGE_BEATS || queued_frames[clamping[i]] < QUEUE_MIN)
++                fail($sformatf("image %0d started with %0d closed frames waiting, at least %0d needed",
++                               clamping[i], queued_frames[clamping[i]], QUEUE_MIN));
++            else
++                $display("image %0d started with %0d closed frames waiting", clamping[i],
++                         queued_frames[clamping[i]]);
++        end
++    endtask
++
      // run
  
 -    initial begin
@@ -233,6 +294,10 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
 +        discarded = 0;
 +        out_stall = 0;
 +        trace_count = 0;
++        first_traces = 0;
++        first_trace_end = 0.0;
++        for (int i = 0; i < MAX_IMAGES; i++)
++            queued_frames[i] = 0;
 +        resets_done = 0;
 +        rate_changes = 0;
 +        worst_ready_ns = 0.0;
@@ -290,7 +355,7 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
          if (test_name == "idle") begin
              // clocks run with no traffic before the first trace
              first_trace = in_total;
-@@ -853,8 +955,8 @@
+@@ -853,8 +995,8 @@
              in_limit = in_total;
          end
  
@@ -301,7 +366,15 @@ diff -ruN a/tb/tiree_gwi_tb.sv b/tb/tiree_gwi_tb.sv
  
          in_limit = in_total;
          wait_streams(in_total, out_total);
-@@ -876,7 +978,49 @@
+@@ -870,13 +1012,57 @@
+         $display("in_ready first high %0.1f ns after a release of rst_core_n at the soonest", first_wake_ns);
+         if (test_name == "workload")
+             report_pair_interval();
++        if (test_name == "saturation_queue")
++            check_queue();
+         if (test_name == "rate_switch") begin
+             $display("%0d rate changes under traffic", rate_changes);
+             if (rate_changes < 12)
                  fail($sformatf("only %0d rate changes happened during the traffic", rate_changes));
          end
          $display("test %s: %0d input beats, %0d output beats checked, %0.1f us simulated", test_name, in_index,

@@ -51,3 +51,21 @@ flag reset to 1                            all three fail on the first image
 
 Each change was caught by at least two runs. The cases' files, scripts and
 logs of these changes are not kept.
+
+Queued frames
+-------------
+
+A fourth case, ``saturation_queue``, was added after these runs for the
+request of queued frames with alternating flags, and chained after
+``stalls``. The bench counts from the streams the frames closed by a
+first-of-frame trace whose image has not started; both clamping images
+started with three such frames waiting, and the flags came out 1, 0, 0, 0,
+1, 0, 0, 0. The run passed in 13.2 s in Verilator, and the level's bench
+check passed with its twelve runs taking 83 s together::
+
+    PASS  bench        18 of 18 items passed, 39 s
+            note: the runs took 83 s in all; over 40 s makes gatesim and mutants slow
+
+It failed once with a 300 us pause after the first long frame (``image 0
+started with 1 closed frames waiting, at least 3 needed``) and once with bit
+15 of image 4's expected status beat flipped.
