@@ -6,7 +6,9 @@ SRAM macros inside. This document gives what the chip needs to place,
 clock, power and time it. The ports and their protocol are in the interface
 document (Tiree-GWI interface), the floorplan in the floorplan document
 (Tiree-GWI floorplan). The figures are in Figures at the end, written from
-the build by ``make integration-tables``.
+the build of release 1.2 (level ``tiree_gwi_eco1``) by ``make
+eco1-integration-tables``; ``make integration-tables`` writes the same
+tables from the level ``tiree_gwi``.
 
 Hand-off views
 --------------
