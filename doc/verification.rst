@@ -1302,7 +1302,8 @@ Checks of the change
 
 Limits of the release 1.2 runs:
 
-- The twelve runs take 83 s together in Verilator, against the 40 s that
+- The twelve runs take 61 to 83 s together in Verilator, as the machine is
+  loaded (runs release-3 and eco1-func-1), against the 40 s that
   the sign-off command's guide gives for the bench, because of the ten
   clamping frames. The bench check passes, and its gate-level runs take
   longer in proportion.

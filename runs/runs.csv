@@ -53,3 +53,4 @@ signoff-13,2026-12-23,d0dafa0 (work tree),10_eco,1.812,0.000,0.062,,0,267363,244
 eco1-1,2026-12-24,bc8c5ff,11_eco1,1.748,0.000,0.100,,0,,24458,"ECO stage of release 1.2 on 10_eco: 24 cone cells and 2 registers copied, 6 repair buffers on the new nets alone, 59 nets rerouted; a build with a far cone input (slew 0.81 ns) and one with repair on the whole design (7 base buffers resized, 10 added) not kept; slacks of the stage's own session"
 eco1-signoff-1,2026-12-24,de7f28f (work tree),11_eco1,1.812,0.000,0.071,,0,267613,24458,"make eco1-signoff: SIGNOFF PASS, 30 checks with lock and frozen (32 added, 0 removed, 0 moved, 63 nets rerouted); own checks pass; idle / load 2.660 / 25.049 mW at tt, 10.6 %; clk_core insertion 3.148 / 3.182 ns"
 signoff-14,2026-12-24,ec58de8,11_eco1,1.812,0.000,0.071,,0,267613,24458,"make signoff of both levels from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks) and tiree_gwi_eco1 (30, frozen among them); own checks of both pass; release 1.1 figures equal signoff-12; release 1.2"
+release-3,2026-12-24,d7b39a0,11_eco1,1.812,0.000,0.071,,0,267613,24458,"signoff run --release of both levels on the build of signoff-14: SIGNOFF PASS on tiree_gwi (30 checks) and tiree_gwi_eco1 (31), lock and record among them; release 1.2"
