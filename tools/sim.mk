@@ -93,4 +93,4 @@ internal-bench-%: $(VERILATOR_INTERNAL)
 rate-switch:
 	sh tests/rate_switch/run.sh $(SIM_BUILD)/poppy/rate_switch_clock.log \
 	    poppy sim $(BENCH_DEFINES) --timescale 1ns/1ps --top tiree_gwi_rate_tb --threads $(SIM_THREADS) \
-	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(RATE_SOURCES) +period_ns=$(CLK_HI_PERIOD)
+	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(RATE_SOURCES) +period_ns=$(CLK_HI_PERIOD) $(RATE_ARGS)

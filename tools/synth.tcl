@@ -33,7 +33,12 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_acq_n}
 
 # constraints
-read_sdc -read_dir /opt/signoff $constraints/full.sdc
+# A level with constraints of its own names its full-mode SDC in SYNTH_SDC.
+set full_sdc $constraints/full.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set full_sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $full_sdc
 
 # The clock multiplexer, the test multiplexers and every clock gate keep the cells and
 # names that the constraints and the layout refer to.

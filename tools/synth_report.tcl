@@ -11,6 +11,9 @@ read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 read_rtl $netlist
 link_design -as_written tiree_gwi
+if {[info exists ::env(SYNTH_CONSTRAINTS)]} {
+    set constraints $::env(SYNTH_CONSTRAINTS)
+}
 read_sdc -read_dir /opt/signoff $constraints/$mode.sdc
 
 # cells by top-level instance
