@@ -21,6 +21,8 @@ include flow/backend.mk
 include eco/copy.mk
 include tools/eco1.mk
 include flow/eco1.mk
+include grade100/copy.mk
+include flow/grade100.mk
 
 SIGNOFF_CONFIG = signoff/tiree_gwi.toml
 # extra options of the whole run, for example --record to write runs/signoff.csv
@@ -37,6 +39,7 @@ check:
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/equivalence
 	$(MAKE) --no-print-directory check-eco1
+	$(MAKE) --no-print-directory check-g100
 
 # the release 1.2 level: its patched copy's model tests and bench, and the early sign-off on its
 # synthesized netlist
@@ -64,7 +67,8 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/final; \
 	status=$$?; $(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory g100-signoff || status=1; exit $$status
 
 # Hand-off views of a level's final layout. Every Liberty view is made in a session of its
 # own, one mode and one corner, from that mode's written SDC. eco1-views runs the same
@@ -78,6 +82,8 @@ VIEW_LOGS = $(PNR_LOGS)
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = full monitor shift
 VIEW_SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+# a level with constraints of its own names their folder
+CONSTRAINTS_DIR ?= constraints
 
 # mode, corner: a timing session of the routed netlist that writes the standalone SDC
 view_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_STAGE=$(VIEW_STAGE) SDC_NETLIST=$(VIEW_RESULTS)/$(VIEW_STAGE).v \
@@ -93,7 +99,7 @@ views: $(VIEW_RESULTS)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(VIEW_LOGS)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 		sdc=$(VIEW_DIR)/tiree_gwi_$${mode}_$${corner}.sdc; log=$(VIEW_WORK)/sdc_$${mode}_$${corner}; \
-		SDC_PROJECT=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_DUMP=$$log.project.sdc $(call view_sdc,$$mode,$$corner) \
+		SDC_PROJECT=$(CONSTRAINTS_DIR)/$$mode.sdc SDC_OUT=$$sdc SDC_DUMP=$$log.project.sdc $(call view_sdc,$$mode,$$corner) \
 			> $$log.write.log 2>&1 || { tail -n 20 $$log.write.log; exit 1; }; \
 		SDC_READ=$$sdc SDC_DUMP=$$log.written.sdc $(call view_sdc,$$mode,$$corner) > $$log.read.log 2>&1; \
 		python3 scripts/check_views.py sdc --project $$log.write.log --written $$log.read.log \

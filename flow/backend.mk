@@ -21,10 +21,10 @@ define backend_run
 	echo "$(1) $$(( $$(date +%s) - start )) s $(PNR_THREADS) threads" >> $(PNR_LOGS)/stage_times.txt
 endef
 
-HASH_7_cts = $(FLOW_SDC_FILES) constraints/shift.sdc flow/settings.tcl flow/cts.tcl flow/shift_repair.tcl
-HASH_8_route = $(FLOW_SDC_FILES) flow/settings.tcl flow/route.tcl
-HASH_9_final = $(FLOW_SDC_FILES) flow/settings.tcl flow/finish.tcl
-HASH_10_eco = $(FLOW_SDC_FILES) flow/settings.tcl flow/eco.tcl flow/finish.tcl
+HASH_7_cts = $(FLOW_SDC_FILES) $(dir $(FLOW_SDC))shift.sdc $(FLOW_SETTINGS) flow/cts.tcl flow/shift_repair.tcl
+HASH_8_route = $(FLOW_SDC_FILES) $(FLOW_SETTINGS) flow/route.tcl
+HASH_9_final = $(FLOW_SDC_FILES) $(FLOW_SETTINGS) flow/finish.tcl
+HASH_10_eco = $(FLOW_SDC_FILES) $(FLOW_SETTINGS) flow/eco.tcl flow/finish.tcl
 
 # clock tree and repair
 $(PNR_RESULTS)/7_cts.odb: $(BUILD)/hash/7_cts.sha $(PNR_RESULTS)/6_detail_place.odb

@@ -27,7 +27,12 @@ set_dont_touch $clock_cells
 # routed net came out at 1.06 ns against the 0.5 ns limit.
 set block [ord::get_db_block]
 set net [[[$block findInst u_clocks.u_core_mux.u_gate_hi] findITerm A_N] getNet]
-set box [[[$net getFirstOutput] getInst] getBBox]
+# Synthesis may leave the pin driving the net with no buffer, and the pin is then the driver.
+if {[$net getFirstOutput] ne "NULL"} {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+} else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+}
 set far {}
 foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]

@@ -45,6 +45,12 @@ set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {round((sqrt($core_area * $die_aspect) + 2 * $core_x0) / $site_width) * $site_width}]
 set die_height [expr {round($die_width / $die_aspect / $row_height) * $row_height}]
+
+# A level that must fit a released outline gives its die, which then overrides the size from
+# the cell area.
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+}
 set core_width [expr {$die_width - 2 * $core_x0}]
 set core_height [expr {$die_height - 2 * $core_y0}]
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -137,6 +143,32 @@ set pin_span [expr {$trunk_width / 2 - [lindex $macro_halo 0]}]
 set_io_pin_constraint -pin_names [get_ports $south_pins] \
     -region bottom:[expr {$trunk_x - $pin_span}]-[expr {$trunk_x + $pin_span}]
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+
+# A drop-in level takes every signal pin's shape from the released layout's table, because
+# the pin placer's slots follow the netlist and moved most pins of an unchanged outline.
+if {[info exists pin_table]} {
+    set tech [$db getTech]
+    set placed 0
+    foreach line [split [read [open $pin_table]] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x0 y0 x1 y1
+        set pin [lindex [[$block findBTerm $name] getBPins] 0]
+        foreach box [$pin getBoxes] {
+            odb::dbBox_destroy $box
+        }
+        odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+            expr {round($value * $dbu)}
+        }]
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [llength [get_ports *]]} {
+        error "floorplan: $placed pins in $pin_table for [llength [get_ports *]] ports"
+    }
+    puts "floorplan: $placed pins placed from $pin_table"
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

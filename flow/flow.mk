@@ -11,6 +11,8 @@ PNR_CPUS ?= 0-5
 PNR_NETLIST ?= $(BUILD)/synth/tiree_gwi.v
 FLOW_SDC ?= constraints/full.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+# a level with settings of its own lists them after the base ones
+FLOW_SETTINGS ?= flow/settings.tcl
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -46,8 +48,8 @@ PNR_SCRIPT_4_global_place = global_place
 PNR_SCRIPT_5_scan_stitch = scan_stitch
 PNR_SCRIPT_6_detail_place = detail_place
 
-HASH_1_floorplan = $(PNR_NETLIST) $(FLOW_SDC_FILES) flow/settings.tcl flow/floorplan.tcl
-$(foreach s,$(filter-out 1_floorplan,$(PNR_STAGES)),$(eval HASH_$(s) = $(FLOW_SDC_FILES) flow/settings.tcl flow/$(PNR_SCRIPT_$(s)).tcl))
+HASH_1_floorplan = $(PNR_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl
+$(foreach s,$(filter-out 1_floorplan,$(PNR_STAGES)),$(eval HASH_$(s) = $(FLOW_SDC_FILES) $(FLOW_SETTINGS) flow/$(PNR_SCRIPT_$(s)).tcl))
 $(BUILD)/hash/1_floorplan.sha: $(PNR_NETLIST)
 
 $(PNR_RESULTS)/1_floorplan.odb: $(BUILD)/hash/1_floorplan.sha $(MACRO_VIEW_FILES)

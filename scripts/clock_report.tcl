@@ -4,6 +4,17 @@
 set modes {full monitor}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set limits {core_skew 0.6 core_insertion 3.5 acq_skew 0.5 acq_insertion 3.0}
+if {[info exists ::env(CLOCK_ACQ_REFERENCE)]} {
+    dict set limits acq_mean_match 0.05
+}
+
+# a level with constraints of its own names their folder in CONSTRAINTS_DIR
+proc constraints_folder {} {
+    if {[info exists ::env(CONSTRAINTS_DIR)]} {
+        return $::env(CONSTRAINTS_DIR)
+    }
+    return constraints
+}
 
 proc measure {mode corner netlist spef_prefix} {
     set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -13,7 +24,7 @@ proc measure {mode corner netlist spef_prefix} {
     }
     read_verilog $netlist
     link_design tiree_gwi
-    read_sdc constraints/$mode.sdc
+    read_sdc [constraints_folder]/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef_prefix.$corner.spef
 
@@ -25,6 +36,7 @@ proc measure {mode corner netlist spef_prefix} {
         }
         set memories 0
         set arrivals {}
+        set middle 0.0
         foreach pin $pins {
             with_output_to_variable text [list report_arrival -digits 3 $pin]
             if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -34,12 +46,14 @@ proc measure {mode corner netlist spef_prefix} {
                 incr memories
             }
             lappend arrivals [list $late [get_full_name $pin]]
+            set middle [expr {$middle + ($early + $late) / 2.0}]
         }
         set arrivals [lsort -real -index 0 $arrivals]
         lassign [lindex $arrivals 0] first first_pin
         lassign [lindex $arrivals end] last last_pin
-        puts [format "figure %s %s %s sinks=%d memories=%d insertion=%.3f skew=%.3f earliest=%s latest=%s" \
-            $mode $corner $name [llength $pins] $memories $last [expr {$last - $first}] $first_pin $last_pin]
+        puts [format "figure %s %s %s sinks=%d memories=%d insertion=%.3f skew=%.3f mean=%.3f earliest=%s latest=%s" \
+            $mode $corner $name [llength $pins] $memories $last [expr {$last - $first}] \
+            [expr {$middle / [llength $pins]}] $first_pin $last_pin]
     }
 }
 
@@ -81,9 +95,9 @@ foreach mode $modes {
         catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output
         set found {}
         foreach line [split $output \n] {
-            if {[regexp {^figure (\S+) (\S+) (\S+) sinks=(\d+) memories=(\d+) insertion=(\S+) skew=(\S+) earliest=(\S+) latest=(\S+)} \
-                    $line -> _ _ name sinks memories insertion skew earliest latest]} {
-                dict set found $name [list $sinks $memories $insertion $skew $earliest $latest]
+            if {[regexp {^figure (\S+) (\S+) (\S+) sinks=(\d+) memories=(\d+) insertion=(\S+) skew=(\S+) mean=(\S+) earliest=(\S+) latest=(\S+)} \
+                    $line -> _ _ name sinks memories insertion skew mean earliest latest]} {
+                dict set found $name [list $sinks $memories $insertion $skew $earliest $latest $mean]
             }
         }
         foreach name {core acq} {
@@ -93,7 +107,8 @@ foreach mode $modes {
                 incr unread
                 continue
             }
-            lassign [dict get $found $name] sinks memories insertion skew earliest latest
+            lassign [dict get $found $name] sinks memories insertion skew earliest latest mean
+            dict set means $mode $corner $name $mean
             set verdict pass
             if {$insertion > [dict get $limits ${name}_insertion] || $skew > [dict get $limits ${name}_skew]} {
                 set verdict MISS
@@ -102,6 +117,30 @@ foreach mode $modes {
             lappend lines [format "%-8s %-13s %-4s %5d %3d %9.3f %7.3f  %-4s  %s .. %s" \
                 $mode $corner $name $sinks $memories $insertion $skew $verdict $earliest $latest]
         }
+    }
+}
+
+# A drop-in grade holds its mean clk_acq arrival to that of the released layout that the chip
+# balances against (CLOCK_ACQ_REFERENCE: its netlist and parasitics prefix), at every corner.
+if {[info exists ::env(CLOCK_ACQ_REFERENCE)]} {
+    lassign $::env(CLOCK_ACQ_REFERENCE) reference_netlist reference_prefix
+    foreach corner $corners {
+        set ::env(CLOCK_REPORT_SCENE) [list full $corner $reference_netlist $reference_prefix]
+        catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output
+        if {![regexp -line {^figure \S+ \S+ acq .* mean=(\S+) } $output -> reference]
+                || ![dict exists $means full $corner acq]} {
+            lappend lines [format "%-8s %-13s acq mean arrival unread against %s" full $corner $reference_netlist]
+            incr unread
+            continue
+        }
+        set mean [dict get $means full $corner acq]
+        set verdict pass
+        if {abs($mean - $reference) > [dict get $limits acq_mean_match]} {
+            set verdict MISS
+            incr misses
+        }
+        lappend lines [format "%-8s %-13s acq mean arrival %.3f against %.3f of the reference, %+.3f  %s" \
+            full $corner $mean $reference [expr {$mean - $reference}] $verdict]
     }
 }
 

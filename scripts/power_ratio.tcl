@@ -114,7 +114,12 @@ proc measure {netlist parasitics activity scope} {
     }
     read_verilog $netlist
     link_design tiree_gwi
-    read_sdc constraints/full.sdc
+    # a level with constraints of its own names their folder in CONSTRAINTS_DIR
+    set folder constraints
+    if {[info exists ::env(CONSTRAINTS_DIR)]} {
+        set folder $::env(CONSTRAINTS_DIR)
+    }
+    read_sdc $folder/full.sdc
     set_propagated_clock [all_clocks]
     foreach corner $corners {
         read_spef -corner $corner $parasitics.$corner.spef

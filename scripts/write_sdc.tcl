@@ -35,13 +35,15 @@ namespace eval write_sdc {
     variable top ""
 }
 
-# a constraint is recorded when a line of a file in the constraints folder sets it
+# a constraint is recorded when a line of a file in the constraints folder, or in the folder
+# above a level's own, sets it
 proc write_sdc::caller_line {frame} {
     variable top
     set folder [file dirname $top]
     if {[dict get $frame type] eq "source" && [dict exists $frame file]} {
         set file [file normalize [dict get $frame file]]
-        if {[file dirname $file] eq $folder} {
+        # a level's own folder sources the shared files of the folder above it
+        if {[file dirname $file] in [list $folder [file dirname $folder]]} {
             return [list $file [dict get $frame line]]
         }
         return {}
