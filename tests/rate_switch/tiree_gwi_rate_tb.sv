@@ -57,6 +57,12 @@ module tiree_gwi_rate_tb;
     wire clk_core = dut.u_clocks.clk_core;
 
     real hi_period = 12.12;
+    // With +sweep_hi_phase each step of the sweep lengthens one low phase of clk_hi by a
+    // 24th of its period, so that the steps cover every phase of clk_hi against clk_lo. This
+    // is needed where the periods are commensurate (10 ns against 40 ns), since their edges
+    // then keep one alignment for the whole run.
+    bit sweep_hi_phase = 1'b0;
+    real hi_stretch = 0.0;
     logic [67:0] in_beats [0:MAX_IN-1];
     logic [35:0] out_beats [0:MAX_OUT-1];
     logic [31:0] lengths [0:1];
@@ -147,7 +153,12 @@ module tiree_gwi_rate_tb;
 
     task automatic run_clk_hi();
         forever begin
-            #(hi_period / 2.0);
+            if (clk_hi) begin
+                #(hi_period / 2.0);
+            end else begin
+                #(hi_period / 2.0 + hi_stretch);
+                hi_stretch = 0.0;
+            end
             if (clk_hi)
                 hi_fall = $realtime;
             else
@@ -326,6 +337,8 @@ module tiree_gwi_rate_tb;
         for (int step = 0; step < OFFSETS && !finished; step++) begin
             offset = 0.13 + (LO_PERIOD / OFFSETS) * step;
             gap = 4.0 + 15.0 * (step / 2);
+            if (sweep_hi_phase && step > 0)
+                hi_stretch = hi_period / OFFSETS;
             for (int part = 0; part < 3; part++) begin
                 @(posedge clk_lo);
                 #(offset);
@@ -357,6 +370,7 @@ module tiree_gwi_rate_tb;
         real phase_limit;
         if (!$value$plusargs("period_ns=%f", hi_period))
             hi_period = 12.12;
+        sweep_hi_phase = $test$plusargs("sweep_hi_phase");
         lengths[0] = 32'hFFFF_FFFF;
         lengths[1] = 32'hFFFF_FFFF;
         $readmemh("tests/cases/rate_switch/len.hex", lengths);
