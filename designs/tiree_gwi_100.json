@@ -3,6 +3,7 @@
   "files": [
     "build/grade100/src/rtl/sync_2ff.sv",
     "build/grade100/src/rtl/reset_sync.sv",
+    "build/grade100/src/rtl/reset_release.sv",
     "build/grade100/src/rtl/clock_gate.sv",
     "build/grade100/src/rtl/clock_mux_test.sv",
     "build/grade100/src/rtl/clock_mux_glitchfree.sv",
