@@ -220,8 +220,8 @@ tree to the block's clk_acq insertion at each corner: the mean arrival in
 Figures, Clock arrivals behind the port delays, which is also what the
 written SDC assumes. Figures, Clock insertion and skew gives the latest
 arrival and the skew of each tree from the clock report. clk_core's
-insertion at ss_100C_1v60 is over the project's 3.5 ns limit, an open item
-of the README.
+insertion at ss_100C_1v60 is within the 3.5 ns limit in both modes (3.148
+and 3.182 ns in run signoff-14).
 
 Budgets at the pins
 ^^^^^^^^^^^^^^^^^^^
