@@ -169,3 +169,94 @@ are not clamped, a full 136-pair frame cannot clamp, a pixel pulled back
 inside the range keeps the flag, every way a frame ends with one flag,
 queued frames, ``rst_core_n`` alone and with ``rst_acq_n``, rate changes,
 and the status fields.
+
+Release 1.3: the 100 MHz grade
+------------------------------
+
+The plan's section on the grade was reviewed before any design work on it
+(G1 to G9). The changed specification and the RTL change plan were then
+reviewed once more, before the patches, by a review given only the
+requirements, the plan's section and the changed specification (H1 to
+H10). The runs named in the last column are those of the level
+``tiree_gwi_100`` (Tiree-GWI verification plan, Release 1.3).
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+G1      a new clk_acq tree that lands   serious   the grade's mean clk_acq arrival is held within 50 ps of    own clock report of the level, against the
+        0.2 ns later than release                 release 1.2's at ss, tt and ff; one figure for both         release 1.2 layout at every corner
+        1.2's moves the controller's              grades in the integration notes
+        inputs into the block's hold
+        window at ff
+G2      the limits bound only the die   serious   die width and height are goals of the locked limits; the    sign-off goals and frozen check of the level
+        area, which a 3,190.9 x                   die is given to the flow and the pins are placed from a
+        2,135.6 um die also meets                 table of the release 1.2 layout; a [frozen] table keeps
+                                                  ports, pins, pin order and outline against that layout
+G3      45% cannot hold in the fixed    serious   the outline sized at release 1.0 is kept; utilization is    own floorplan check (45 +- 2 points) and
+        outline, since every 6,660                what the grade's cells give in it                           sign-off placement figures
+        um2 of cells adds 0.1 point
+G4      the endpoint classes at 10 ns   minor     recounted (63 + 27 + 9 + 14 + 12 = 125), each class with    placed and routed timing of the level at ss
+        did not add up, and two had               its fix (Pipeline at 100 MHz, Output FIFO word gates)
+        no fix
+G5      the readout (3,842 cycles at    minor     the first pair of a frame trails the readout; every bench   bench_pair_cycles of the level's workload
+        100 MHz) no longer fits in                run of the level gives clk_hi 10.0 ns, so the workload      run, across frame boundaries
+        the delay-and-sum's idle                  measures the interval at the grade's clock ratio
+        cycles
+G6      at 10 and 40 ns the clock       minor     the rate-change bench shifts clk_hi by a 24th of its        own rate-change bench with
+        edges keep one alignment, so              period at each of its 24 steps, so the steps cover every    ``+sweep_hi_phase``
+        drift no longer varies it                 phase of clk_hi against clk_lo; the phase bar is 5.0 ns
+G7      two synchronizers sampling one  minor     one synchronizer per reset, and retiming registers at one   own reset check and the bench's reset runs
+        release can resolve a cycle               depth after it                                              on the level
+        apart
+G8      5 mW per active macro at 82.5   minor     6.1 mW per active macro in the level's limits               sign-off ir of the level
+        MHz is about 6.1 mW at 100 MHz
+G9      a registered word-gate enable   minor     the write pointer advances on the edge that writes the      bench runs of the level in both modes, and
+        can lag the write pointer                 word                                                        the sign-off crossing check
+H1      back-to-back writes from an     serious   a request loads the word's enable register and advances     bench runs of the level (``stalls``
+        empty output FIFO: enables                the write pointer on one edge, the staged word is written   fills the FIFO to full and one word free),
+        decoded from a pointer that               on the next, and the Gray pointer is taken on that second   sign-off crossing check
+        moves a cycle later send a                edge (Tiree-GWI specification, Output FIFO word gates)
+        stale word
+H2      a unit's ``done``, buffer       serious   every hand-over is taken from the unit's last write:        every bench run of the level, bit for bit;
+        release and gate hold left at             the delay-and-sum's writes, ``clamp`` and ``done`` move     the clamp on a frame's last pair in
+        release 1.2's cycle: a late               together by three cycles, the FFT's ``done`` follows its    ``frame,saturation_ends``; no table with
+        write lands after the next                last write                                                  D[0].s = 510 was run (open)
+        owner starts, or a late clamp
+        after ``output_go``
+H3      a retimed reset changes the     serious   ``rst_acq_n`` is not retimed; the core leaves reset one     bench runs ``reset_core``, ``reset_acq``,
+        latency seen at the ports                 clk_core edge later, and ``in_ready`` returns within the    ``reset_sweep`` (232 ns worst against 520),
+                                                  interface's bound of 8 clk_acq plus 8 clk_core cycles       own reset check
+H4      release registers on the        serious   not changed: twelve release registers and eight enable      own power ratio of the level (idle against
+        ungated clk_core add idle                 registers are clocked at idle; the ratio is measured        load at 100 MHz)
+        clock power (about 1 mW                   against its 15% limit
+        estimated)
+H5      a rebuilt clk_acq tree lands    serious   the ECO round inserts one buffer at the clk_acq root and    own clock report of the level against the
+        0.1 to 0.3 ns from release                resizes cells of the tree until the mean arrival at the     release 1.2 layout at ss, tt and ff; the
+        1.2's arrival                             slow and fast corners is within 15 ps of its aim            sign-off frozen check for the pins
+H6      the frame boundary's margin     minor     the deadline is the warp of the pair two places later,      bench_pair_cycles of the level's workload
+        was counted against the                   about 260 cycles of margin (Tiree-GWI specification,        run, across frame boundaries
+        wrong deadline (790 cycles                Pipeline at 100 MHz)
+        against about 260)
+H7      the release 1.1 power targets   minor     they are not carried to the grade: only the                 own power ratio of the level
+        are not restated for 100 MHz              specification's 15% idle-to-load limit binds it
+H8      higher currents on the same     minor     the sign-off's static drop of the level, with 6.1 mW a      sign-off ir of the level
+        grid could break the 3% drop              macro, decides; release 1.2 dropped 0.04%
+H9      the clk_hi phase sweep alone    minor     each step moves ``rate_sel`` over the clk_lo period and     own rate-change bench with
+        moves ``rate_sel`` over one               clk_hi by a 24th of its period, so both offsets are swept   ``+sweep_hi_phase``
+        clk_hi period of clk_lo's 40
+        ns
+H10     the plan and the                minor     the specification stands: release registers per unit and    none needed
+        specification differ (per                 row, pins from the release's table, one added cycle per
+        band or per unit, pin script              transform, and the bench unchanged (the rate-change bench
+        or table, cycles per pass)                is an own check, not the sign-off bench)
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound in the second review: read-after-write distances of
+the in-place passes (at least 246 cycles against a pipeline of about 14),
+the pair interval (at most 4,632 cycles), the readout of 1,537 beats in
+about 3,842 cycles, a single rate change (about 150 ns), the minimum reset
+length, release on one edge, asynchronous assertion and ``test_mode``, the
+clamp flag's qualification, the stage depth at 10 ns, the SRAM read budget
+(about 3.8 ns) and the outline and its utilization. The memories' minimum
+period and pulse width at 10 ns were not checked, because their timing data
+was not among the documents given.

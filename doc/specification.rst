@@ -468,3 +468,150 @@ after the rising edge (the falling edge plus the derated access), which
 leaves about 4.9 ns to the capture register at the dout pins. Address and
 write data need about 0.11 ns of setup, so a registered address can cross
 the die in one cycle.
+
+Release 1.3: the 100 MHz grade
+------------------------------
+
+Release 1.3 is a faster grade of release 1.2 for instruments that must
+screen longer pipe runs on one battery charge. clk_hi, and clk_core in full
+mode, run at 100 MHz. Monitor mode, clk_acq, scan_clk and the function,
+SATURATED included, are those of release 1.2, and every expected image of
+the bench is unchanged. The grade is a drop-in replacement for release 1.2
+at the chip level: the ports, pin shapes and pin order, the outline, the
+supply pins and the clk_acq arrival at the stream registers are the same,
+so the chip floorplan and the chip's clk_acq tree take either grade. The
+level is named ``tiree_gwi_100``.
+
+============  ===========  =============================  =====================
+Clock         Source pin   Period                         Setup / hold margin
+============  ===========  =============================  =====================
+clk_hi        clk_hi       10.0 ns                        0.300 / 0.05 ns
+clk_lo        clk_lo       40 ns                          1.2 / 0.05 ns
+clk_core      multiplexer  10.0 ns full, 40 ns monitor    as its source
+clk_acq       clk_acq      25 ns                          0.75 / 0.05 ns
+scan_clk      scan_clk     50 ns                          1.5 / 0.05 ns
+============  ===========  =============================  =====================
+
+Every other limit of this specification holds for the grade as written,
+restated where it follows the period:
+
+=================================================  ==============================  ==============================
+Figure                                             Release 1.2                     Release 1.3
+=================================================  ==============================  ==============================
+Narrowest clk_core phase in a rate change          6.06 ns                         5.0 ns (a clk_hi phase)
+Rate change, both ways under traffic               at most 200 ns                  at most 200 ns
+Pair interval                                      at most 4,800 clk_core cycles   at most 4,800 clk_core cycles
+clk_core insertion / skew, each functional mode    at most 3.5 / 0.6 ns            at most 3.5 / 0.6 ns
+clk_acq insertion / skew                           at most 3.0 / 0.5 ns            at most 3.0 / 0.5 ns
+Mean clk_acq arrival at the stream registers       2.575 / 1.418 / 0.952 ns        within 50 ps of release 1.2
+(ss / tt / ff)                                                                     at each corner
+Idle / load standard-cell power, full mode         at most 15 %                    at most 15 %, at 100 MHz
+SRAM power in the static drop                      5 mW per active macro           6.1 mW per active macro
+Outline                                            3,184.58 x 2,124.32 um          the same outline
+=================================================  ==============================  ==============================
+
+Pipeline at 100 MHz
+^^^^^^^^^^^^^^^^^^^
+
+A stage at 10.0 ns holds about 6.5 full-adder delays at the slow corner,
+against 8 at 12.12 ns. The grade adds registers where a stage of release
+1.2 held more, and moves each unit's schedule by the added latency, so
+that every memory write has the same address and value as before:
+
+- The complex multiplier of each FFT engine takes a register after the
+  third level of its carry-save tree, so its product leaves one cycle later
+  (the real part five cycles after the operands load, the imaginary part
+  six). The butterfly adds the scale bit's rounding term to the top
+  operand one cycle ahead of the product, so its lower sums carry at most
+  one, and gives the same sums bit for bit. A butterfly now writes X[a]
+  11 cycles and X[b] 12 cycles after it reads A. The passes of a transform
+  run back to back, so a transform takes one cycle more (4,620 cycles from
+  start to done). Stage s+1 reads an address at least 246 cycles after
+  stage s wrote it (stage 7 to 8), against 247 before.
+- Each warp lane takes one more register between the interpolation and
+  the gain multiplier, and the warp's write address and enable follow.
+- The delay-and-sum splits its path-length sum, its read-data difference
+  and its accumulate step, and its write address, write enable and
+  ``clamp`` follow, so that ``clamp`` is still qualified exactly as its
+  write.
+- A register select that picks one of two memories for the warp and the
+  delay-and-sum is copied, so that no select drives a whole data word in
+  the cycle of a subtraction.
+- Every hand-over between units (a unit's ``done``, the release of a
+  buffer to its next owner, and the hold of each unit gate after its last
+  write) is taken from the unit's last write, so that no unit writes a
+  buffer after passing it on.
+
+The added latency lengthens the drain of each transform by a few cycles,
+and the pair interval stays well within 4,800 cycles. At 100 MHz the image
+readout of 1,537 beats, paced by clk_acq, takes about 3,842 clk_core
+cycles, more than the delay-and-sum leaves idle in one pair interval. The
+first pair of a frame therefore trails the readout as in release 1.2 (its
+writes follow the readout address at one pixel a cycle, against the
+readout's 0.4). Its delay-and-sum must end before the warp of the pair two
+places later writes the same inverse buffer, about 4,110 cycles after it
+starts, so a frame boundary has about 260 cycles to spare at 100 MHz, and
+the pipeline does not stall there.
+
+Output FIFO word gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+A word gate of the output FIFO sits about 1 ns into the clk_core tree, while
+the register that drives its enable sees the full insertion delay, so the
+enable path has about 2 ns less than a register-to-register path. In the
+grade every word gate's enable comes from a register of its own
+(``u_output.u_fifo.word_enable``), placed beside the gate, with no logic
+after it. A write request loads that register and advances the write
+pointer on one edge, and the word, held in a staging register meanwhile, is
+written on the next. The Gray pointer that crosses into clk_acq is taken
+from the write pointer on that second edge, so it moves with the word and
+never covers a word that has not been written. The write side also sees
+the synchronized read pointer one cycle later than before, which can only
+overstate the FIFO's fill. In full mode the readout still sends one beat
+every clk_acq cycle. In monitor mode, where clk_core is slower than
+clk_acq, an image takes about 3,350 clk_acq cycles instead of about 2,730,
+because the eight-word FIFO waits longer for each free word.
+
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+The core reset has one synchronizer, ``u_clocks.u_core_reset``. Its output
+clears twelve release registers, one for each unit (sequencer, input,
+forward FFT, inverse FFT, warp, delay-and-sum and output), one for the
+buffer owner selects, one for the memory wrappers of each macro row, and
+one for the flush synchronizer. Each release register has its input tied
+high and loads it on the first clk_core edge after the synchronizer
+releases, and each unit's registers are reset from the release register of
+their group. Every register of the clk_core domain therefore leaves reset
+on the third clk_core edge after ``rst_core_n`` rises, one edge later than
+in release 1.2, and no reset net spans the die (the largest group has 81
+reset pins). Assertion is as immediate as before, because the synchronizer
+and the release registers are cleared asynchronously. ``test_mode`` holds
+every release register's output released, as it holds the synchronizer.
+
+The release registers run on the ungated clk_core, so they are clocked at
+idle. ``rst_acq_n`` keeps its one synchronizer with 40 reset pins, which at
+25 ns needs no release stage, and its latency is unchanged. The flush
+request from either reset into the other domain is unchanged, so the
+longest chain that a reset must clear is still 320 ns and the minimum reset
+length of 400 ns holds. ``in_ready`` rises again at most 232 ns after the
+later reset is released in the bench runs at 10.0 ns (183 ns in release
+1.2), within the bound of 8 clk_acq plus 8 clk_core cycles that the
+interface gives.
+
+Floorplan of the grade
+^^^^^^^^^^^^^^^^^^^^^^
+
+The die is given, 3,184.58 x 2,124.32 um, instead of being derived from
+the cell area, and the macro rows, channels, grid and clock structure are
+those of release 1.1. Every signal pin is placed at the shape and position
+that it has in the routed layout of release 1.2, read from a table that is
+generated from that layout, because the pin placer's slots follow the
+netlist. Utilization is what the grade's cells give in that outline, and
+is reported against 45% within the floorplan check's tolerance of 2
+points.
+
+The chip balances its clk_acq tree to the mean arrival of clk_acq at the
+block's stream registers. The grade's clk_acq tree is built by the same
+script as release 1.2's, and its mean arrival is held within 50 ps of
+release 1.2's at ss, tt and ff.

@@ -46,6 +46,154 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
+# clk_acq arrival
+# A drop-in level holds the mean clk_acq arrival at its registers to that of the layout that
+# the chip's tree is balanced to (acq_arrival_target, ns by scene). The tree builder places
+# it up to 0.1 ns away, so cells of the clk_acq tree are resized one at a time, the cell that
+# brings the mean at the slow corner closest to its target first, until it is within
+# acq_arrival_tolerance. The arrival at a register is taken midway between early and late.
+proc acq_mean {scene sinks} {
+    set total 0.0
+    foreach pin $sinks {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {![regexp {\(clk_acq \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "eco: no rising clk_acq arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+
+proc acq_tree_cells {block} {
+    set root [[$block findInst u_clocks.u_acq_test_mux.u_mux] findITerm X]
+    set queue [list [$root getNet]]
+    set cells {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# the next stronger and weaker cells of the same kind; a low-power inverter may become a clock
+# inverter of its size
+proc other_masters {db master} {
+    if {![regexp {^(sky130_fd_sc_hd__)(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv)_([0-9]+)$} [$master getName] -> prefix kind size]} {
+        return {}
+    }
+    set others {}
+    if {$kind eq "clkinvlp"} {
+        lappend others [$db findMaster ${prefix}clkinv_$size]
+    }
+    # size 1 drives too little for a clock net
+    set sizes {2 4 6 8 12 16}
+    set index [lsearch -exact $sizes $size]
+    foreach step {-1 1} {
+        for {set next [expr {$index + $step}]} {$next >= 0 && $next < [llength $sizes]} {incr next $step} {
+            set candidate [$db findMaster $prefix${kind}_[lindex $sizes $next]]
+            if {$candidate ne "NULL"} {
+                lappend others $candidate
+                break
+            }
+        }
+    }
+    return [lsearch -all -inline -not -exact $others NULL]
+}
+
+# the larger miss of the two corners against their targets
+proc acq_miss {sinks} {
+    global acq_arrival_target
+    set miss 0.0
+    foreach scene {slow fast} {
+        set miss [expr {max($miss, abs([acq_mean $scene $sinks] - [dict get $acq_arrival_target $scene]))}]
+    }
+    return $miss
+}
+
+if {[info exists acq_arrival_target]} {
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set sinks [all_registers -clock [get_clocks clk_acq] -clock_pins -edge_triggered]
+    puts [format "clk_acq arrival: mean %.3f ns at the slow corner, %.3f ns at the fast one, targets %s" \
+        [acq_mean slow $sinks] [acq_mean fast $sinks] $acq_arrival_target]
+
+    # A tree that is early by more than the smallest root buffer can mend gets one at its root,
+    # of the size that brings it closest.
+    if {[dict get $acq_arrival_target slow] - [acq_mean slow $sinks] > 0.1} {
+        set mux [$block findInst u_clocks.u_acq_test_mux.u_mux]
+        set box [$mux getBBox]
+        set loads {}
+        foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads \
+            -location [list [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name acq_arrival_delay -net_name acq_arrival_delay
+        # the buffer takes a number after its name, so it is found as the multiplexer's one load
+        foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set root [$iterm getInst]
+            }
+        }
+        set best {}
+        foreach cell {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16} {
+            $root swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
+            set miss [acq_miss $sinks]
+            if {$best eq "" || $miss < [lindex $best 1]} {
+                set best [list $cell $miss]
+            }
+        }
+        $root swapMaster [$db findMaster sky130_fd_sc_hd__[lindex $best 0]]
+        puts [format "clk_acq arrival: %s at the root, miss %.3f ns" [lindex $best 0] [lindex $best 1]]
+    }
+
+    # then the cell of the tree is resized, one size up or down, whose change leaves the
+    # smaller miss, until the miss is within the tolerance
+    set miss [acq_miss $sinks]
+    set resized 0
+    for {set round 0} {$round < 16 && $miss > $acq_arrival_tolerance} {incr round} {
+        set best {}
+        foreach inst [acq_tree_cells $block] {
+            set master [$inst getMaster]
+            foreach other [other_masters $db $master] {
+                $inst swapMaster $other
+                set trial [acq_miss $sinks]
+                $inst swapMaster $master
+                if {$best eq "" || $trial < [lindex $best 2]} {
+                    set best [list $inst $other $trial]
+                }
+            }
+        }
+        if {$best eq "" || [lindex $best 2] >= $miss} {
+            break
+        }
+        lassign $best inst other miss
+        puts [format "clk_acq arrival: %s from %s to %s, miss %.3f ns" [$inst getName] \
+            [[$inst getMaster] getName] [$other getName] $miss]
+        $inst swapMaster $other
+        incr resized
+    }
+    puts [format "clk_acq arrival: mean %.3f ns at the slow corner, %.3f ns at the fast one, %d cells resized" \
+        [acq_mean slow $sinks] [acq_mean fast $sinks] $resized]
+}
+
 # repair
 set hold_margin 0.05
 puts "clock network: [protect_clock_network] nets kept from repair"
