@@ -528,15 +528,22 @@ that every memory write has the same address and value as before:
   run back to back, so a transform takes one cycle more (4,620 cycles from
   start to done). Stage s+1 reads an address at least 246 cycles after
   stage s wrote it (stage 7 to 8), against 247 before.
-- Each warp lane takes one more register between the interpolation and
-  the gain multiplier, and the warp's write address and enable follow.
-- The delay-and-sum splits its path-length sum, its read-data difference
-  and its accumulate step, and its write address, write enable and
-  ``clamp`` follow, so that ``clamp`` is still qualified exactly as its
-  write.
-- A register select that picks one of two memories for the warp and the
-  delay-and-sum is copied, so that no select drives a whole data word in
-  the cycle of a subtraction.
+- The warp keeps its latency. Each lane forms (128 - f) x P + f x Q in one
+  Booth carry-save tree instead of a subtraction and a multiplication,
+  splits the rounding addition in halves that a select joins, and decodes
+  the gain multiplier's digits into registers a stage ahead. The read of
+  bin s+1 goes out one cycle earlier and its data is captured in a
+  register of its own, so the select between the two forward buffers
+  drives only that register. Every inverse-buffer write keeps its cycle,
+  address and value.
+- The delay-and-sum splits its path-length sum, its read-data difference,
+  its interpolation and its 25-bit accumulate step into parts of at most
+  eight bits joined a cycle later, and captures the samples in registers
+  straight after the select between the two inverse buffers. Its writes,
+  ``clamp`` and ``done`` come three cycles later than before, together, so
+  that ``clamp`` is still qualified exactly as its write. A pixel is read
+  four cycles before it is written, as before, and the next pair starts
+  only after ``done``.
 - Every hand-over between units (a unit's ``done``, the release of a
   buffer to its next owner, and the hold of each unit gate after its last
   write) is taken from the unit's last write, so that no unit writes a
