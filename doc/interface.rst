@@ -303,3 +303,18 @@ resets are held released, and the clock gates are enabled by ``scan_en``.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: seven on the
 clk_core tree and one on the clk_acq tree. The registers of the clk_core
 multiplexer are on no chain. In operation ``scan_out`` carries no meaning.
+
+The 100 MHz grade
+-----------------
+
+Release 1.3 (level ``tiree_gwi_100``) has the ports, packets, registers,
+images and reset rules above, and every image it sends for a given stream
+equals that of release 1.2. Only clk_hi differs: it runs at 100 MHz
+(10.0 ns), so clk_core runs at 100 MHz in full mode and its narrowest phase
+in a rate change is 5.0 ns. The rate-change rules hold as written: the
+change completes within 200 ns, ``rate_sel`` stays stable for 200 ns after
+each change, and clk_hi runs from before ``rate_sel`` rises until 200 ns
+after it falls. The core leaves reset one clk_core cycle later than in
+release 1.2, within the bounds that Resets gives, and in monitor mode an
+image takes longer to stream out (about 3,350 clk_acq cycles instead of
+about 2,730), because the output FIFO is refilled more slowly.

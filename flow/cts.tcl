@@ -293,7 +293,18 @@ set tree_skew 0.3
 if {[llength $acq_gate_nets]} {
     clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $acq_gate_nets
 }
-set tree_nets [list [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]]
+set acq_net [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
+set tree_nets [list $acq_net]
+
+# A level that holds its clk_acq arrival to a released layout builds the clk_acq tree alone,
+# from inverters only and without regard to the data paths, since the builder's choice
+# between buffers and inverters moved the arrival by up to 0.8 ns between netlists. The ECO
+# round then brings the arrival to its aim.
+if {[info exists acq_tree_cells]} {
+    clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -no_timing -clk_nets [list $acq_net] \
+        -buf_list $acq_tree_cells {*}$acq_tree_options
+    set tree_nets {}
+}
 foreach tap [get_cells -quiet core_tap_*] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
 }

@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 # clk_acq arrival
 # A drop-in level holds the mean clk_acq arrival at its registers to that of the layout that
 # the chip's tree is balanced to (acq_arrival_target, ns by scene). The tree builder places
-# it up to 0.1 ns away, so cells of the clk_acq tree are resized one at a time, the cell that
-# brings the mean at the slow corner closest to its target first, until it is within
-# acq_arrival_tolerance. The arrival at a register is taken midway between early and late.
+# it up to 0.35 ns away. A tree that is early gets a buffer at its root, and then cells of the
+# tree are resized one at a time, the change that leaves the smaller miss at the worse corner
+# first, until the miss is within acq_arrival_tolerance. The arrival at a register is taken
+# midway between early and late.
 proc acq_mean {scene sinks} {
     set total 0.0
     foreach pin $sinks {
@@ -116,25 +117,26 @@ proc other_masters {db master} {
 }
 
 # the larger miss of the two corners against their targets
-proc acq_miss {sinks} {
-    global acq_arrival_target
+proc acq_miss {sinks target} {
     set miss 0.0
     foreach scene {slow fast} {
-        set miss [expr {max($miss, abs([acq_mean $scene $sinks] - [dict get $acq_arrival_target $scene]))}]
+        set miss [expr {max($miss, abs([acq_mean $scene $sinks] - [dict get $target $scene]))}]
     }
     return $miss
 }
 
-if {[info exists acq_arrival_target]} {
+proc trim_acq_arrival {target} {
+    global acq_arrival_tolerance
+    set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set sinks [all_registers -clock [get_clocks clk_acq] -clock_pins -edge_triggered]
-    puts [format "clk_acq arrival: mean %.3f ns at the slow corner, %.3f ns at the fast one, targets %s" \
-        [acq_mean slow $sinks] [acq_mean fast $sinks] $acq_arrival_target]
+    puts [format "clk_acq arrival: mean %.3f ns at the slow corner, %.3f ns at the fast one, aims %s" \
+        [acq_mean slow $sinks] [acq_mean fast $sinks] $target]
 
     # A tree that is early by more than the smallest root buffer can mend gets one at its root,
     # of the size that brings it closest.
-    if {[dict get $acq_arrival_target slow] - [acq_mean slow $sinks] > 0.1} {
+    if {[dict get $target slow] - [acq_mean slow $sinks] > 0.1} {
         set mux [$block findInst u_clocks.u_acq_test_mux.u_mux]
         set box [$mux getBBox]
         set loads {}
@@ -155,7 +157,7 @@ if {[info exists acq_arrival_target]} {
         set best {}
         foreach cell {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16} {
             $root swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
-            set miss [acq_miss $sinks]
+            set miss [acq_miss $sinks $target]
             if {$best eq "" || $miss < [lindex $best 1]} {
                 set best [list $cell $miss]
             }
@@ -166,15 +168,15 @@ if {[info exists acq_arrival_target]} {
 
     # then the cell of the tree is resized, one size up or down, whose change leaves the
     # smaller miss, until the miss is within the tolerance
-    set miss [acq_miss $sinks]
+    set miss [acq_miss $sinks $target]
     set resized 0
-    for {set round 0} {$round < 16 && $miss > $acq_arrival_tolerance} {incr round} {
+    for {set round 0} {$round < 30 && $miss > $acq_arrival_tolerance} {incr round} {
         set best {}
         foreach inst [acq_tree_cells $block] {
             set master [$inst getMaster]
             foreach other [other_masters $db $master] {
                 $inst swapMaster $other
-                set trial [acq_miss $sinks]
+                set trial [acq_miss $sinks $target]
                 $inst swapMaster $master
                 if {$best eq "" || $trial < [lindex $best 2]} {
                     set best [list $inst $other $trial]
@@ -194,6 +196,10 @@ if {[info exists acq_arrival_target]} {
         [acq_mean slow $sinks] [acq_mean fast $sinks] $resized]
 }
 
+if {[info exists acq_arrival_target]} {
+    trim_acq_arrival $acq_arrival_target
+}
+
 # repair
 set hold_margin 0.05
 puts "clock network: [protect_clock_network] nets kept from repair"
@@ -204,70 +210,107 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # Only new and resized cells may move, so every other cell is locked while the rows are
 # legalized, and released afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# touched nets
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [cell_state $inst]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
-    }
-    incr changed
-    foreach {pin net} [lindex $state 2] {
-        dict set touched $net 1
-    }
-    if {[dict exists $before $name]} {
-        foreach {pin net} [lindex [dict get $before $name] 2] {
-            dict set touched $net 1
+proc legalize_changed {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 }
-set removed 0
-dict for {name state} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
+
+# every net of a cell that is new, changed or removed since the snapshot is routed again
+proc reroute_changed {before} {
+    global signal_layers reports
+    set block [ord::get_db_block]
+    set touched {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        incr changed
         foreach {pin net} [lindex $state 2] {
             dict set touched $net 1
         }
+        if {[dict exists $before $name]} {
+            foreach {pin net} [lindex [dict get $before $name] 2] {
+                dict set touched $net 1
+            }
+        }
     }
-}
-puts "eco: $changed cells new or changed, $removed removed, [dict size $touched] nets to reroute"
-
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set removed 0
+    dict for {name state} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+            foreach {pin net} [lindex $state 2] {
+                dict set touched $net 1
+            }
+        }
     }
-}
-global_route -end_incremental
+    puts "eco: $changed cells new or changed, $removed removed, [dict size $touched] nets to reroute"
 
-# reroute
-set bottom [lindex [split $signal_layers -] 0]
-set top [lindex [split $signal_layers -] 1]
-set diode_master sky130_fd_sc_hd__diode_2
-detailed_route -output_drc $reports/10_1_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
 
-# Rerouted long nets can break the antenna rule again, which each extra round cures.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $diode_master -ratio_margin 30
+    set bottom [lindex [split $signal_layers -] 0]
+    set top [lindex [split $signal_layers -] 1]
+    set diode_master sky130_fd_sc_hd__diode_2
     detailed_route -output_drc $reports/10_1_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+
+    # Rerouted long nets can break the antenna rule again, which each extra round cures.
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas $diode_master -ratio_margin 30
+        detailed_route -output_drc $reports/10_1_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+    }
+    check_antennas -report_file $reports/10_1_eco_antenna.rpt
 }
-check_antennas -report_file $reports/10_1_eco_antenna.rpt
+
+legalize_changed $before
+reroute_changed $before
+
+# The routed arrival of clk_acq is checked on the round's own extraction, the one that the
+# flow's final stage and the clock report use, against the arrival that the clock report
+# reads on the released layout. A miss is trimmed and routed again, at most twice.
+if {[info exists acq_arrival_routed_target]} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach {scene rc} {slow max fast min} {
+            extract_parasitics -ext_model_file $rules.$rc.calibre
+            write_spef $reports/10_1_eco_acq_$scene.spef
+            read_spef -corner $scene $reports/10_1_eco_acq_$scene.spef
+        }
+        set sinks [all_registers -clock [get_clocks clk_acq] -clock_pins -edge_triggered]
+        set miss [acq_miss $sinks $acq_arrival_routed_target]
+        puts [format "clk_acq arrival: routed miss %.3f ns" $miss]
+        if {$miss <= 2 * $acq_arrival_tolerance} {
+            break
+        }
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [cell_state $inst]
+        }
+        global_route -start_incremental
+        trim_acq_arrival $acq_arrival_routed_target
+        legalize_changed $before
+        reroute_changed $before
+    }
+}
 
 save_stage 10_1_eco_route
