@@ -78,5 +78,8 @@ if {$faults > 0} {
 }
 puts "check placed: 10 macros legal, every supply pin connected"
 
-# netlist for the equivalence check
-write_verilog -remove_cells [list $tap_master] $results/$stage.v
+# netlist for the equivalence check, of the placed stage only, since a later stage has its
+# netlist from the final stage, without fill cells
+if {$stage eq "6_detail_place"} {
+    write_verilog -remove_cells [list $tap_master] $results/$stage.v
+}
