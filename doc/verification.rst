@@ -1318,3 +1318,89 @@ Limits of the release 1.2 runs:
   recorded in run eco1-func-1.
 - ``rst_acq_n`` is not swept over the window in which a trace's last beat
   or a readout start meets the flush (review findings N1 and N2).
+
+Release 1.3
+-----------
+
+Release 1.3 (level ``tiree_gwi_100``) is the release 1.2 copy with the
+grade's RTL patches of ``grade100/`` applied, in this order, to a copy
+under ``build/grade100/src`` by ``make g100-src``. The model, the bench and
+the cases are those of release 1.2, unchanged.
+
+============================  ===================================================================================
+Patch                         Change
+============================  ===================================================================================
+``grade100/fft.patch``        a register inside each FFT multiplier's carry-save tree, the butterfly's rounded top
+                              operand, and the engine's write lag of 11 cycles
+``grade100/warp.patch``       one Booth tree for the interpolation in each warp lane, split rounding, registered
+                              gain digits, and a capture register for the read of bin s+1
+``grade100/das.patch``        split sums in the delay-and-sum, captured samples and accumulator, and writes,
+                              ``clamp`` and ``done`` three cycles later
+``grade100/fiforst.patch``    registered word-gate enables and a staged word in the output FIFO, and twelve reset
+                              release registers after the core reset synchronizer (``rtl/reset_release.sv``)
+============================  ===================================================================================
+
+The level's design file gives clk_hi 10.0 ns, so the sign-off bench runs
+every one of the twelve runs of release 1.2 with ``+period_ns=10.0``, and
+the workload measures the pair interval across frame boundaries at the
+grade's clock ratio. Every run passes with the expected images of release
+1.2, and ``bench_pair_cycles`` is 4,625 (4,623 in release 1.2).
+
+Checks of the patches
+^^^^^^^^^^^^^^^^^^^^^
+
+Each patch was checked against the unit of release 1.2 in a scratch copy of
+the unit's own testbench, outside the project's tests (the benches of
+``tests/unit`` are those of the base RTL and are not run on the grade):
+
+- The new butterfly matched the release 1.2 butterfly on 50,009,213
+  operand sets, random and at the limits, and a changed copy failed.
+- The FFT engine's smallest distance between a pass's write of an address
+  and the next pass's read of it was 500, 498, 494, 486, 470, 438, 374 and
+  246 cycles for passes 0 to 8, against 501 to 247 in release 1.2, and a
+  write lag of 259 cycles failed the check's order test.
+- The warp lane matched the release 1.2 lane on 3,000,009 results, its gain
+  half on every one of the 2^32 value and gain pairs, and its interpolation
+  on 2.7 x 10^9 inputs (every fraction, every P and 322 values of Q, which
+  is not every input). Each comparison failed on a planted error. An
+  equivalence proof of the interpolation was not reached (no register
+  pairing; a SAT comparison stopped undecided after 14 minutes).
+- The output FIFO and reset patch passed the reset check of the level and
+  failed it with a broken release register.
+
+Own checks of the level
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make g100-own-checks`` runs the checks of the base on the grade:
+
+==============  ======================================================================  ====================================
+Check           Difference from the base's                                              Limit
+==============  ======================================================================  ====================================
+reset from X    the grade's RTL and its routed netlist                                  as the base's
+rate change     clk_hi at 10.0 ns and ``+sweep_hi_phase``, which moves clk_hi by a      at most 200 ns, at least 5.0 ns
+                24th of its period at each of the 24 steps, so the steps cover every
+                phase of clk_hi against clk_lo as well as every offset of
+                ``rate_sel`` against clk_lo
+scan shift      the grade's eight chains                                                as the base's
+clock report    also the mean clk_acq arrival against the release 1.2 layout at ss,     the base's, and 50 ps
+                tt and ff
+power ratio     the workload at 10.0 ns                                                 at most 15 %
+floorplan       the final layout of the level as well as the placed one                 as the base's
+==============  ======================================================================  ====================================
+
+The clock report's new figure was seen to fail on the layout of run
+g100-rtl-1 before the clk_acq trim (-0.302 ns at ss, run g100-acq-1). With
+the sweep the rate-change bench's hand-overs changed in 34 of its 72
+changes, against a run without it; the longest plain change was 144.5 ns
+with it and 144.9 ns without.
+
+Limits of the release 1.3 runs:
+
+- No dispersion table reads bin 510 first (``D[0].s = 510``), which would
+  test the warp's first read against the forward engine's last write
+  (review finding H2); the hand-over is covered only by the runs' images.
+- In monitor mode the output FIFO refills more slowly and an image takes
+  about 3,350 clk_acq cycles instead of about 2,730. No run measures it.
+- The delay-and-sum's gating behind the readout is reached much only in
+  ``stalls``; the surviving mutant of ``readout_seen_count`` (Mutation) is
+  unchanged from release 1.2.
