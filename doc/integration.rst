@@ -322,6 +322,31 @@ Chains 5 and 6 hold 471 registers each, one more than in release 1.1, and
 the other chains are unchanged (Tiree-GWI floorplan). The clock tree has two
 more sinks, on existing leaf nets, and no new buffer or gate.
 
+Release 1.3
+-----------
+
+Release 1.3 is the level ``tiree_gwi_100``, a 100 MHz grade of release 1.2
+that drops into its place on the chip. Its ports, pin shapes and pin order,
+outline and supply straps equal those of release 1.2 (the sign-off's frozen
+check of the level keeps them against the routed layout of release 1.2), so
+the chip floorplan and its routing to the block take either grade. The chip
+takes the grade's views from ``make g100-views`` (``build/grade100/views``),
+the same set as for the other levels, written from the grade's constraints.
+
+What the chip must provide differs only in clk_hi, which runs at 100 MHz
+(10.0 ns) with the same rules: clk_hi runs from before ``rate_sel`` rises
+until 200 ns after it falls, ``rate_sel`` stays stable for 200 ns after each
+change, and a change completes within 200 ns with no clk_core phase shorter
+than 5.0 ns. clk_lo, clk_acq and scan_clk and every port budget are
+unchanged.
+
+The chip balances its clk_acq tree to the block's mean clk_acq arrival. One
+figure serves both grades: that of release 1.2, 2.575, 1.418 and 0.952 ns at
+ss, tt and ff by the sign-off (run signoff-14). The grade's is held to it
+by its flow, and its sign-off reads 2.566, 1.446 and 0.980 ns, within 30 ps
+at every corner (run g100-signoff-1). Its written SDC therefore differs
+from release 1.2's by at most those 30 ps in the port delays.
+
 Estimates
 ---------
 

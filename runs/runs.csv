@@ -54,3 +54,7 @@ eco1-1,2026-12-24,bc8c5ff,11_eco1,1.748,0.000,0.100,,0,,24458,"ECO stage of rele
 eco1-signoff-1,2026-12-24,de7f28f (work tree),11_eco1,1.812,0.000,0.071,,0,267613,24458,"make eco1-signoff: SIGNOFF PASS, 30 checks with lock and frozen (32 added, 0 removed, 0 moved, 63 nets rerouted); own checks pass; idle / load 2.660 / 25.049 mW at tt, 10.6 %; clk_core insertion 3.148 / 3.182 ns"
 signoff-14,2026-12-24,ec58de8,11_eco1,1.812,0.000,0.071,,0,267613,24458,"make signoff of both levels from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks) and tiree_gwi_eco1 (30, frozen among them); own checks of both pass; release 1.1 figures equal signoff-12; release 1.2"
 release-3,2026-12-24,d7b39a0,11_eco1,1.812,0.000,0.071,,0,267613,24458,"signoff run --release of both levels on the build of signoff-14: SIGNOFF PASS on tiree_gwi (30 checks) and tiree_gwi_eco1 (31), lock and record among them; release 1.2"
+g100-place-1,2026-12-24,0917689 (work tree),10_eco,0.516,0.000,0.146,0,not run,270190,13294,"the grade's flow at 10 ns on the release 1.2 RTL: pins from the release's table (the pin placer had moved 109 of 130), placed WNS -0.811, routed +0.365; sign-off slack, clocks and frozen passed; clk_acq arrival +0.104 ns at ss against release 1.2"
+g100-rtl-1,2026-12-24,8047113 (work tree),9_final,1.767,0.000,0.136,0,0,,14673,"the four RTL patches of the grade: placed WNS -1.291 from the image select into the split accumulate, +0.383 with the accumulator captured after the select; 12 bench runs pass at 10 ns with pair interval 4,625"
+g100-acq-1,2026-12-24,8047113,10_eco,,,,,,,,"clk_acq arrival of the rebuilt tree between -0.302 and +0.76 ns of release 1.2 at ss across netlists; tree built alone from clock inverters 600 um apart and trimmed in the ECO round: +0.008 / +0.031 / +0.033 ns at ss / tt / ff by the clock report"
+g100-signoff-1,2026-12-24,8047113 (work tree),10_eco,1.827,0.000,0.082,,0,294440,14673,"signoff run of tiree_gwi_100: 30 checks passed, frozen among them; record failed for want of a recorded row; own checks pass after the final netlist was written again; idle / load 3.031 / 33.691 mW at tt, 9.0 %"
