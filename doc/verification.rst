@@ -1396,9 +1396,16 @@ with it and 144.9 ns without.
 
 Limits of the release 1.3 runs:
 
-- No dispersion table reads bin 510 first (``D[0].s = 510``), which would
-  test the warp's first read against the forward engine's last write
-  (review finding H2); the hand-over is covered only by the runs' images.
+- The hand-over from the forward engine to the warp is tested by the own
+  case ``warp_first_bin`` (``tests/grade100/cases``, ``make
+  g100-warp-first-bin``), whose dispersion table sends output bins 0 to 5
+  to source bins 508 to 511 (review finding H2). It passes on the grade at
+  10.0 ns and on release 1.2 at 12.12 ns, and failed in 2,814 pixels when
+  the forward engine's last writes came three cycles late. With one or two
+  cycles it still passed, because nine cycles lie between the engine's last
+  write of bin 511 and the warp's first read. The twelve sign-off runs
+  caught the three-cycle fault in one run (``config``) only. The case is
+  not among the sign-off runs, whose list is locked.
 - In monitor mode the output FIFO refills more slowly and an image takes
   about 3,350 clk_acq cycles instead of about 2,730. No run measures it.
 - The delay-and-sum's gating behind the readout is reached much only in
