@@ -219,7 +219,7 @@ H1      back-to-back writes from an     serious   a request loads the word's ena
         stale word
 H2      a unit's ``done``, buffer       serious   every hand-over is taken from the unit's last write:        every bench run of the level, bit for bit;
         release and gate hold left at             the delay-and-sum's writes, ``clamp`` and ``done`` move     the clamp on a frame's last pair in
-        release 1.2's cycle: a late               together by three cycles, the FFT's ``done`` follows its    ``frame,saturation_ends``; no table with
+        release 1.2's cycle: a late               together by three cycles, the FFT's ``done`` follows its    ``frame,saturation_ends``; the
         write lands after the next                last write                                                  own case ``warp_first_bin`` (D[0].s = 510)
         owner starts, or a late clamp
         after ``output_go``
