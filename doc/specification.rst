@@ -619,6 +619,8 @@ is reported against 45% within the floorplan check's tolerance of 2
 points.
 
 The chip balances its clk_acq tree to the mean arrival of clk_acq at the
-block's stream registers. The grade's clk_acq tree is built by the same
-script as release 1.2's, and its mean arrival is held within 50 ps of
-release 1.2's at ss, tt and ff.
+block's stream registers. The grade's clk_acq tree is built alone, from
+clock inverters only, and the ECO round then puts a buffer at its root if
+it is early and resizes cells of the tree until its mean arrival at ss and
+ff is within 10 ps of its aim, so that it lies within 50 ps of release
+1.2's at ss, tt and ff (Tiree-GWI floorplan, The 100 MHz grade).
