@@ -110,7 +110,7 @@ proc write_sdc::check_files {} {
     variable top
     set folder [file dirname $top]
     foreach file [concat [list $top] $sourced] {
-        if {[file dirname $file] ne $folder} {
+        if {[file dirname $file] ni [list $folder [file dirname $folder]]} {
             continue
         }
         foreach item [commands_of $file] {
@@ -306,7 +306,7 @@ proc write_sdc::write {path mode corner stage} {
     variable top
     set handle [open $path w]
     puts $handle "# tiree_gwi, $mode mode at $corner, written by scripts/write_sdc.tcl from\
-        constraints/[file tail $top] on layout $stage"
+        [string map [list "[pwd]/" ""] $top] on layout $stage"
     puts $handle "# Port delays are numbers for this corner: the budget plus (inputs) or less (outputs)\
         the clock's arrival at the register nearest its mean."
     set seen {}
