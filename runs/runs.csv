@@ -58,3 +58,4 @@ g100-place-1,2026-12-24,0917689 (work tree),10_eco,0.516,0.000,0.146,0,not run,2
 g100-rtl-1,2026-12-24,8047113 (work tree),9_final,1.767,0.000,0.136,0,0,,14673,"the four RTL patches of the grade: placed WNS -1.291 from the image select into the split accumulate, +0.383 with the accumulator captured after the select; 12 bench runs pass at 10 ns with pair interval 4,625"
 g100-acq-1,2026-12-24,8047113,10_eco,,,,,,,,"clk_acq arrival of the rebuilt tree between -0.302 and +0.76 ns of release 1.2 at ss across netlists; tree built alone from clock inverters 600 um apart and trimmed in the ECO round: +0.008 / +0.031 / +0.033 ns at ss / tt / ff by the clock report"
 g100-signoff-1,2026-12-24,8047113 (work tree),10_eco,1.827,0.000,0.082,,0,294440,14673,"signoff run of tiree_gwi_100: 30 checks passed, frozen among them; record failed for want of a recorded row; own checks pass after the final netlist was written again; idle / load 3.031 / 33.691 mW at tt, 9.0 %"
+signoff-15,2026-12-24,009b610,10_eco,1.827,0.000,0.082,,0,294436,14673,"make signoff of all three levels from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30) and tiree_gwi_100 (30, frozen among them); own checks of every level pass; release 1.1 and 1.2 figures unchanged; release 1.3"
