@@ -36,19 +36,19 @@ Those of ``tiree_gwi`` and ``tiree_gwi_eco1`` equal the committed ones
 new. Every figure of the grade equals that of run g100-signoff-1 but the
 simulation time.
 
-================================  ===============  =================  ==================
-Figure                            ``tiree_gwi``    ``tiree_gwi_eco1``  ``tiree_gwi_100``
-================================  ===============  =================  ==================
-setup / hold, full (ns)           1.812 / 0.091    1.812 / 0.091      1.827 / 0.140
-setup / hold, shift (ns)          3.771 / 0.062    3.771 / 0.071      2.739 / 0.082
-clk_core insertion at ss (ns)     3.148 / 3.182    3.148 / 3.182      3.159 / 3.190
-clk_acq mean arrival, ss (ns)     2.575            2.575              2.566
-idle / load at tt (mW)            2.652 / 25.040   2.660 / 25.049     3.031 / 33.691
-idle / load at tt                 10.6 %           10.6 %             9.0 %
-rate change, plain / reversed     155.9 / 199.2    155.9 / 199.2      144.5 / 199.2
-cells after synthesis             13,586           13,376             14,673
-scan chains flushed (registers)   8 (3,954)        8 (3,956)          8 (4,686)
-================================  ===============  =================  ==================
+===============================  ==============  ==================  =================
+Figure                           ``tiree_gwi``   ``tiree_gwi_eco1``  ``tiree_gwi_100``
+===============================  ==============  ==================  =================
+setup / hold, full (ns)          1.812 / 0.091   1.812 / 0.091       1.827 / 0.140
+setup / hold, shift (ns)         3.771 / 0.062   3.771 / 0.071       2.739 / 0.082
+clk_core insertion at ss (ns)    3.148 / 3.182   3.148 / 3.182       3.159 / 3.190
+clk_acq mean arrival, ss (ns)    2.575           2.575               2.566
+idle / load at tt (mW)           2.652 / 25.040  2.660 / 25.049      3.031 / 33.691
+idle / load at tt                10.6 %          10.6 %              9.0 %
+rate change, plain / reversed    155.9 / 199.2   155.9 / 199.2       144.5 / 199.2
+cells after synthesis            13,586          13,376              14,673
+scan chains flushed (registers)  8 (3,954)       8 (3,956)           8 (4,686)
+===============================  ==============  ==================  =================
 
 The own checks of ``tiree_gwi_100`` ended with::
 
