@@ -21,4 +21,10 @@ runs went one after the other, with 8 threads::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tiree_gwi: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+    signoff run signoff/tiree_gwi_eco1.toml --release
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 225 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tiree_gwi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
 Release 1.3 is commit 009b610 with runs signoff-15 and release-4.

@@ -59,4 +59,4 @@ g100-rtl-1,2026-12-24,8047113 (work tree),9_final,1.767,0.000,0.136,0,0,,14673,"
 g100-acq-1,2026-12-24,8047113,10_eco,,,,,,,,"clk_acq arrival of the rebuilt tree between -0.302 and +0.76 ns of release 1.2 at ss across netlists; tree built alone from clock inverters 600 um apart and trimmed in the ECO round: +0.008 / +0.031 / +0.033 ns at ss / tt / ff by the clock report"
 g100-signoff-1,2026-12-24,8047113 (work tree),10_eco,1.827,0.000,0.082,,0,294440,14673,"signoff run of tiree_gwi_100: 30 checks passed, frozen among them; record failed for want of a recorded row; own checks pass after the final netlist was written again; idle / load 3.031 / 33.691 mW at tt, 9.0 %"
 signoff-15,2026-12-24,009b610,10_eco,1.827,0.000,0.082,,0,294436,14673,"make signoff of all three levels from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30) and tiree_gwi_100 (30, frozen among them); own checks of every level pass; release 1.1 and 1.2 figures unchanged; release 1.3"
-release-4,2026-12-24,30aa243,10_eco,1.827,0.000,0.082,,0,294436,14673,"signoff run --release on the build of signoff-15: SIGNOFF PASS on tiree_gwi_100 (31 checks) and tiree_gwi (30), lock and record among them; release 1.3"
+release-4,2026-12-24,30aa243,10_eco,1.827,0.000,0.082,,0,294436,14673,"signoff run --release on the build of signoff-15: SIGNOFF PASS on tiree_gwi_100 (31 checks), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.3"
