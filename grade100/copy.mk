@@ -4,7 +4,7 @@
 
 G100_DIR = $(BUILD)/grade100
 G100_SRC = $(G100_DIR)/src
-G100_PATCHES = $(wildcard $(addprefix grade100/,fft.patch warp.patch das.patch fiforst.patch))
+G100_PATCHES = $(addprefix grade100/,fft.patch warp.patch das.patch fiforst.patch)
 G100_DESIGN = designs/tiree_gwi_100.json
 G100_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(G100_DESIGN)'))['files']))" 2>/dev/null)
 HASH_g100_src = $(G100_PATCHES) $(G100_DESIGN) grade100/copy.mk
