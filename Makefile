@@ -176,3 +176,4 @@ cases:
 
 clean:
 	rm -rf $(BUILD)/*
+include tests/readout/readout.mk

@@ -316,5 +316,6 @@ change completes within 200 ns, ``rate_sel`` stays stable for 200 ns after
 each change, and clk_hi runs from before ``rate_sel`` rises until 200 ns
 after it falls. The core leaves reset one clk_core cycle later than in
 release 1.2, within the bounds that Resets gives, and in monitor mode an
-image takes longer to stream out (about 3,350 clk_acq cycles instead of
-about 2,730), because the output FIFO is refilled more slowly.
+image takes longer to stream out (3,351 clk_acq cycles instead of 2,731
+on the bench's monitor case with ``out_ready`` held high), because the
+output FIFO is refilled more slowly.

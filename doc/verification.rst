@@ -1406,8 +1406,16 @@ Limits of the release 1.3 runs:
   write of bin 511 and the warp's first read. The twelve sign-off runs
   caught the three-cycle fault in one run (``config``) only. The case is
   not among the sign-off runs, whose list is locked.
-- In monitor mode the output FIFO refills more slowly and an image takes
-  about 3,350 clk_acq cycles instead of about 2,730. No run measures it.
+- In monitor mode the output FIFO refills more slowly. The own testbench
+  ``tests/readout`` (``make g100-monitor-readout``) sends the bench's
+  monitor case with ``out_ready`` held high and counts the clk_acq cycles
+  from the first beat of an image to its status beat, both counted: 3,351
+  on the grade and 2,731 on release 1.2. It checks every beat against the
+  case's expected image and fails when no image arrives, when an image has
+  other than 1,537 beats or lacks ``out_last``; it was seen to fail on a
+  case cut short of its last trace and on a dropped and a skipped beat
+  (``tests/readout/bad_input.sh``). One image and one phase of clk_lo
+  against clk_acq are measured, in Verilator only.
 - The delay-and-sum's gating behind the readout is reached much only in
   ``stalls``; the surviving mutant of ``readout_seen_count`` (Mutation) is
   unchanged from release 1.2.
