@@ -290,20 +290,29 @@ detailed_placement
 # typical corner: driven by the taps alone, 324 of them were over. Built alone, the clk_acq
 # tree planned skew for the data paths and came out 0.4 ns later.
 set tree_skew 0.3
-if {[llength $acq_gate_nets]} {
-    clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $acq_gate_nets
-}
 set acq_net [get_full_name [get_nets -of_objects [get_pins u_clocks.u_acq_test_mux.u_mux/X]]]
 set tree_nets [list $acq_net]
 
-# A level that holds its clk_acq arrival to a released layout builds the clk_acq tree alone,
-# from inverters only and without regard to the data paths, since the builder's choice
-# between buffers and inverters moved the arrival by up to 0.8 ns between netlists. The ECO
-# round then brings the arrival to its aim.
-if {[info exists acq_tree_cells]} {
-    clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -no_timing -clk_nets [list $acq_net] \
-        -buf_list $acq_tree_cells {*}$acq_tree_options
+# A level with a clk_acq tree by structure builds the whole tree, the gates' trees included, in
+# a script of its own, so that its arrival follows from the trunk, spine and taps and not from
+# the builder's choices.
+if {[info exists acq_tree_script]} {
+    source $acq_tree_script
     set tree_nets {}
+} else {
+    if {[llength $acq_gate_nets]} {
+        clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $acq_gate_nets
+    }
+
+    # A level that holds its clk_acq arrival to a released layout builds the clk_acq tree
+    # alone, from inverters only and without regard to the data paths, since the builder's
+    # choice between buffers and inverters moved the arrival by up to 0.8 ns between
+    # netlists. The ECO round then brings the arrival to its aim.
+    if {[info exists acq_tree_cells]} {
+        clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -no_timing -clk_nets [list $acq_net] \
+            -buf_list $acq_tree_cells {*}$acq_tree_options
+        set tree_nets {}
+    }
 }
 foreach tap [get_cells -quiet core_tap_*] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]]]
@@ -811,6 +820,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 mark_clock_nets
 set_dont_touch $clock_cells
 set_dont_touch [get_cells -quiet {*.u_icg_* core_root* core_trunk_* core_tap_* core_delay*}]
+
+# spare flops stay free for the tree builder and are kept from here on
+if {[info exists spare_flop_pattern]} {
+    set_dont_touch [get_cells -quiet $spare_flop_pattern]
+}
 
 # The later repair buffered the ends of some chains after the balance and spread the
 # registers by up to 0.3 ns, so the balanced nets are kept as they are.
