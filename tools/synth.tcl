@@ -38,7 +38,8 @@ set full_sdc $constraints/full.sdc
 if {[info exists ::env(SYNTH_SDC)]} {
     set full_sdc $::env(SYNTH_SDC)
 }
-read_sdc -read_dir /opt/signoff $full_sdc
+# A level's own constraints source the shared files of the folder above them.
+read_sdc -read_dir /opt/signoff -read_dir $constraints $full_sdc
 
 # The clock multiplexer, the test multiplexers and every clock gate keep the cells and
 # names that the constraints and the layout refer to.
