@@ -52,7 +52,7 @@ check-eco1: $(ECO1_SRC)/copied $(ECO1_NETLIST)
 check-placed: $(PNR_RESULTS)/6_detail_place.odb
 	taskset -c $(PNR_CPUS) $(call pnr_stage,flow/check_placed.tcl,$(PNR_LOGS)/check_placed.log) > /dev/null \
 		|| { tail -n 20 $(PNR_LOGS)/check_placed.log; exit 1; }
-	@grep -h "^check placed" $(PNR_LOGS)/check_placed.log
+	@grep -h "^check \(placed\|spares\)" $(PNR_LOGS)/check_placed.log
 
 test: check
 

@@ -78,6 +78,11 @@ if {$faults > 0} {
 }
 puts "check placed: 10 macros legal, every supply pin connected"
 
+# a level with a spare cell pool checks it on the same database
+if {[info exists spare_check_script]} {
+    source $spare_check_script
+}
+
 # netlist for the equivalence check, of the placed stage only, since a later stage has its
 # netlist from the final stage, without fill cells
 if {$stage eq "6_detail_place"} {

@@ -36,6 +36,12 @@ set_dont_touch [get_cells *_pin_buffer*]
 
 estimate_parasitics -placement
 repair_design
+
+# A level with a spare cell pool places it here, after the repair buffers, so that the pool's
+# bins and reach count them too.
+if {[info exists spare_pool_script]} {
+    source $spare_pool_script
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

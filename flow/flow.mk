@@ -13,6 +13,8 @@ FLOW_SDC ?= constraints/full.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 # a level with settings of its own lists them after the base ones
 FLOW_SETTINGS ?= flow/settings.tcl
+# a level with a spare cell pool names its spare flops to the floorplan gate
+FLOORPLAN_CHECK_FLAGS ?=
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -70,7 +72,7 @@ floorplan: $(PNR_RESULTS)/3_scan_swap.odb
 place: $(PNR_RESULTS)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_RESULTS)/6_detail_place.def --settings flow/settings.tcl \
 		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(SRAM_MACROS),--lef $(MACRO_VIEWS)/$(m).lef) \
-		--report $(PNR_REPORTS)/check_floorplan.rpt
+		--report $(PNR_REPORTS)/check_floorplan.rpt $(FLOORPLAN_CHECK_FLAGS)
 
 # the picture is drawn by OpenROAD, since the router's own session draws none
 PICTURE_STAGE ?= 6_detail_place

@@ -59,6 +59,11 @@ if {$worst < $route_slack_floor} {
 }
 
 # detailed route
+# a level with a spare cell pool gives every open spare output its met1 stub first, so that the
+# router keeps clear of it
+if {[info exists spare_stub_script]} {
+    source $spare_stub_script
+}
 detailed_route -output_drc $reports/8_2_route_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check a placed DEF and the layout settings against the floorplan and scan plan."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -129,6 +130,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--spare-flops", help="name pattern of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     results = Results()
@@ -387,10 +389,15 @@ def main():
         results.check(f"scan chain {index}", problem is None and members and member_trees == {expected},
                       detail + f" (plan: {expected} tree)")
 
-    unchained = [n for n in scan_flops if n not in chained]
+    spares = [n for n in scan_flops if args.spare_flops and fnmatch.fnmatchcase(n, args.spare_flops)]
+    spares_chained = [n for n in spares if n in chained]
+    unchained = [n for n in scan_flops if n not in chained and n not in spares]
     results.check("scan coverage", not unchained,
-                  f"{len(chained)} of {len(scan_flops)} scan registers on chains"
+                  f"{len(chained)} of {len(scan_flops) - len(spares)} scan registers on chains"
                   + (f"; off: {', '.join(unchained[:5])}" if unchained else ""))
+    if args.spare_flops:
+        results.check("spare flops", spares and not spares_chained,
+                      f"{len(spares)} spare flops, {len(spares_chained)} on chains")
     mux_on_chain = [n for n in chained if n.startswith(MUX_REGISTERS)]
     mux_registers = [n for n in trees if n.startswith(MUX_REGISTERS)]
     results.check("multiplexer registers", not mux_on_chain and mux_registers,
