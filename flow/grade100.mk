@@ -3,7 +3,7 @@
 
 G100_SDC_FILES = $(wildcard constraints/grade100/*.sdc constraints/grade100/*.tcl) constraints/environment.tcl \
 	constraints/interfaces.tcl
-G100_SETTINGS = flow/settings.tcl flow/grade100/settings.tcl flow/grade100/pins.txt
+G100_SETTINGS = flow/settings.tcl $(wildcard flow/grade100/*.tcl) flow/grade100/pins.txt
 G100_SIGNOFF_CONFIG = signoff/tiree_gwi_100.toml
 G100_PNR = $(G100_DIR)/pnr
 G100_RESULTS = $(G100_PNR)/results
@@ -11,13 +11,16 @@ G100_REPORTS = $(G100_PNR)/reports
 G100_LOGS = $(G100_PNR)/logs
 G100_NETLIST = $(G100_DIR)/synth/tiree_gwi.v
 G100_STAGE = 10_eco
+G100_FLOORPLAN_CHECK_FLAGS = --spare-flops 'spare_*_flop'
 
-# the base recipes, run on the grade's copy in its own build folder
-g100_make = $(MAKE) --no-print-directory BUILD=$(G100_DIR) RTL_FILES="$(G100_RTL)" \
+# the base recipes, run on a copy (build folder, RTL) with the grade's constraints and settings
+g100_flow = $(MAKE) --no-print-directory BUILD=$(1) RTL_FILES="$(2)" \
 	FLOW_SDC=constraints/grade100/full.sdc FLOW_SDC_FILES="$(G100_SDC_FILES)" FLOW_DIR=$(CURDIR)/flow/grade100 \
 	FLOW_SETTINGS="$(G100_SETTINGS)" CONSTRAINTS="$(G100_SDC_FILES)" SYNTH_SDC=constraints/grade100/full.sdc \
 	SYNTH_CONSTRAINTS=constraints/grade100 CONSTRAINTS_DIR=constraints/grade100 CLK_HI_PERIOD=10.0 \
-	SIGNOFF_CONFIG=$(G100_SIGNOFF_CONFIG) ECO_PARASITICS=$(BUILD)/signoff/g100/parasitics
+	SIGNOFF_CONFIG=$(G100_SIGNOFF_CONFIG) ECO_PARASITICS=$(BUILD)/signoff/g100/parasitics \
+	FLOORPLAN_CHECK_FLAGS="$(G100_FLOORPLAN_CHECK_FLAGS)"
+g100_make = $(call g100_flow,$(G100_DIR),$(G100_RTL))
 
 .PHONY: g100-synth g100-place g100-gds g100-eco g100-equivalence
 
@@ -32,6 +35,33 @@ g100-gds: g100-place
 
 g100-eco: g100-gds
 	$(g100_make) eco
+
+# a trial global route of the clock tree stage with parasitics, and the clock report on it,
+# with the mean clk_acq arrival against release 1.2's
+.PHONY: g100-estimate g100-clock-estimate
+g100-estimate: g100-place
+	$(g100_make) estimate cts
+
+g100-clock-estimate: g100-estimate
+	$(MAKE) --no-print-directory g100-clock-report G100_STAGE=7_estimate
+
+# The clk_acq structure on a second netlist: the release 1.2 copy through the grade's flow to
+# the trial route, whose mean arrival must lie within 30 ps of the grade's at each corner, with
+# no trim on either.
+G100_PROOF_DIR = $(G100_DIR)/acq_proof
+G100_PROOF_RESULTS = $(G100_PROOF_DIR)/pnr/results
+acq_clock_report = CONSTRAINTS_DIR=constraints/grade100 \
+	CLOCK_ACQ_REFERENCE="$(ECO1_RESULTS)/$(ECO1_STAGE).v $(ECO1_RESULTS)/$(ECO1_STAGE)" MACRO_VIEWS=$(G100_PNR)/views \
+	taskset -c $(PNR_CPUS) tclsh scripts/clock_report.tcl $(1).v $(1) $(2)
+
+.PHONY: g100-acq-proof
+g100-acq-proof: g100-estimate $(ECO1_SRC)/copied
+	$(call g100_flow,$(G100_PROOF_DIR),$(ECO1_RTL)) synth
+	$(call g100_flow,$(G100_PROOF_DIR),$(ECO1_RTL)) place check-placed estimate
+	-$(call acq_clock_report,$(G100_RESULTS)/7_estimate,$(G100_REPORTS)/7_estimate.clocks.rpt) > /dev/null
+	-$(call acq_clock_report,$(G100_PROOF_RESULTS)/7_estimate,$(G100_PROOF_DIR)/pnr/reports/7_estimate.clocks.rpt) > /dev/null
+	python3 scripts/acq_arrival_match.py --limit 0.030 $(G100_REPORTS)/7_estimate.clocks.rpt \
+		$(G100_PROOF_DIR)/pnr/reports/7_estimate.clocks.rpt
 
 # equivalence of a netlist of the level with the grade's RTL (the placed one by default)
 G100_EQ_STAGE ?= 6_detail_place
@@ -94,22 +124,24 @@ g100-power-ratio: $(G100_SRC)/copied
 g100-check-layout:
 	python3 scripts/check_floorplan.py --def $(G100_RESULTS)/$(G100_STAGE).def --settings flow/settings.tcl \
 		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(SRAM_MACROS),--lef $(G100_PNR)/views/$(m).lef) \
-		--report $(G100_REPORTS)/check_floorplan_final.rpt
+		--report $(G100_REPORTS)/check_floorplan_final.rpt $(G100_FLOORPLAN_CHECK_FLAGS)
 	CHECK_STAGE=$(G100_STAGE) PNR_RESULTS=$(abspath $(G100_RESULTS)) PNR_REPORTS=$(abspath $(G100_REPORTS)) \
-		MACRO_VIEWS=$(abspath $(G100_PNR)/views) taskset -c $(PNR_CPUS) \
-		$(call pnr_stage,flow/check_placed.tcl,$(G100_LOGS)/check_placed_final.log) > /dev/null \
+		MACRO_VIEWS=$(abspath $(G100_PNR)/views) FLOW_DIR=$(CURDIR)/flow/grade100 FLOW_SDC=constraints/grade100/full.sdc \
+		taskset -c $(PNR_CPUS) $(call pnr_stage,flow/check_placed.tcl,$(G100_LOGS)/check_placed_final.log) > /dev/null \
 		|| { tail -n 20 $(G100_LOGS)/check_placed_final.log; exit 1; }
-	@grep -h "^check placed" $(G100_LOGS)/check_placed_final.log
+	@grep -h "^check \(placed\|spares\)" $(G100_LOGS)/check_placed_final.log
 
 # the checks of every landing for the level: lock, design and bench on its copy, the flow
-# through placement with its gates, the early sign-off on the placed layout and the
-# equivalence of the placed netlist with the grade's RTL
+# through placement with its gates (the spare pool's among them), the early sign-off on the
+# placed layout, the equivalence of the placed netlist with the grade's RTL, and the clk_acq
+# structure's arrival on the grade's netlist and on release 1.2's
 .PHONY: check-g100
 check-g100: $(G100_SRC)/copied
 	signoff run $(G100_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/g100_function
 	$(MAKE) --no-print-directory g100-place
 	signoff run $(G100_SIGNOFF_CONFIG) --early $(G100_RESULTS)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/g100_early
 	$(MAKE) --no-print-directory g100-equivalence
+	$(MAKE) --no-print-directory g100-acq-proof
 
 # the layout picture of the grade, drawn by OpenROAD from the final DEF
 .PHONY: g100-picture
@@ -131,3 +163,11 @@ g100-warp-first-bin: $(G100_SRC)/copied
 	$(MAKE) --no-print-directory bench-warp_first_bin SIM_BUILD=$(BUILD_REAL)/grade100/sim CLK_HI_PERIOD=10.0 \
 		BENCH_SOURCES="$(G100_SRC)/tb/tiree_gwi_tb.sv $(G100_RTL) $(BENCH_LIBS)" \
 		RUN_ARGS_warp_first_bin=+cases=$(G100_CASES)/
+
+# the spare cell pool of the grade: a frame round each group and the bins that place them
+.PHONY: g100-spares-picture
+g100-spares-picture: $(G100_RESULTS)/$(G100_STAGE).gds
+	taskset -c $(PNR_CPUS) $(PYTHON_EXE) flow/spares_picture.py --gds $< --def $(G100_RESULTS)/$(G100_STAGE).def \
+		--settings flow/grade100/spare_cells.tcl --out $(G100_PNR)/spares.png
+	python3 flow/picture_note.py $(G100_PNR)/spares.png doc/spares_100.png \
+		"Generated by make g100-spares-picture (flow/spares_picture.py) from $(G100_STAGE).gds and $(G100_STAGE).def of tiree_gwi_100"

@@ -14,9 +14,8 @@ read_spef $::env(ACQ_SPEF)
 
 # the latest register behind a word gate and behind a tap, and the mean of all
 proc clock_path {pin} {
-    with_output_to_variable text {
-        report_checks -path_delay max -to [get_pins $pin] -format full_clock_expanded -digits 3 -fields {cap slew}
-    }
+    with_output_to_variable text [list report_checks -path_delay max -to [get_pins $pin] \
+        -format full_clock_expanded -digits 3 -fields {cap slew}]
     set stages {}
     set capture 0
     foreach line [split $text \n] {
@@ -41,7 +40,7 @@ foreach pin $sinks {
     set sum [expr {$sum + ($early + $late) / 2.0}]
 }
 puts [format "acq stages %s: %d sinks, mean arrival %.3f ns" $corner [llength $sinks] [expr {$sum / [llength $sinks]}]]
-foreach data_pin $::env(ACQ_PINS) {
+foreach data_pin [split [string trim $::env(ACQ_PINS)]] {
     foreach stage [clock_path $data_pin] {
         lassign $stage pin cell cap slew delay time
         puts [format "acq stages %s: %-45s %-32s cap %s slew %s delay %s at %s" $corner $pin $cell $cap $slew $delay $time]

@@ -69,3 +69,40 @@ foreach side {in out} {
         [expr {$area / $dbu / $dbu}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
+
+# clk_acq multiplexer at its pin
+# Global placement put the test multiplexer anywhere within about 30 um of the pins, and its
+# wires moved the tree's arrival by up to 50 ps between netlists. It is fixed on the first row
+# at the clk_acq pin, at the nearest site that no tap cell takes.
+set mux [$block findInst u_clocks.u_acq_test_mux.u_mux]
+set pin_box [[lindex [[$block findBTerm clk_acq] getBPins] 0] getBBox]
+set site [expr {round(0.46 * $dbu)}]
+set width [[$mux getMaster] getWidth]
+set y [$core yMin]
+set start [expr {[$core xMin] + (([$pin_box xMin] + [$pin_box xMax]) / 2 - [$core xMin]) / $site * $site}]
+foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set x [expr {$start + $step * $site}]
+    set free 1
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || $inst eq $mux} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + round(2.72 * $dbu) && [$box yMax] > $y} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        break
+    }
+}
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+        $mux setOrient [$row getOrient]
+    }
+}
+$mux setLocation $x $y
+$mux setPlacementStatus FIRM
+puts [format "acq band: clk_acq multiplexer fixed at %.2f %.2f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+

@@ -77,6 +77,30 @@ dict for {side members} $loads {
     puts "acq tree: $side box, [llength $registers] registers on $count taps, [expr {[llength [dict get $loads $side]] - [llength $registers]}] gates"
 }
 
+# Puts a cell of the given master at x y (dbu) ahead of the given load pins: the loads move
+# to a net of its own, and the cell's input takes their net. Inverters are allowed, so odb
+# makes the cell rather than insert_buffer.
+proc drive_loads {master name x y loads} {
+    global block acq_root
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach pin $loads {
+        set iterm [$block findITerm [get_full_name $pin]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    [$cell findITerm A] connect $acq_root
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
 # trunk and spine
 # The trunk runs west from the multiplexer along its row to the spine and north up the band
 # to the junction in the middle of the in box, which holds most of the registers. Its first buffer stands beside the multiplexer,
@@ -88,8 +112,12 @@ set mux_y [expr {[$mux_box yMax] + round(3.0 * $dbu)}]
 set junction_y [expr {([lindex [dict get $boxes in] 1] + [lindex [dict get $boxes in] 3]) / 2}]
 set length [expr {abs($mux_x - $spine_x) + abs($junction_y - $mux_y)}]
 set loads_next [concat [lmap tap $taps {get_pins $tap/A}] $gate_pins]
-if {[string match *inv* $acq_trunk_cell] && $acq_trunk_stages % 2} {
-    error "acq tree: an odd number of inverters in the trunk inverts the clock"
+set inverters [expr {[string match *inv* $acq_trunk_cell] ? $acq_trunk_stages : 0}]
+foreach master $acq_root_delay {
+    incr inverters [string match *inv* $master]
+}
+if {$inverters % 2} {
+    error "acq tree: an odd number of inverters in the trunk and root delay inverts the clock"
 }
 set trunk_cells {}
 for {set stage [expr {$acq_trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
@@ -102,18 +130,7 @@ for {set stage [expr {$acq_trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
         set x $spine_x
         set y [expr {$mux_y + ($junction_y > $mux_y ? 1 : -1) * ($walked - $leg)}]
     }
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $acq_trunk_cell] acq_trunk_$stage]
-    set net [odb::dbNet_create $block acq_trunk_$stage]
-    $net setSigType CLOCK
-    foreach pin $loads_next {
-        set iterm [$block findITerm [get_full_name $pin]]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
-    [$cell findITerm A] connect $acq_root
-    $cell setLocation [expr {round($x)}] [expr {round($y)}]
-    $cell setPlacementStatus PLACED
+    set cell [drive_loads $acq_trunk_cell acq_trunk_$stage $x $y $loads_next]
     lappend trunk_cells [$cell getName]
     set loads_next [list [get_pins [$cell getName]/A]]
 }
@@ -123,13 +140,11 @@ for {set stage [expr {$acq_trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
 # tree's arrival, which the chip's clk_acq tree is balanced to, and were chosen for their
 # delay at the slow, typical and fast corners together.
 set root_delay {}
-foreach cell [lreverse $acq_root_delay] {
+foreach master [lreverse $acq_root_delay] {
     set index [llength $root_delay]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads_next \
-        -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 3.0 * ($index + 1)}]] \
-        -buffer_name acq_root_delay_$index -net_name acq_root_delay_$index]
-    lappend root_delay [get_full_name $buffer]
-    set loads_next [list [get_pins [get_full_name $buffer]/A]]
+    set cell [drive_loads $master acq_root_delay_$index $mux_x [expr {$mux_y + round(3.0 * ($index + 1) * $dbu)}] $loads_next]
+    lappend root_delay [$cell getName]
+    set loads_next [list [get_pins [$cell getName]/A]]
 }
 lappend trunk_cells {*}$root_delay
 puts [format "acq tree: %d root delay cells, trunk of %d %s over %.0f um, %d taps of %s" [llength $root_delay] \

@@ -4,15 +4,21 @@ source [file join [file dirname [info script]] .. settings.tcl]
 set die_size {3184.58 2124.32}
 set pin_table [file join [file dirname [info script]] pins.txt]
 
-# Mean clk_acq arrival at the registers of release 1.2, midway between early and late, in ns at
-# the slow and fast corners. The ECO round aims first at the sign-off's figures of that release
-# (run signoff-14), since it starts from the sign-off's parasitics, and after its reroute at
-# the own clock report's figures on that release's layout, since it then extracts as the
-# flow's final stage does.
-set acq_arrival_target {slow 2.575 fast 0.952}
-set acq_arrival_routed_target {slow 2.533 fast 0.919}
-set acq_arrival_tolerance 0.010
+# clk_acq tree by structure: the stream band region before global placement, and the trunk,
+# spine and taps at the clock tree stage
+set acq_band_script [file join [file dirname [info script]] acq_band.tcl]
+set acq_band_density 0.5
+set acq_tree_script [file join [file dirname [info script]] acq_tree.tcl]
+set acq_trunk_cell sky130_fd_sc_hd__clkinv_16
+set acq_trunk_stages 4
+set acq_register_tap_cell sky130_fd_sc_hd__clkdlybuf4s15_1
+set acq_root_delay {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+set acq_tap_loads 16
+set acq_cluster_cell sky130_fd_sc_hd__clkbuf_16
+set acq_cluster_size 16
 
-# cells of the clk_acq tree
-set acq_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set acq_tree_options {-distance_between_buffers 600}
+# spare cell pool
+set spare_pool_script [file join [file dirname [info script]] spare_pool.tcl]
+set spare_stub_script [file join [file dirname [info script]] spare_stubs.tcl]
+set spare_check_script [file join [file dirname [info script]] check_spares.tcl]
+set spare_flop_pattern spare_*_flop
