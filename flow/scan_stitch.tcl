@@ -97,12 +97,15 @@ foreach inst [$block getInsts] {
 
 # A register whose data or reset comes from the other tree or from an asynchronous port is
 # taken for a synchronizer's first stage. No chain ends on one, so that scan_out is no crossing.
+# A level whose later repair can take gates out of such a path looks deeper
+# (scan_source_depth).
 proc first_stage {inst tree} {
-    global flop_tree
+    global flop_tree scan_source_depth
+    set depth [expr {[info exists scan_source_depth] ? $scan_source_depth : 3}]
     set sources {}
     foreach pin {D RESET_B SET_B} {
         if {[$inst findITerm $pin] ne "NULL"} {
-            set sources [concat $sources [data_sources [$inst findITerm $pin] 3]]
+            set sources [concat $sources [data_sources [$inst findITerm $pin] $depth]]
         }
     }
     foreach source $sources {

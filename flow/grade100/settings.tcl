@@ -17,6 +17,10 @@ set acq_tap_loads 16
 set acq_cluster_cell sky130_fd_sc_hd__clkbuf_16
 set acq_cluster_size 16
 
+# The acq chain ended on an out_* register, whose data path from the output FIFO's words lost
+# gates in repair after stitching, and then counted as a crossing's first stage.
+set scan_source_depth 6
+
 # spare cell pool
 set spare_pool_script [file join [file dirname [info script]] spare_pool.tcl]
 set spare_stub_script [file join [file dirname [info script]] spare_stubs.tcl]
