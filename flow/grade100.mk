@@ -50,18 +50,19 @@ g100-clock-estimate: g100-estimate
 # no trim on either.
 G100_PROOF_DIR = $(G100_DIR)/acq_proof
 G100_PROOF_RESULTS = $(G100_PROOF_DIR)/pnr/results
-acq_clock_report = CONSTRAINTS_DIR=constraints/grade100 \
-	CLOCK_ACQ_REFERENCE="$(ECO1_RESULTS)/$(ECO1_STAGE).v $(ECO1_RESULTS)/$(ECO1_STAGE)" MACRO_VIEWS=$(G100_PNR)/views \
-	taskset -c $(PNR_CPUS) tclsh scripts/clock_report.tcl $(1).v $(1) $(2)
+acq_means = for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	ACQ_NETLIST=$(1).v ACQ_SPEF=$(1).$$corner.spef ACQ_CORNER=$$corner MACRO_VIEWS=$(G100_PNR)/views \
+	taskset -c $(PNR_CPUS) sta -no_init -no_splash -exit scripts/acq_stage_delays.tcl 2>&1 | grep "^acq stages" \
+	|| exit 1; done > $(2)
 
 .PHONY: g100-acq-proof
 g100-acq-proof: g100-estimate $(ECO1_SRC)/copied
 	$(call g100_flow,$(G100_PROOF_DIR),$(ECO1_RTL)) synth
 	$(call g100_flow,$(G100_PROOF_DIR),$(ECO1_RTL)) place check-placed estimate
-	-$(call acq_clock_report,$(G100_RESULTS)/7_estimate,$(G100_REPORTS)/7_estimate.clocks.rpt) > /dev/null
-	-$(call acq_clock_report,$(G100_PROOF_RESULTS)/7_estimate,$(G100_PROOF_DIR)/pnr/reports/7_estimate.clocks.rpt) > /dev/null
-	python3 scripts/acq_arrival_match.py --limit 0.030 $(G100_REPORTS)/7_estimate.clocks.rpt \
-		$(G100_PROOF_DIR)/pnr/reports/7_estimate.clocks.rpt
+	$(call acq_means,$(G100_RESULTS)/7_estimate,$(G100_REPORTS)/7_estimate.acq_means.txt)
+	$(call acq_means,$(G100_PROOF_RESULTS)/7_estimate,$(G100_PROOF_DIR)/pnr/reports/7_estimate.acq_means.txt)
+	python3 scripts/acq_arrival_match.py --limit 0.030 $(G100_REPORTS)/7_estimate.acq_means.txt \
+		$(G100_PROOF_DIR)/pnr/reports/7_estimate.acq_means.txt
 
 # equivalence of a netlist of the level with the grade's RTL (the placed one by default)
 G100_EQ_STAGE ?= 6_detail_place

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the mean clk_acq arrival of two clock reports, corner by corner."""
+"""Compare the mean clk_acq arrival of two builds, corner by corner, as scripts/acq_stage_delays.tcl prints it."""
 import argparse
 import re
 import sys
 
-LINE = re.compile(r"^full\s+(\S+)\s+acq mean arrival (-?[\d.]+) against")
+LINE = re.compile(r"^acq stages (\S+): \d+ sinks, mean arrival (-?[\d.]+) ns")
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 
 

@@ -1,6 +1,7 @@
-# Stage delays of the clk_acq structure at one corner, on a netlist and its parasitics, with the
-# mode's derates. Run once per corner:
-#   sta -no_init -no_splash -exit scripts/acq_stage_delays.tcl   (env ACQ_NETLIST ACQ_SPEF ACQ_CORNER MACRO_VIEWS)
+# Mean clk_acq arrival and the stage delays of the clk_acq structure at one corner, on a netlist
+# and its parasitics, with full mode's constraints and derates. One sta session a corner, with
+# ACQ_NETLIST, ACQ_SPEF, ACQ_CORNER, MACRO_VIEWS and, for stage delays, ACQ_PINS (data pins
+# of registers whose clock paths are listed).
 set corner $::env(ACQ_CORNER)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach view [glob $::env(MACRO_VIEWS)/*.lib] {
@@ -40,7 +41,8 @@ foreach pin $sinks {
     set sum [expr {$sum + ($early + $late) / 2.0}]
 }
 puts [format "acq stages %s: %d sinks, mean arrival %.3f ns" $corner [llength $sinks] [expr {$sum / [llength $sinks]}]]
-foreach data_pin [split [string trim $::env(ACQ_PINS)]] {
+set data_pins [expr {[info exists ::env(ACQ_PINS)] ? [split [string trim $::env(ACQ_PINS)]] : {}}]
+foreach data_pin $data_pins {
     foreach stage [clock_path $data_pin] {
         lassign $stage pin cell cap slew delay time
         puts [format "acq stages %s: %-45s %-32s cap %s slew %s delay %s at %s" $corner $pin $cell $cap $slew $delay $time]
