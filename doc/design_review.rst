@@ -258,5 +258,84 @@ about 3,842 cycles, a single rate change (about 150 ns), the minimum reset
 length, release on one edge, asynchronous assertion and ``test_mode``, the
 clamp flag's qualification, the stage depth at 10 ns, the SRAM read budget
 (about 3.8 ns) and the outline and its utilization. The memories' minimum
-period and pulse width at 10 ns were not checked, because their timing data
-was not among the documents given.
+period and pulse width at 10 ns were not checked in that review, because
+their timing data was not among the documents given. The macros' Liberty
+views (typical only) give a minimum period of 1.956 ns and a minimum pulse
+width of 0.978 ns on each clock pin, against 10.0 ns and phases of about
+5 ns at 100 MHz, and the sign-off's slack check, which includes pulse
+width, passed on the level in run signoff-15.
+
+Release 1.4: the ECO-ready grade
+--------------------------------
+
+The plan's section on release 1.4 was reviewed before the layout work (K1
+to K5). The changed specification was then reviewed once more, by a review
+given only the requirements, the plan's section and the changed
+specification (L1 to L7).
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+K1      the kit's pins are li1 and the  serious   every spare output gets an mcon and a short met1 stub on a  own pool check on the routed trial
+        router drops an mcon only                 net of its own, drawn by script before detailed routing;    layout (g100-pool-1)
+        where a net lands, so an open             the pool check counts them
+        spare output has none and its
+        first use needs a new mcon
+K2      the clk_acq arrival still       serious   the clk_acq sinks are held in two regions of the stream     ``make g100-acq-proof`` (run g100-acq-2) and
+        follows placement: a trunk                band; root delay, trunk, spine and taps are placed by       the own clock report of the level
+        aimed at a moving centroid,               script with fixed cells; the builder makes only local
+        leaf depth chosen by the                  trees from clkbuf_16; the proof compares the grade's RTL
+        builder, and a proof on builds            with the release 1.2 RTL on the grade's flow
+        that share one global
+        placement
+K3      spare flops on an ungated tree  serious   each spare flop is a sink of the gated subtree of the unit  own pool check (clock of each spare flop)
+        out to about 40 bins add about            that owns most of its bin, or of clk_acq in the stream      and own power ratio
+        11 mm of clock wire, 0.7 mW at            band
+        idle and load
+K4      a used spare joins a chain      minor     one dlygate4sd3_1 in every group; antennas of a metal-only  own pool check (type count)
+        balanced only to the skew                 fix are repaired by layer jumpers
+        limit and needs shift hold; a
+        diode is a new cell
+K5      made before scan stitching the  minor     the pool is made after stitching and before detailed        CI's placement gate of the level, floorplan
+        pool's flops would be                     placement; bins count logic cells only; the floorplan gate  gate
+        stitched, and with tap cells              counts the spare flops off the chains
+        counted nearly every bin
+        qualifies
+L1      the arrival target did not      serious   the target is the mean over every clk_acq register clock    own clock report of the level, sign-off
+        name its quantity, and the                pin of the arrival midway between early and late, as the    clocks
+        mean at the port registers and            sign-off's clock figures and the own clock report give it;
+        over all sinks can differ by a            gated and tap groups reach their registers through one
+        stage                                     local tree each, and their spread is held by the skew
+                                                  limit
+L2      the router may take the trunk   serious   the trunk, spine and tap nets are clock nets, routed on     own clock report on the routed trial layout
+        on met1 or met2, and a miss               met3 and met4 only, and kept from repair; the root delay    (g100-route-2); sign-off not yet run
+        has no remedy once the trim is            cell is the element that sets the arrival; the final
+        gone                                      arrival is read on the routed layout's extraction at ss,
+                                                  tt and ff. No trim is kept
+L3      no spare flop can serve a       serious   not changed: a spare on the ungated clk_core would run at   stated among the limits of the pool (Tiree-
+        register on the ungated                   idle (finding K3); such a fix reconnects a spare flop's     GWI floorplan, Release 1.4)
+        clk_core, or one for another              clock pin by metal to the nearest tap of the needed tree,
+        unit than the bin's owner                 at the cost of that branch's balance, which the fix's own
+                                                  sign-off must show
+L4      the 300 um bound does not       minor     the pool check measures the largest Manhattan distance      own pool check (g100-pool-1)
+        follow from placing a group at            from any logic cell to the nearest spare of each type and
+        its bin's centroid                        fails over 300 um
+L5      the groups within 300 um hold   minor     not changed: such a fix draws on two or three neighbouring  none needed
+        less than one fix of release              groups, up to about 600 um apart, as the floorplan
+        1.2's size                                document states
+L6      spare flops on clk_acq have no  minor     a bin whose cell centroid lies in the stream band takes     own clock report of the level
+        place in the clk_acq structure            clk_acq; its spare flop joins the tap group of the nearest
+                                                  region, and the clock report counts it among the clk_acq
+                                                  sinks within the skew limit
+L7      the spare flops show up in      minor     every spare is named ``spare_<bin>_<cell>``; the floorplan  floorplan gate, equivalence of the placed
+        equivalence and scan checks               gate counts the spare flops and requires them off the       netlist in CI, sign-off equiv and rtl
+                                                  chains; equivalence and the sign-off compare the design's
+                                                  own registers, and the spares drive nothing
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound in the second review: the metal-only rules (an
+output with its own mcon and stub and an input tied at met1 need only vias
+and metal to be used), conb_1 for both constants, an sdfrtp_1 with its reset
+held inactive in place of an sdfxtp_1, the trunk's polarity, the ungated
+spare tree's cost (about 0.71 mW at 100 MHz), the 5% OCV at ss (0.129 ns),
+clk_acq insertion (about 2.8 ns) and the stream budgets.

@@ -576,8 +576,11 @@ never covers a word that has not been written. The write side also sees
 the synchronized read pointer one cycle later than before, which can only
 overstate the FIFO's fill. In full mode the readout still sends one beat
 every clk_acq cycle. In monitor mode, where clk_core is slower than
-clk_acq, an image takes about 3,350 clk_acq cycles instead of about 2,730,
-because the eight-word FIFO waits longer for each free word.
+clk_acq, the eight-word FIFO waits longer for each free word. On the
+bench's monitor case with ``out_ready`` held high, an image takes 3,351
+clk_acq cycles from the edge that takes its first beat to the edge that
+takes its status beat, both counted, against 2,731 in release 1.2 (``make
+g100-monitor-readout``).
 
 Reset distribution
 ^^^^^^^^^^^^^^^^^^
@@ -619,8 +622,139 @@ is reported against 45% within the floorplan check's tolerance of 2
 points.
 
 The chip balances its clk_acq tree to the mean arrival of clk_acq at the
-block's stream registers. The grade's clk_acq tree is built alone, from
-clock inverters only, and the ECO round then puts a buffer at its root if
-it is early and resizes cells of the tree until its mean arrival at ss and
-ff is within 10 ps of its aim, so that it lies within 50 ps of release
-1.2's at ss, tt and ff (Tiree-GWI floorplan, The 100 MHz grade).
+block's stream registers. In release 1.3 the grade's clk_acq tree was built
+alone, from clock inverters only, and the ECO round then put a buffer at its
+root if it was early and resized cells of the tree until its mean arrival
+at ss and ff was within 10 ps of its aim. Release 1.4 replaces that tree by
+a structure of its own (Release 1.4: the ECO-ready grade).
+
+
+Release 1.4: the ECO-ready grade
+--------------------------------
+
+The 100 MHz grade is the part that the instrument builds in volume, so its
+layout must take later functional fixes in the metal layers alone. Release
+1.4 rebuilds the level ``tiree_gwi_100`` with a pool of spare cells and
+with a clk_acq tree whose arrival follows from its structure. The RTL, the
+function, the bench, the limits, the outline and the pins are those of
+release 1.3, and every limit of release 1.3 holds unchanged.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+A later fix of this layout changes met1 to met4 and the vias between them
+(mcon excepted). Diffusion, poly, li1 and mcon stay as they are, and so does
+every cell in its place, fill included. The fix therefore uses the spare
+cells of the pool, repairs an antenna by a jump to a higher layer, since a
+diode is a new cell, and stitches a used spare flop into the nearest scan
+chain of its clock tree in metal.
+
+Spare pool
+^^^^^^^^^^
+
+The pool is sized for a fix of the size of release 1.2's ECO, which took 24
+cone cells, 2 registers and 6 repair buffers. A group holds 14 cells:
+
+==================  =====  ======================================================
+Cell                Count  Use
+==================  =====  ======================================================
+inv_2               2      inversion, and with the NAND and NOR gates any AND or OR
+nand2_1             2      two-input logic
+nor2_1              2      two-input logic
+a21oi_1             1      and-or term in one stage
+o21ai_1             1      or-and term in one stage
+xnor2_1             1      compare and parity (with an inverter, xor)
+mux2_1              1      select
+buf_8               1      a long wire or a high fanout
+dlygate4sd3_1       1      shift hold on a stitched scan input
+sdfrtp_1            1      a new register, with or without its reset
+conb_1              1      the group's tie cell
+==================  =====  ======================================================
+
+Both registers of release 1.2's ECO were scan flops with an asynchronous
+reset (sdfrtp_1). The commonest register of the netlist, sdfxtp_1, has no
+reset, and an sdfrtp_1 with its reset tied inactive serves in its place,
+so the group's flop is an sdfrtp_1.
+
+The core is cut into bins of 250 x 250 um from its lower-left corner. Every
+bin that holds logic cells (tap, fill and decap cells and the macros are
+not counted) gets one group, placed at a free spot near the centroid of the
+bin's logic cells, pulled toward the bin's middle so that the bin's
+farthest cell stays in reach. Bins of 300 um, the plan's first size, left
+cells that the clock tree and routing repair added at bin edges up to
+303 um from a spare. Every logic cell must lie within 300 um (Manhattan) of a
+spare of each type, and the pool check measures it. A fix of the size of
+release 1.2's ECO draws on two or three neighbouring groups. Every spare is
+named ``spare_<bin>_<cell>`` (for example ``spare_x3y2_flop``).
+
+Every spare input is tied through its group's conb_1: every data input,
+the flop's scan enable and scan input low, and the flop's reset high, so
+that the flop holds its reset released. Each spare output has an mcon and a
+short met1 stub drawn in the base layout, on a net of its own, because the
+router draws nothing for a net of one pin, and the first spare that a fix
+used would otherwise need a new mcon. The inputs reach met1 through their
+tie nets. The combinational spares and the tie cells are kept from repair
+and buffer removal from the moment they are placed. The spare flops are
+kept from the clock tree stage on, because the tree builder cannot take a
+kept flop as a sink.
+
+Each spare flop is a sink of the gated clk_core subtree of the unit that
+owns most logic cells of its bin, or of the clk_acq tree in a bin whose
+cell centroid lies in the stream band, so that an unused spare flop draws no clock power while its
+unit is idle, and a register added by a fix finds its clock at hand. No
+spare flop is on the ungated clk_core or on a scan chain. A fix that needs
+a register on the ungated clk_core, or on another unit's gate, reconnects a
+spare flop's clock pin in metal to the nearest tap of that tree. The spares
+drive nothing, so they change no output of the design and no compared point
+of its equivalence. The floorplan gate counts the spare flops and requires
+them off the chains.
+
+clk_acq tree by structure
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clk_acq sinks are the stream port registers, the clk_acq sides of both
+FIFOs and the input FIFO's word gates. They are held in two placement
+regions of the stream band along the west edge, one at the ``in_*`` pins
+for the input side and one at the ``out_*`` pins for the output side. Each
+region spans the band from the core's west edge to the first macro
+column's halo, is centred on its pins, and is as tall as its cells need at
+half density, or as its pins span if that is taller. Global placement then
+cannot pull the FIFOs' clk_acq sides toward the core logic that reads them.
+
+The clk_acq test multiplexer is fixed on the first row at the clk_acq pin,
+because global placement had moved it by tens of microns between netlists
+and its wires with it. The tree is built in this order from the
+multiplexer:
+
+- A root delay of two clkinv_8 beside the multiplexer.
+- A trunk of four clkinv_16, the first beside the multiplexer and the
+  others at equal spacing, west along the multiplexer's row to the spine
+  and north up the band to the middle of the input region.
+- The spine, driven by the last trunk inverter, which reaches every word
+  gate and every tap of both regions.
+- The taps, one clkdlybuf4s15_1 for each group of at most 16 registers
+  that no gate drives, taken from south to north in each region and placed
+  on the spine level with the group's middle register. The delay cell stands
+  for the gate that the other registers sit behind.
+- Local trees under each gate and each tap, made by the tree builder from
+  clkbuf_16 alone, with clusters of at most 16 sinks.
+
+A spare flop on clk_acq outside both regions joins the tap group of the
+nearest region. The trunk, spine and tap nets are clock nets, which the
+router keeps on met3 and met4, and every cell and net of the tree is kept
+from repair after it is built. The
+structure's cells and spacing are fixed, so the tree's arrival does not
+follow the placement of the core. The stage delays at ss, tt and ff,
+derived from the sign-off's parasitics and derates in the floorplan
+document, put the mean arrival within 50 ps of release 1.2's (2.575 / 1.418
+/ 0.952 ns by the sign-off) without a trim. The mean is taken over every
+clk_acq register clock pin, of the arrival midway between the early and the
+late one, as the sign-off's clock figures and the own clock report give it.
+The ECO round no longer trims the tree. clk_acq insertion (3.0 ns) and
+skew (0.5 ns) hold as before.
+
+The structure is shown to hold on two netlists whose global placements
+differ: the grade's RTL and the release 1.2 RTL, each taken through the
+grade's flow to the trial route of the clock tree stage, must have mean
+arrivals within 30 ps of each other at each corner.
+

@@ -1419,3 +1419,55 @@ Limits of the release 1.3 runs:
 - The delay-and-sum's gating behind the readout is reached much only in
   ``stalls``; the surviving mutant of ``readout_seen_count`` (Mutation) is
   unchanged from release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the grade's layout alone: its RTL, bench and cases are
+those of release 1.3. Its own checks are added to the placement gate of CI
+(``make check-g100``).
+
+=======================  ==================================================================  ===============================
+Check                    Measure                                                             Limit
+=======================  ==================================================================  ===============================
+pool check               groups by type and count against the bins that held logic at        every bin its group; 300 um
+(``check_placed``,       placement, every spare input on its group's tie, every output
+``flow/grade100/``       open (with its met1 stub once routed), dont_touch on spares and
+``check_spares.tcl``)    tie nets, each spare flop's clock traced back to its bin's unit
+                         gate or to clk_acq, the largest Manhattan distance from a logic
+                         cell to a spare of each type
+floorplan gate           the spare flops counted and off every chain                         none on a chain
+clk_acq structure        the mean clk_acq arrival, over every clk_acq register clock pin, of  30 ps at each corner
+(``make                  the grade's RTL and of the release 1.2 RTL, each through the
+g100-acq-proof``)        grade's flow to the trial route of the clock tree stage
+=======================  ==================================================================  ===============================
+
+Each was seen to fail on a bad input. The pool check failed with 12
+faults on a copy of the placed database with group x3y2 removed (``check
+placed: spare group x3y2 is gone``, and one reach fault for each cell type,
+up to 332.1 um), and a second copy with a stub removed, an input tied high,
+a mux released from dont_touch and a flop moved to the ungated clk_core root
+was caught on every count (run g100-pool-1). The structure's comparison
+failed at a limit of 10 ps on the proof's own means (ss 2.522 against
+2.502 ns, ``MISS``), and on a file cut short of its fast corner (run
+g100-acq-2).
+
+Limits of the release 1.4 runs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The routed layout was built to 9_final as a trial and was not signed off:
+  clk_core insertion at ss is 3.539 ns against 3.5 ns there (run
+  g100-route-2), and the sign-off command was run on it only for its
+  parasitics, which failed on four trunk nets named like their cells before
+  the names were made apart.
+- After placement, the pool check reports and does not fail the cells that
+  repair and the clock tree put into bins that held no logic at placement:
+  19 such cells on the trial layout, the farthest 321.5 um from a spare.
+- The structure's proof compares the two netlists on the trial route, whose
+  tt and ff parasitics are copies of the slow corner's; it says nothing of
+  the routed layout, whose arrival the own clock report reads.
+- Whether the spares' stubs pass DRC and LVS was seen only on a build of
+  the pool with the earlier clk_acq tree, with the sign-off's placement,
+  routing, antenna, drc and lvs checks (run g100-pool-1), not on the trial
+  layout above.
+
