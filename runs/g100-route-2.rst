@@ -1,0 +1,68 @@
+g100-route-2
+============
+
+The grade's flow of release 1.4 to its routed trial layout (9_final), on
+commit 68f9b00 with 6 threads, with the own clock report, the floorplan
+and placement gates and the pool check. The sign-off was not run on it.
+
+Figures
+-------
+
+=========================================  =================  ==============
+Figure                                     Release 1.3        Trial layout
+=========================================  =================  ==============
+setup / hold, flow's report (ns)           1.827 / 0.082 (1)  1.196 / 0.123
+clk_core insertion / skew at ss (ns)       3.159 / 0.460      3.539 / 0.455
+clk_acq insertion / skew at ss (ns)        2.716 / 0.217      2.775 / 0.404
+mean clk_acq arrival against release 1.2   +8 / +31 / +33     +9 / +25 / +29
+(ps, ss / tt / ff, own report)
+utilization                                46.7 %             46.99 %
+cells after synthesis                      14,673             14,970
+spare cells                                none               1,050
+=========================================  =================  ==============
+
+(1) by the sign-off on the final layout of signoff-15.
+
+The clock report misses on clk_core insertion::
+
+    full     ss_100C_1v60  core  4112  20     3.539   0.455  MISS  spare_x1y7_flop/CLK .. u_fft_fwd.read_index[7]$_DFFE_PN0P_/CLK
+
+Cause
+-----
+
+The trunk balance pads every branch to the latest arrival before padding::
+
+    trunk balance 0: registers reached from 1.260 to 2.905 ns
+    trunk balance: latest 2.905 ns at u_output.u_fifo.g_word[7].u_cg_word.u_icg/CLK
+
+In release 1.3 the latest was 2.552 ns. The output FIFO's words and word
+gates followed the ``out_*`` registers, which now sit in their region at
+the pins, from x = 917 um to x = 478 um, and its clk_core branch grew by two
+stages. The spare flops, each a load of its unit's gate, gave the tree 165
+trunk chains against 112 (``u_cg_das.u_icg`` 34 against 10), which loads
+the root.
+
+Tried, not kept
+---------------
+
+=============================================================  ===================  =========
+Change                                                         clk_core at ss (ns)  Setup (ns)
+=============================================================  ===================  =========
+trunk_spacing 1,000 um                                         3.561                
+trunk_spacing 1,700 um                                         3.514                1.097
+trunk_spacing 2,000 um                                         3.508                0.505
+trunk_share_margin 800 um                                      3.629                
+cluster heads buf_16                                           3.635                1.533
+root_buffer_limit 5                                            3.652                1.443
+output FIFO's clk_core side held between the first two         3.638                0.741
+macro columns
+spare flops off their nets for the tree, then on the nearest   3.606                1.274
+register's net of their tree (165 chains down to 110)
+=============================================================  ===================  =========
+
+The first five ran with an earlier root delay of the clk_acq tree, which
+does not touch clk_core. Keeping the spare flops off the tree until it
+stands removed 55 chains and brought the latest branch before padding to
+2.845 ns, but a spare attached to a register 200 um away became the latest
+sink. A fix needs the output FIFO's clk_core branch shortened and the spare
+flops attached without new branches; the layout stays at the trial stage.
