@@ -347,6 +347,29 @@ by its flow, and its sign-off reads 2.566, 1.446 and 0.980 ns, within 30 ps
 at every corner (run g100-signoff-1). Its written SDC therefore differs
 from release 1.2's by at most those 30 ps in the port delays.
 
+Release 1.4
+-----------
+
+Release 1.4 rebuilds ``tiree_gwi_100`` for metal-only fixes and is not yet
+signed off, so the chip takes the views of release 1.3 until it is. Its
+ports, pin shapes, pin order, outline, supply straps and mean clk_acq
+arrival are to equal those of release 1.3, so nothing at the chip changes
+with it.
+
+A later fix of release 1.4 changes met1 to met4 and the vias between them
+alone; diffusion, poly, li1 and mcon, and every cell in its place, fill
+included, stay. It draws its cells from the spare groups (one in each 250
+um bin of the core that holds logic: two inv_2, two nand2_1, two nor2_1,
+a21oi_1, o21ai_1, xnor2_1, mux2_1, buf_8, dlygate4sd3_1, sdfrtp_1 and the
+group's conb_1), named ``spare_<bin>_<cell>``. Every spare input is tied
+through its group's conb_1, and every spare output has an mcon and a met1
+stub of its own, so that using a spare means cutting its tie in metal and
+wiring its pins in metal. A spare flop is clocked from its unit's gated
+clk_core subtree, or from clk_acq beside the stream pins, and is on no
+scan chain; a fix stitches a used one into the nearest chain of its tree
+in metal, with the group's dlygate4sd3_1 for shift hold, and repairs any
+antenna by a jump to a higher layer (Tiree-GWI specification, Release 1.4).
+
 Estimates
 ---------
 

@@ -58,11 +58,18 @@ output FIFO's clk_core side held between the first two         3.638            
 macro columns
 spare flops off their nets for the tree, then on the nearest   3.606                1.274
 register's net of their tree (165 chains down to 110)
+spare flops of a tile without registers grouped with the       3.710                1.304
+nearest tile of their net (125 chains)
+the same within a tile's width (about 130 chains)              3.562                1.515
 =============================================================  ===================  =========
 
 The first five ran with an earlier root delay of the clk_acq tree, which
-does not touch clk_core. Keeping the spare flops off the tree until it
-stands removed 55 chains and brought the latest branch before padding to
-2.845 ns, but a spare attached to a register 200 um away became the latest
-sink. A fix needs the output FIFO's clk_core branch shortened and the spare
-flops attached without new branches; the layout stays at the trial stage.
+does not touch clk_core. Fewer spare chains do not bring the latest branch
+below 2.85 ns, because it is the output FIFO's: keeping the spare flops off
+the tree until it stands brought it to 2.845 ns, but a spare attached to a
+register 200 um away became the latest sink; grouping lone spares with the
+nearest tile moved that tile's tap (3.049 ns before padding), and within a
+tile's width left the output FIFO's branch at 2.895 ns. A fix needs the
+output FIFO's clk_core branch shortened, by where its words and gates are
+placed or by a chain of its own, before the spare flops matter; the layout
+stays at the trial stage.
