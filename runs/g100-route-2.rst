@@ -27,7 +27,38 @@ The clock report misses on clk_core insertion::
 
     full     ss_100C_1v60  core  4112  20     3.539   0.455  MISS  spare_x1y7_flop/CLK .. u_fft_fwd.read_index[7]$_DFFE_PN0P_/CLK
 
+Sign-off's reading
+------------------
+
+``signoff run --only parasitics,slack,clocks,electrical`` on 9_final, and
+again on 10_eco after an ECO round that started from those parasitics (10
+cells changed, 4 hold buffers), each with its own output folder:
+
+=========================================  ======================  =================
+Check or figure                            9_final                 10_eco
+=========================================  ======================  =================
+slack, every mode and corner               PASS, 84 of 84          PASS, 84 of 84
+setup / hold slack (ns)                    1.285 / 0.120           1.285 / 0.121
+clocks                                     PASS, 21 of 21          PASS, 21 of 21
+mean clk_acq arrival, ss / tt / ff (ns)    2.570 / 1.426 / 0.965
+electrical                                 FAIL, 21 of 28          FAIL, 21 of 28
+=========================================  ======================  =================
+
+Against release 1.2's 2.575 / 1.418 / 0.952 ns by the sign-off, the mean
+clk_acq arrival is -5 / +8 / +13 ps. The electrical check fails on two
+items::
+
+    fail slew/full/ss_100C_1v60: 43 pins over; worst _2471_/A 1.075 ns (at most 0.5), _2305_/A 1.074 ns (at most 0.5)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: in_valid, out_ready
+
+The slow net, ``_1377_``, is the inverted ``test_mode`` that a bufinv_8
+carries to the OR gates of the reset release registers across the die;
+under the constraints' case analysis repair leaves it alone. In release 1.3
+hold buffers of the ECO round stood between ``in_valid`` and
+``out_ready`` and their logic; here the ECO round put none there.
+
 Cause
+-----Cause
 -----
 
 The trunk balance pads every branch to the latest arrival before padding::

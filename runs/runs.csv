@@ -62,4 +62,4 @@ signoff-15,2026-12-24,009b610,10_eco,1.827,0.000,0.082,,0,294436,14673,"make sig
 release-4,2026-12-24,30aa243,10_eco,1.827,0.000,0.082,,0,294436,14673,"signoff run --release on the build of signoff-15: SIGNOFF PASS on tiree_gwi_100 (31 checks), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.3"
 g100-acq-2,2026-12-24,ccba0ed,9_final,1.196,0.000,0.123,,0,,14970,"clk_acq tree by structure: mean arrival +0.009 / +0.025 / +0.029 ns against release 1.2 at ss / tt / ff by the own clock report, skew 0.404 ns at ss; release 1.2 RTL on the grade's flow within 20 / 8 / 4 ps at the trial route; root delay 2 x clkinv_8 chosen among eight"
 g100-pool-1,2026-12-24,7bd6aca,9_final,1.196,0.000,0.123,,0,,14970,"spare pool: 75 groups of 14 cells in 250 um bins, 975 stubs, farthest cell 274.1 um from a spare of each type; seen to fail with group x3y2 removed (12 faults); placed netlist EQUIVALENT"
-g100-route-2,2026-12-24,68f9b00,9_final,1.196,0.000,0.123,,0,,14970,"routed trial of release 1.4, not signed off: clk_core insertion 3.539 ns at ss against 3.5 (latest branch before padding 2.905 ns, 165 trunk chains); utilization 46.99 %; eight changes tried, none kept"
+g100-route-2,2026-12-24,68f9b00,10_eco,1.285,0.000,0.121,,0,,14970,"routed trial of release 1.4, not signed off: clk_core insertion 3.539 ns at ss against 3.5 by the own clock report (latest branch before padding 2.905 ns, 165 trunk chains); sign-off --only slack, clocks pass, electrical fails (slew of the inverted test_mode net 1.075 ns, in_valid and out_ready without buffer); sign-off clk_acq mean -5 / +8 / +13 ps against release 1.2; utilization 46.99 %"
