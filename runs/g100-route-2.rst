@@ -92,6 +92,9 @@ register's net of their tree (165 chains down to 110)
 spare flops of a tile without registers grouped with the       3.710                1.304
 nearest tile of their net (125 chains)
 the same within a tile's width (about 130 chains)              3.562                1.515
+buffers at in_valid and out_ready, and the placement repair    3.761                1.258
+run with test_mode's case analysis lifted (the electrical
+items); clk_acq skew rose to 0.603 ns
 =============================================================  ===================  =========
 
 The first five ran with an earlier root delay of the clk_acq tree, which
