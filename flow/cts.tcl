@@ -391,6 +391,12 @@ foreach {lower upper} {1 2 2 3} {
 lappend band_y [expr {([tcl::mathfunc::max {*}[dict get $row_tops 3]] + [$core yMax]) / 2}]
 
 set radius [expr {round($trunk_radius * $dbu)}]
+# The farthest group's own chain is as long as one of its shared stages, but the quotient of
+# the two can come out a hair above a whole number, which gave that group a second buffer and
+# made it the latest branch of the tree. A level that sets trunk_stage_slack counts a rest
+# within that many um of a whole number of stages as that number; at 0 the count is as in
+# release 1.3.
+set stage_slack [expr {([info exists trunk_stage_slack] ? $trunk_stage_slack : 0.0) * $dbu}]
 set spacing [expr {double($trunk_spacing) * $dbu}]
 set unit_gate_names [lmap gate $unit_gates {get_full_name $gate}]
 
@@ -560,7 +566,7 @@ foreach net $drivers {
                 set path [list $cluster_x $level $x $level $x $y]
             }
             set rest [path_length $path]
-            set own [expr {max(1, int(ceil($rest / $stage)))}]
+            set own [expr {max(1, int(ceil(($rest - $stage_slack) / $stage)))}]
             lappend cluster_pins [build_chain $pins $path $own core_trunk_$chain $trunk_cluster_head_cell]
             puts [format "clock trunk %d: %d loads, %d buffers over %.0f um from chain %d" \
                 $chain [llength $pins] $own [expr {$rest / $dbu}] $shared_chain]
@@ -634,6 +640,9 @@ foreach iterm [$root_net getITerms] {
     set box [$inst getBBox]
     set length [expr {[dict exists $reach [$inst getName]] ? [dict get $reach [$inst getName]] : 0}]
     lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $length]
+}
+foreach load [lsort -real -decreasing -index 3 $loads] {
+    puts [format "clock root: %s reaches %.0f um" [[[lindex $load 0] getInst] getName] [expr {[lindex $load 3] / $dbu}]]
 }
 set loads [lsort -integer -index 1 [lrange [lsort -real -decreasing -index 3 $loads] $root_direct end]]
 set count [expr {int(ceil([llength $loads] / double($root_buffer_limit)))}]

@@ -17,6 +17,16 @@ set acq_tap_loads 16
 set acq_cluster_cell sky130_fd_sc_hd__clkbuf_16
 set acq_cluster_size 16
 
+# clk_core trunk
+# The farthest group of a shared chain took a second buffer where its own length equalled a
+# shared stage, and that branch of the output FIFO was the latest of the tree (runs
+# g100-route-2 and g100-core-1).
+set trunk_stage_slack 1.0
+# Every branch whose chain takes as many stages as the farthest one stays on the multiplexer:
+# with the pool, six loads of the root reach 2.6 to 3.5 mm in three stages, and the four of
+# them behind a root buffer were a stage later than the rest.
+set root_direct 6
+
 # The acq chain ended on an out_* register, whose data path from the output FIFO's words lost
 # gates in repair after stitching, and then counted as a crossing's first stage.
 set scan_source_depth 6
@@ -26,3 +36,9 @@ set spare_pool_script [file join [file dirname [info script]] spare_pool.tcl]
 set spare_stub_script [file join [file dirname [info script]] spare_stubs.tcl]
 set spare_check_script [file join [file dirname [info script]] check_spares.tcl]
 set spare_flop_pattern spare_*_flop
+
+# the ECO round's own fixes: port buffers, and the nets under case analysis, with the value
+# that the full mode's constraints give each port
+set eco_fix_script [file join [file dirname [info script]] eco_fixes.tcl]
+set eco_port_buffers {in_valid buf_4 out_ready buf_4}
+set eco_case_lifted {test_mode 0 scan_en 0}
