@@ -159,6 +159,32 @@ clock_tree_synthesis -max_skew $tree_skew -no_gate_clones -clk_nets $cluster_net
     -root_buf $acq_cluster_cell -tree_buf $acq_cluster_cell -sink_clustering_buffer $acq_cluster_cell \
     -sink_clustering_size $acq_cluster_size
 
+# The builder puts the root buffer of a gate's tree in the middle of the leaves, up to 130 um
+# from the gate, so that the gate's weak output drove the longest net of the branch, and a
+# detour of that net by the router moved the branch by 0.12 ns (the clk_acq skew went from
+# 0.42 to 0.53 ns between two routes of one placement). The root buffer now stands beside
+# its gate, and the clkbuf_16 drives the wire to the leaves.
+set moved 0
+foreach name $acq_gate_nets {
+    set net [$block findNet $name]
+    set gate [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $acq_cluster_cell} {
+        continue
+    }
+    set box [$gate getBBox]
+    [lindex $loads 0] setLocation [$box xMin] [$box yMax]
+    [lindex $loads 0] setPlacementStatus PLACED
+    incr moved
+}
+detailed_placement
+puts "acq tree: $moved root buffers of gate trees moved beside their gates"
+
 set acq_cells {}
 set acq_nets {}
 set queue [list $acq_root]
