@@ -204,9 +204,17 @@ if {[info exists acq_arrival_target]} {
 set hold_margin 0.05
 puts "clock network: [protect_clock_network] nets kept from repair"
 global_route -start_incremental
+# A level may mend here what the repair leaves alone, such as nets under case analysis.
+if {[info exists eco_fix_script]} {
+    source $eco_fix_script
+}
 repair_design
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+# and what the hold repair leaves, such as a hold buffer that drives a long wire
+if {[info exists eco_final_script]} {
+    source $eco_final_script
+}
 
 # Only new and resized cells may move, so every other cell is locked while the rows are
 # legalized, and released afterwards.

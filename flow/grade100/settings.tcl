@@ -40,5 +40,6 @@ set spare_flop_pattern spare_*_flop
 # the ECO round's own fixes: port buffers, and the nets under case analysis, with the value
 # that the full mode's constraints give each port
 set eco_fix_script [file join [file dirname [info script]] eco_fixes.tcl]
+set eco_final_script [file join [file dirname [info script]] eco_final.tcl]
 set eco_port_buffers {in_valid buf_4 out_ready buf_4}
 set eco_case_lifted {test_mode 0 scan_en 0}
