@@ -1,9 +1,7 @@
 # source clocks
 # A faster grade sets clk_hi_period before it reads this file. The setup uncertainty is 3% of
 # the period.
-if {![info exists clk_hi_period]} {
-    set clk_hi_period 12.12
-}
+set clk_hi_period [expr {[info exists clk_hi_period] ? $clk_hi_period : 12.12}]
 create_clock -name clk_hi -period $clk_hi_period [get_ports clk_hi]
 create_clock -name clk_lo -period 40.0 [get_ports clk_lo]
 create_clock -name clk_acq -period 25.0 [get_ports clk_acq]

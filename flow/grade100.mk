@@ -1,8 +1,8 @@
 # release 1.3 (level tiree_gwi_100): the base flow on the grade's copy, with the grade's
 # constraints and settings, in a build folder of its own
 
-G100_SDC_FILES = $(wildcard constraints/grade100/*.sdc constraints/grade100/*.tcl) constraints/environment.tcl \
-	constraints/interfaces.tcl
+G100_SDC_FILES = $(wildcard constraints/grade100/*.sdc constraints/grade100/*.tcl) constraints/clocks.tcl \
+	constraints/environment.tcl constraints/interfaces.tcl
 G100_SETTINGS = flow/settings.tcl $(wildcard flow/grade100/*.tcl) flow/grade100/pins.txt
 G100_SIGNOFF_CONFIG = signoff/tiree_gwi_100.toml
 G100_PNR = $(G100_DIR)/pnr
