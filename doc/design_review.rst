@@ -307,8 +307,8 @@ L1      the arrival target did not      serious   the target is the mean over ev
         over all sinks can differ by a            gated and tap groups reach their registers through one
         stage                                     local tree each, and their spread is held by the skew
                                                   limit
-L2      the router may take the trunk   serious   the trunk, spine and tap nets are clock nets, routed on     own clock report on the routed trial layout
-        on met1 or met2, and a miss               met3 and met4 only, and kept from repair; the root delay    (g100-route-2); sign-off not yet run
+L2      the router may take the trunk   serious   the trunk, spine and tap nets are clock nets, routed on     own clock report and sign-off clocks on the
+        on met1 or met2, and a miss               met3 and met4 only, and kept from repair; the root delay    routed layout (g100-signoff-2)      
         has no remedy once the trim is            cell is the element that sets the arrival; the final
         gone                                      arrival is read on the routed layout's extraction at ss,
                                                   tt and ff. No trim is kept

@@ -737,7 +737,11 @@ multiplexer:
   on the spine level with the group's middle register. The delay cell stands
   for the gate that the other registers sit behind.
 - Local trees under each gate and each tap, made by the tree builder from
-  clkbuf_16 alone, with clusters of at most 16 sinks.
+  clkbuf_16 alone, with clusters of at most 16 sinks. The root buffer of a
+  gate's local tree stands beside its gate, so that the gate drives no long
+  wire; placed by the builder in the middle of the leaves, it left one gate
+  on a routed net of 376 um and moved the clk_acq skew by 0.12 ns between
+  two routes of one placement (run g100-core-1).
 
 A spare flop on clk_acq outside both regions joins the tap group of the
 nearest region. The trunk, spine and tap nets are clock nets, which the

@@ -1455,19 +1455,19 @@ g100-acq-2).
 Limits of the release 1.4 runs
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- The routed layout was built to 9_final as a trial and was not signed off:
-  clk_core insertion at ss is 3.539 ns against 3.5 ns there (run
-  g100-route-2), and the sign-off command was run on it only for its
-  parasitics, which failed on four trunk nets named like their cells before
-  the names were made apart.
+- The first routed trial (run g100-route-2) missed clk_core insertion at
+  3.539 ns; the signed-off layout reads 3.404 ns in full mode and 3.456 ns
+  in monitor mode at ss (runs g100-core-1, g100-signoff-2), within the
+  3.5 ns limit by 44 ps in monitor mode.
 - After placement, the pool check reports and does not fail the cells that
   repair and the clock tree put into bins that held no logic at placement:
-  19 such cells on the trial layout, the farthest 321.5 um from a spare.
+  16 such cells on the signed-off layout, the farthest 321.5 um from a
+  spare (run g100-signoff-2).
 - The structure's proof compares the two netlists on the trial route, whose
   tt and ff parasitics are copies of the slow corner's; it says nothing of
   the routed layout, whose arrival the own clock report reads.
-- Whether the spares' stubs pass DRC and LVS was seen only on a build of
-  the pool with the earlier clk_acq tree, with the sign-off's placement,
-  routing, antenna, drc and lvs checks (run g100-pool-1), not on the trial
-  layout above.
+- The spares' stubs passed the sign-off's placement, routing, antenna, drc
+  and lvs checks on the signed-off layout (run g100-signoff-2); a stub
+  connected to a used spare in metal was not tried, since no fix has been
+  made on this layout.
 
