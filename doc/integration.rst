@@ -350,11 +350,16 @@ from release 1.2's by at most those 30 ps in the port delays.
 Release 1.4
 -----------
 
-Release 1.4 rebuilds ``tiree_gwi_100`` for metal-only fixes and is not yet
-signed off, so the chip takes the views of release 1.3 until it is. Its
-ports, pin shapes, pin order, outline, supply straps and mean clk_acq
-arrival are to equal those of release 1.3, so nothing at the chip changes
-with it.
+Release 1.4 rebuilds ``tiree_gwi_100`` for metal-only fixes, and the chip
+takes its views from ``make g100-views`` as before. Its ports, pin shapes,
+pin order, outline and supply straps equal those of release 1.2 (the
+sign-off's frozen check), so nothing at the chip's floorplan or routing
+changes with it. Its mean clk_acq arrival by the sign-off is 2.553, 1.418
+and 0.961 ns at ss, tt and ff, against release 1.2's 2.575, 1.418 and 0.952
+ns, within 22 ps at every corner (run g100-signoff-2), so the chip's tree
+balanced to release 1.2 serves it. ``in_valid`` and ``out_ready`` now meet a
+buf_4 at their pins, which the grade's Liberty views give as the pins'
+capacitance.
 
 A later fix of release 1.4 changes met1 to met4 and the vias between them
 alone; diffusion, poly, li1 and mcon, and every cell in its place, fill

@@ -29,8 +29,8 @@ were found on the way:
 - Global placement put the clk_acq test multiplexer at different spots for
   the two netlists, and the proof failed on it: -57 / -33 / -23 ps. The
   multiplexer is now fixed at the pin, and the proof passes.
-- The grade's synthesis had not read the shared constraint files (tools/,
-  SDC-002). Read in full, they changed the netlist, and the arrival at ss
+- The grade's synthesis had not read the shared constraint files (warnings
+  in its log, tools/README.rst). Read in full, they changed the netlist, and the arrival at ss
   moved by +84 ps on the unchanged structure, which is why the root delay
   was chosen last.
 

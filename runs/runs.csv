@@ -63,3 +63,5 @@ release-4,2026-12-24,30aa243,10_eco,1.827,0.000,0.082,,0,294436,14673,"signoff r
 g100-acq-2,2026-12-24,ccba0ed,9_final,1.196,0.000,0.123,,0,,14970,"clk_acq tree by structure: mean arrival +0.009 / +0.025 / +0.029 ns against release 1.2 at ss / tt / ff by the own clock report, skew 0.404 ns at ss; release 1.2 RTL on the grade's flow within 20 / 8 / 4 ps at the trial route; root delay 2 x clkinv_8 chosen among eight"
 g100-pool-1,2026-12-24,7bd6aca,9_final,1.196,0.000,0.123,,0,,14970,"spare pool: 75 groups of 14 cells in 250 um bins, 975 stubs, farthest cell 274.1 um from a spare of each type; seen to fail with group x3y2 removed (12 faults); placed netlist EQUIVALENT"
 g100-route-2,2026-12-24,68f9b00,10_eco,1.285,0.000,0.121,,0,,14970,"routed trial of release 1.4, not signed off: clk_core insertion 3.539 ns at ss against 3.5 by the own clock report (latest branch before padding 2.905 ns, 165 trunk chains); sign-off --only slack, clocks pass, electrical fails (slew of the inverted test_mode net 1.075 ns, in_valid and out_ready without buffer); sign-off clk_acq mean -5 / +8 / +13 ps against release 1.2; utilization 46.99 %"
+g100-core-1,2026-12-24,dfc5ed1,9_final,0.812,0.000,0.137,,0,,14970,"clk_core insertion 3.405 / 3.457 ns at ss (full / monitor) against 3.539 in g100-route-2: a chain's stage count with a slack of 1 um and the six three-stage root loads on the multiplexer; clk_acq skew 0.353 ns with each gate tree's root buffer beside its gate (0.529 without); base rebuild bit-identical"
+g100-signoff-2,2026-12-24,cbf2fde,10_eco,0.899,0.000,0.131,,0,307814,14970,"whole sign-off of release 1.4 without --record: 30 checks pass, record fails against release 1.3's rows (not rewritten); electrical 28 of 28 after the ECO round's port buffers and case-released slew repair; own checks pass (power ratio 9.4 %); views passed after the clocks file's default was taken by one set (8cefc5b)"
