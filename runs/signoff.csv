@@ -22,19 +22,19 @@ tiree_gwi_100,bench_idle_start_ns,43533
 tiree_gwi_100,bench_pair_cycles,4625
 tiree_gwi_100,bench_steady_end_ns,505608
 tiree_gwi_100,bench_steady_start_ns,89533
-tiree_gwi_100,cell_area_um2,294436
+tiree_gwi_100,cell_area_um2,307814
 tiree_gwi_100,core_area_um2,6.65321e+06
 tiree_gwi_100,die_area_um2,6.76507e+06
 tiree_gwi_100,excepted_endpoints,556
 tiree_gwi_100,exceptions,17
-tiree_gwi_100,hold_slack_ns,0.082033
-tiree_gwi_100,max_delays_ns,6
+tiree_gwi_100,hold_slack_ns,0.131494
+tiree_gwi_100,max_delays_ns,11
 tiree_gwi_100,period_ns,10
-tiree_gwi_100,power_mw,115.509
-tiree_gwi_100,setup_slack_ns,1.82734
-tiree_gwi_100,synth_cells,14673
-tiree_gwi_100,timed_endpoints,37529
-tiree_gwi_100,wire_length_um,1.80391e+06
+tiree_gwi_100,power_mw,117.648
+tiree_gwi_100,setup_slack_ns,0.898869
+tiree_gwi_100,synth_cells,14970
+tiree_gwi_100,timed_endpoints,37545
+tiree_gwi_100,wire_length_um,1.89466e+06
 tiree_gwi_eco1,bench_idle_end_ns,245183
 tiree_gwi_eco1,bench_idle_start_ns,45183
 tiree_gwi_eco1,bench_pair_cycles,4623
