@@ -5,8 +5,9 @@ signoff-16
 clean checkout (``build/`` empty) with the locked files beside it, built
 all three levels: release 1.1 as ``tiree_gwi`` through 10_eco, the ECO stage
 of release 1.2 and ``tiree_gwi_eco1``, and the 100 MHz grade
-``tiree_gwi_100`` of release 1.4 from synthesis through its ECO round. The
-sign-off command ended **SIGNOFF PASS** on every level, and every own check
+``tiree_gwi_100`` of release 1.4 from synthesis through its ECO round, and
+the hand-off views and own checks of each. It took 108 minutes and exited
+with 0. The sign-off command ended **SIGNOFF PASS** on every level, and every own check
 of every level passed. This is the run that signs off release 1.4.
 
 ::
