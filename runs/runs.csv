@@ -66,3 +66,4 @@ g100-route-2,2026-12-24,68f9b00,10_eco,1.285,0.000,0.121,,0,,14970,"routed trial
 g100-core-1,2026-12-24,dfc5ed1,9_final,0.812,0.000,0.137,,0,,14970,"clk_core insertion 3.405 / 3.457 ns at ss (full / monitor) against 3.539 in g100-route-2: a chain's stage count with a slack of 1 um and the six three-stage root loads on the multiplexer; clk_acq skew 0.353 ns with each gate tree's root buffer beside its gate (0.529 without); base rebuild bit-identical"
 g100-signoff-2,2026-12-24,cbf2fde,10_eco,0.899,0.000,0.131,,0,307814,14970,"whole sign-off of release 1.4 without --record: 30 checks pass, record fails against release 1.3's rows (not rewritten); electrical 28 of 28 after the ECO round's port buffers and case-released slew repair; own checks pass (power ratio 9.4 %); views passed after the clocks file's default was taken by one set (8cefc5b)"
 signoff-16,2026-12-24,97aaeba,10_eco,0.899,0.000,0.131,,0,307814,14970,"make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30) and tiree_gwi_100 (30), own checks pass; base DEFs bit-identical to release 1.3; 8 new rows of tiree_gwi_100 in runs/signoff.csv; release 1.4"
+release-5,2026-12-24,13d4eaf,10_eco,0.899,0.000,0.131,,0,307814,14970,"signoff run --release on the build of signoff-16: SIGNOFF PASS on tiree_gwi_100 (31 checks), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.4"
