@@ -339,3 +339,70 @@ and metal to be used), conb_1 for both constants, an sdfrtp_1 with its reset
 held inactive in place of an sdfxtp_1, the trunk's polarity, the ungated
 spare tree's cost (about 0.71 mW at 100 MHz), the 5% OCV at ss (0.129 ns),
 clk_acq insertion (about 2.8 ns) and the stream budgets.
+
+Release 1.5: frames without a count limit
+-----------------------------------------
+
+The plan's section on release 1.5 was reviewed before the specification
+was written (P1 to P5). The specification's section was then reviewed
+once more, before any patch was written, by a review given only the
+requirements and that section with its interface and integration changes
+(Q1 to Q5).
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+P1      an incremental reroute drops    serious   touched nets keep their pin landings (li1, mcon, met1 pad)  sign-off frozen check (layers li1, mcon,
+        each touched net's mcons and              as they are; the new connections are routed in a scratch    via4, met5; base_layers), the nets_rerouted
+        picks new pin access, and the             session with every other net held as special wiring and     goal, and the own clock report against
+        router moves neighbours and               spliced into the patched DEF; the start's DEF and GDS must  release 1.4's
+        clock trunks, whatever is                 hash to release 1.4's
+        fixed or kept
+P2      a multi-hop patch through _1    serious   the all-ones test uses the incrementer's carry where it     the dry run of the stage, the new paths in
+        spares adds several ns to the             exists; the mapping is budgeted over the nearest groups by  every mode and corner, sign-off slack and
+        close path, which also feeds              type; a hop is at most about 300 um unless through a buf_8  electrical
+        the count's gate enable, and              spare; a dry run reports the new paths before wiring; a
+        nothing can be resized later              multicycle exception from the limit's register is allowed
+                                                  with its proof
+P3      with the nearest spares used,   minor     on the ECO level the pool check reports that distance as    own pool check on the ECO layout
+        the sequencer's cells lie over            the figure for the next fix and does not fail on it; every
+        300 um from a free spare of               other rule still holds for the unused spares
+        some types
+P4      a new patch in ``eco/`` could   minor     release 1.5's patches have names of their own, every level  a missing or extra patch stops the copy;
+        reach release 1.2's copy                  lists its patches by name, and a missing patch stops every  ``make signoff`` with the other levels'
+        through a wildcard, and the               copy                                                        figures unchanged
+        grade's start with it
+P5      the new cases do not fit the    minor     the cases join existing runs, and the added bench time is   the level's bench on RTL and netlists, with
+        bench's twelve runs, and gate             measured and stated                                         its time in the run record
+        simulation repeats them on
+        two netlists from four starts
+Q1      a write of 0x100 sets bits 7:0  minor     the specification, the interface and the integration notes  the case with a write of 0x100
+        to 0, so a stream that never              speak of a write whose bits 7:0 are all 0
+        writes the value 0 still loses
+        its count limit
+Q2      a new wire beside a clock wire  minor     the scratch session keeps new wiring one track away from    the own clock report of the ECO layout
+        adds coupling and moves the               every clock wire; the clock report must still equal        against release 1.4's
+        clock report by a picosecond,             release 1.4's, and any difference is stated in the run
+        though no clock wire changed              record
+Q3      a multicycle exception makes    minor     the exception is used only if the dry run shows the need,   the dry run's record and the level's hand-off
+        the hand-off constraints                  and the integration notes then state it                     views
+        differ from release 1.4's,
+        which the integration notes
+        denied
+Q4      the case "0, then 255, then a   minor     the 255-pair frame is followed at once by a short frame,    the level's bench runs and the hand changes
+        255-pair frame" cannot tell a             and another frame starts right after a frame that left the  of the patch (hold blocking the load)
+        hold that also blocks the                 count at 255
+        frame-start load of 1
+Q5      "met1 and above" lets the       minor     the stage routes on met1 to met4 only                       sign-off frozen check (via4 and met5)
+        scratch router use met5, a
+        frozen layer
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound in the second review: nonzero limits close before
+the hold can act, the hold keeps a long frame's count from wrapping to a
+value that restarts anything, the four-bit counts of pairs in flight, long
+frames against SATURATED, the multicycle argument, the spare budget (four
+nor2, four nand2, an o21ai and two inverters in at least two groups), a
+hop of 300 um at about 50 fF, hold at ff (the new paths only gain delay),
+antennas on met1 to met4 with jumpers, scan and the clock tree, and the
+start hash with the GDS dates cleared.

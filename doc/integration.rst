@@ -375,6 +375,20 @@ scan chain; a fix stitches a used one into the nearest chain of its tree
 in metal, with the group's dlygate4sd3_1 for shift hold, and repairs any
 antenna by a jump to a higher layer (Tiree-GWI specification, Release 1.4).
 
+Release 1.5
+-----------
+
+Release 1.5 is the level ``tiree_gwi_100_eco2``, a metal-only ECO on the
+routed layout of release 1.4. For the chip only the meaning of one register
+value changes: a PAIRS_PER_FRAME of 0 sets no count limit, and the pairs
+field of the status beat holds at 255 (Tiree-GWI interface, Configuration
+registers, and Frames and images). A controller that never writes a value
+whose bits 7:0 are all 0 (0x100 is one) sees release 1.4's behaviour. The ports, pin shapes, pin order, outline, supply
+straps, clock insertion and arrival, and the timing at every pin are those
+of release 1.4, because no cell moves and only met1 to met4 and their vias
+change. The chip takes the level's views from its own make target, and
+they hold the same ports, constraints and clocks as release 1.4's.
+
 Estimates
 ---------
 

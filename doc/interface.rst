@@ -106,10 +106,16 @@ Configuration registers
 ========  =================  ======  =======  ============================================
 Address   Register           Bits    Reset    Function
 ========  =================  ======  =======  ============================================
-0x00      PAIRS_PER_FRAME    7:0     136      a frame ends once it holds at least this many pairs
+0x00      PAIRS_PER_FRAME    7:0     136      a frame ends once it holds at least this many pairs; 0 sets no count limit
 0x01      FWD_SCALE          8:0     0x1FF    bit s halves the outputs of forward FFT stage s
 0x02      INV_SCALE          8:0     0x000    bit s halves the outputs of inverse FFT stage s
 ========  =================  ======  =======  ============================================
+
+PAIRS_PER_FRAME = 0 sets no count limit from release 1.5 on (a write whose
+bits 7:0 are all 0, 0x100 included), so that the
+controller can sum several captures of one ring position into one image.
+Up to release 1.4 a value of 0 acts as 1, and a frame ends after its first
+pair.
 
 Value bits above a register's width are ignored, and a write to any other
 address is accepted and has no effect. The registers are reset by
@@ -148,7 +154,8 @@ A frame starts with an accepted trace whose first-of-frame bit is set. Each
 accepted trace of the frame is one transmit-receive pair. The frame ends
 when:
 
-- the number of pairs in it reaches PAIRS_PER_FRAME (compared as at least),
+- the number of pairs in it reaches PAIRS_PER_FRAME (compared as at least,
+  and never when PAIRS_PER_FRAME is 0),
 - a configuration packet (register write or table load) is applied, or
 - another trace with the first-of-frame bit arrives, which starts the next
   frame.
@@ -177,8 +184,15 @@ taken and cleared by the packet that ends the frame, and errors of later
 packets belong to the next frame even when they arrive before the image
 is sent. A frame that lost a trace still sends its image, and the status
 beat shows the loss. A configuration packet that is dropped for its length
-does not end the frame. The pairs summed field is at most 255, so bits 14
-to 8 are 0.
+does not end the frame. The pairs summed field counts up to 255 and then
+holds at 255, so bits 14 to 8 are 0. Only a frame with no count limit can
+hold more than 255 pairs, and its field reads 255 however many it held.
+
+With no count limit a frame stays open while the controller sends nothing,
+and its image is sent only when a configuration packet (a write of 0
+serves) or the next first-of-frame trace ends it. Every pair of such a frame
+adds to the same accumulators, so a long frame reaches the 24-bit limits
+sooner, and SATURATED reports each clamp as for any frame.
 
 SATURATED is 1 when at least one accumulator write made for a pair of this
 frame was clamped, and 0 otherwise. A write is clamped when the 25-bit sum
@@ -231,6 +245,10 @@ table load cut short or with a wrong length   the table keeps every old word (th
 first pair of a frame against image readout   the first pair's writes trail the readout address, so the old image is read before it is overwritten
 two images                                    sent in frame order, each complete, never interleaved
 register write against a frame                an applied register write ends the frame, so a frame uses one configuration
+write of 0 to PAIRS_PER_FRAME in mid-frame    any value with bits 7:0 at 0 waits until every accepted pair has been summed, ends the open frame with its own count, and applies; the next frame has no count limit
+write of a nonzero PAIRS_PER_FRAME after 0    as any register write: it ends the open frame without a limit, whose field reads at most 255, and the next frame closes at the new value
+pair count of a frame without a limit         the count holds at 255 from the 255th pair on; the frame still ends only by a first-of-frame trace, a configuration packet or ``rst_core_n``
+long frame against SATURATED                  every clamp of any pair of the frame sets the flag, as for a short frame; the flag and the count are taken together when the readout starts
 clamped write against the end of its frame    the clamp counts in the frame of its pair, even when the next frame has begun; that frame's status beat is sent only after its last pair is summed
 ``rst_core_n`` alone                          see Resets below
 ``rst_acq_n`` alone                           see Resets below

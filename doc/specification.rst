@@ -762,3 +762,154 @@ differ: the grade's RTL and the release 1.2 RTL, each taken through the
 grade's flow to the trial route of the clock tree stage, must have mean
 arrivals within 30 ps of each other at each corner.
 
+
+Release 1.5: frames without a count limit
+-----------------------------------------
+
+The instrument averages repeated full-matrix captures of one ring position
+to raise the signal-to-noise ratio of weak wall echoes. Up to release 1.4 a
+frame holds at most PAIRS_PER_FRAME pairs, at most 255, so two 136-pair
+captures cannot be summed into one image. In release 1.5 a PAIRS_PER_FRAME
+of 0 means that the count sets no limit. The change is made as a metal-only
+ECO on the signed-off layout of release 1.4, and the result is the level
+``tiree_gwi_100_eco2``.
+
+Function
+^^^^^^^^
+
+With PAIRS_PER_FRAME at 0, that is after a write whose bits 7:0 are all 0
+(bits above the register's width are ignored, so a write of 0x100 counts
+too), a frame ends only when a configuration packet is
+applied or a trace with the first-of-frame bit is accepted, or with
+``rst_core_n``. Up to release 1.4 a value of 0 acted as 1, and a frame
+closed after its first pair. A nonzero value behaves exactly as before.
+
+The pairs field of the status beat (bits 14:0) counts the frame's pairs up
+to 255 and then holds at 255, so bits 14 to 8 stay 0. With a nonzero limit
+the count closes the frame before it can pass 255, so the field is
+unchanged there.
+
+Nothing else changes: the reset value of PAIRS_PER_FRAME (136), the error
+count, SATURATED, the packets, the ordering rules, the resets, the clocks
+and the timing at the ports. A stream that never writes a value with
+bits 7:0 at 0 to PAIRS_PER_FRAME gets every image and status beat of
+release 1.4. A frame
+of N captures holds N times as many contributions per pixel, so its
+accumulators reach the 24-bit limits sooner, and SATURATED reports every
+clamp as specified. A write of 0 is a configuration packet like any other:
+it waits until no pair is in flight, ends the open frame and then applies,
+so the next frame starts under the new value. An open frame with no limit
+stays open while the controller sends nothing. To have its image sent, the
+controller ends it with a configuration packet (a write of 0 serves) or
+starts the next frame.
+
+In the sequencer the close of a frame by its count becomes
+``pairs_per_frame != 0 && pair_count >= pairs_per_frame``, and the pair
+count's increment holds at 255. The counts of accepted and summed pairs in
+flight are four bits wide and wrap, which is safe because at most a few
+pairs are ever in the pipeline, whatever the frame's length.
+
+The grade's RTL, reference model, bench and cases take the change as
+patches of their own in ``eco/``, which make applies to a copy of the
+grade's source. Each level lists its patches by name, and a missing patch
+stops the copy.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+The start is the final routed database of release 1.4 (the grade's stage
+``10_eco``), rebuilt by make from that release's RTL, scripts and settings,
+which stay as they are. The ECO stage stops unless the start's DEF and GDS
+hash to the values recorded for release 1.4, so that the fix is made on the
+released masks and not on a rebuild that drifted. The GDS hash is taken
+with the stream's date records cleared, since the GDS writer stamps each
+file with its time.
+
+No cell is added, removed, resized or moved, fill included. li1, mcon,
+via4 and met5 stay identical: met4 and met5 carry the grid, and li1 and
+mcon belong to the base layers here. Every pin that the fix connects
+already reaches met1 in the base, a spare output through its stub, a spare
+input through its tie wiring and a pin of the design through its routed
+net. The stage keeps the pin landings of every net that it touches (the
+li1 shape, the mcon and the met1 pad over it) as they are, and reroutes on
+met1 to met4 only, the signal layers of the block.
+
+The router rips up neighbours and clock trunks of a routed block, and fixed
+wiring does not stop it. The new connections are therefore routed in a
+scratch session from the DEF, in which every other net, the clock nets
+included, is held as special wiring, and their wiring is spliced into the
+patched DEF. Every net that the stage does not touch keeps its wiring
+exactly. The scratch session also keeps the new wiring one track away from
+every clock wire, so that no clock net gains coupling from it, and the
+clock report must equal that of release 1.4.
+
+The patch is found by logic rather than copied by cone, because a group of
+14 spares cannot hold a cone. The stage simulates the routed netlist and
+the synthesized netlist of the patched RTL with the same random register
+and input values, finds in the routed netlist the nets whose function the
+change alters (the count compare that closes a frame, and the count's
+increment) by their signatures, and inserts the smallest logic that makes
+every register's next state equal to the patched netlist's. Synthesis maps
+that logic to the spare types alone (inv_2, nand2_1, nor2_1, a21oi_1,
+o21ai_1, xnor2_1, mux2_1 and buf_8). The incrementer's carry into bit 7
+is used where it exists as a net. The patch adds no register, so the scan
+chains and the clock tree do not change.
+
+Each new gate takes the free spare of its type nearest to its pins, with
+the mapping budgeted against the free spares of the nearest groups by type.
+A _1 spare drives about 50 fF at ss, some 300 um of wire, at over 1 ns, so
+a hop is at most about 300 um unless it goes through a buf_8 spare. Before
+any wiring is made, a dry run on the start reports the groups and types
+used, each hop's length and the new paths' slack, slew and capacitance at
+ss with 5% OCV. The used spares' inputs are cut from their tie nets, and
+their outputs' stub nets join the new nets. Antennas are repaired by layer
+jumpers only, since a diode is a new cell. No repair that adds, resizes or
+moves a cell runs, so a timing or electrical miss is fixed by the choice of
+spares and their wiring, or stays listed.
+
+PAIRS_PER_FRAME changes only when a configuration packet is applied, which
+waits until no pair is in flight and ends the frame, and the next frame
+opens at least a trace fill (512 clk_core cycles) later. A multicycle
+exception on paths from that register is therefore sound, but it is used
+only if the dry run shows that the new paths need it, with its reason in
+the constraints, a bench assertion of that rule, and a note in the
+integration notes, since the hand-off constraints then differ from release
+1.4's.
+
+Targets of release 1.5
+^^^^^^^^^^^^^^^^^^^^^^
+
+The limits are those of the grade, with the same [frozen] table kinds for a
+metal-only change and the ECO's own goals:
+
+==========================================  ====================================================
+Figure                                      Target
+==========================================  ====================================================
+limits of ``tiree_gwi_100``                 unchanged, in the level's own limits file
+frozen from the grade's ``10_eco``          ports, pins, pin order, outline, placement, base layers, clock tree
+frozen layers                               li1, mcon, via4, met5
+cells added, removed, resized, moved        0
+nets rerouted                               the stage's own count of touched nets
+clock report                                equal to release 1.4 in every figure, clk_core and clk_acq
+==========================================  ====================================================
+
+The routed netlist is proved equal to the synthesized patched RTL and to
+the patched RTL itself. Used spares become logic of the design, and unused
+spares still drive nothing. Every own check of the grade runs on the ECO
+layout. The pool check lists the used spares, holds the unused ones to
+every rule, and reports without failing the farthest logic cell from a free
+spare of each type, which grows around the sequencer and is the figure for
+the next fix.
+
+The new and changed paths are reported in every mode and corner. The
+bench's new cases are: a frame with no limit of more than 255 pairs ended
+by a first-of-frame trace, whose pairs field holds at 255; a frame with no
+limit ended by a register write; a write of 0 and then of 255 in
+mid-stream followed by a 255-pair frame, in which the count reaches 255 and
+the close acts on the same pair, and then at once by a short frame, whose
+first pair must load the count from 255; a frame that starts right after a
+frame left the count held at 255; a write of 0x100, which sets no limit;
+and ``rst_core_n`` in a long frame, followed by a frame that closes at 136
+under the reset value. They join existing runs, since the bench allows
+twelve runs and the grade has twelve, and every case of the base and the
+grade keeps its expected output.
