@@ -67,3 +67,4 @@ g100-core-1,2026-12-24,dfc5ed1,9_final,0.812,0.000,0.137,,0,,14970,"clk_core ins
 g100-signoff-2,2026-12-24,cbf2fde,10_eco,0.899,0.000,0.131,,0,307814,14970,"whole sign-off of release 1.4 without --record: 30 checks pass, record fails against release 1.3's rows (not rewritten); electrical 28 of 28 after the ECO round's port buffers and case-released slew repair; own checks pass (power ratio 9.4 %); views passed after the clocks file's default was taken by one set (8cefc5b)"
 signoff-16,2026-12-24,97aaeba,10_eco,0.899,0.000,0.131,,0,307814,14970,"make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30) and tiree_gwi_100 (30), own checks pass; base DEFs bit-identical to release 1.3; 8 new rows of tiree_gwi_100 in runs/signoff.csv; release 1.4"
 release-5,2026-12-24,13d4eaf,10_eco,0.899,0.000,0.131,,0,307814,14970,"signoff run --release on the build of signoff-16: SIGNOFF PASS on tiree_gwi_100 (31 checks), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.4"
+g100-review-1,2026-12-25,009b610,10_eco,1.827,0.000,0.082,,not run,,,"release 1.3 rebuilt from 009b610 against signoff-16: figures are of the rebuild (equal to release-4); full-mode setup 1.827 to 0.899 ns from the sizing of u_fft_fwd middle_sum at global placement (7 fa_2 against 8 fa_1, same synthesized ripple), back with both half-period bounds at 6.0 ns; monitor and shift 2.739 to 1.796 ns on rst_acq_n under the 5.0 ns bound; clock network +2.000 mW under load at tt (clk_core trunk and taps +1.882, spare flops +0.152, clk_acq -0.031)"
