@@ -225,6 +225,92 @@ Not run, and estimates
 - The unit figures leave the repair and hold buffers on a unit's nets in
   the top-level glue.
 
+The 100 MHz grade
+-----------------
+
+.. include:: power_figures_100.rst
+   :end-before: .. table summary
+
+In full mode at 100 MHz and the typical corner, the standard cells of
+``tiree_gwi_100`` in release 1.4 take |power100_idle_tt| with the clocks
+running and no traffic, and |power100_load_tt| under sustained load. Idle is
+|power100_ratio_tt| of load, |power100_verdict_tt| the limit of
+|power100_limit|. The release 1.1 targets of 3.0 and 24.0 mW are not carried
+to the grade. The figures come from the build of run |power100_run|, written
+by ``make g100-power-ratio`` at commit |power100_commit| on stage
+|power100_stage|, by the method above with clk_hi at 10.0 ns and the same two
+bench runs and windows.
+
+.. include:: power_figures_100.rst
+   :start-after: .. table summary
+   :end-before: .. end summary
+
+.. include:: power_figures_100.rst
+   :start-after: .. table split
+   :end-before: .. end split
+
+The grade's clk_acq tree is built by structure. Its trunk, root delay cells
+and register taps (``acq_trunk_*``, ``acq_root_delay_*``, ``acq_tap_*``)
+carry no name of the clk_core tree, so they are among the row of other cells
+below, and the clusters under its gates and taps are among the tree
+builder's buffers. The register clock pins include the 75 spare flops of
+the spare pool, whose inputs are tied but whose clock pins toggle.
+
+.. include:: power_figures_100.rst
+   :start-after: .. table clock
+   :end-before: .. end clock
+
+.. include:: power_figures_100.rst
+   :start-after: .. table units
+   :end-before: .. end units
+
+Release 1.3 took 3.031 mW at idle and 33.691 mW under load at the typical
+corner (run signoff-15, and the same figures on release 1.3 rebuilt from
+009b610 in run g100-review-1). The clock network explains the rise. Run
+g100-review-1 measured it by group on both layouts with
+``scripts/power_groups.tcl``, which counts the clock network as the power
+ratio does and splits it by the clock at each cell's output and each
+register's clock pin:
+
+==========================================  ===============  ========  ========  ========  ========  ===========
+Group, typical corner (mW)                  Cells 1.3 / 1.4  Idle 1.3  Idle 1.4  Load 1.3  Load 1.4  Load change
+==========================================  ===============  ========  ========  ========  ========  ===========
+clk_core trunk buffers                      121 / 187        0.958     1.269     5.478     6.878     +1.400
+clk_core tap buffers                        87 / 136         0.231     0.223     1.177     1.659     +0.482
+clk_core balance delay cells                332 / 344        0.238     0.298     1.366     1.389     +0.022
+clk_core buffers below the taps and gates   216 / 198        0.273     0.318     3.306     3.156     -0.150
+clk_core clock gates                        172 / 176        0.129     0.145     1.071     1.094     +0.023
+multiplexers, pin buffers, other            8 / 9            0.124     0.115     0.124     0.225     +0.100
+register clock pins on clk_core             4,038 / 4,038    0.731     0.731     8.243     8.242     -0.001
+clk_acq trunk and root delay (spine)        0 / 6            0.000     0.098     0.000     0.098     +0.098
+clk_acq register taps                       0 / 4            0.000     0.016     0.000     0.016     +0.016
+clk_acq clock gates                         10 / 10          0.011     0.011     0.020     0.019     -0.001
+clk_acq clusters (1.3: whole builder tree)  105 / 67         0.246     0.070     0.318     0.174     -0.144
+register clock pins on clk_acq              666 / 666        0.088     0.088     0.208     0.208     -0.000
+spare flops' clock pins                     0 / 75           0.000     0.006     0.000     0.152     +0.152
+Clock network                                                3.029     3.388     21.311    23.311    +2.000
+==========================================  ===============  ========  ========  ========  ========  ===========
+
+Under load the clock network rises by 2.000 mW. The clk_core trunk and tap
+buffers take 1.882 mW of it, on 187 trunk and 136 tap buffers against 121
+and 87 in release 1.3, and the rest of the clk_core tree changes by under
+0.01 mW. The 75 spare flops take 0.152 mW at their own clock pins, and their
+clock pin load adds 0.027 mW to the drivers of their nets, which the rows above count.
+The clk_acq tree by structure takes 0.307 mW against 0.338 mW for the tree
+builder's tree of release 1.3, and the other register clock pins are
+unchanged. At idle the clock network rises by 0.359 mW, of which the clk_core
+tree takes 0.415 mW, the clk_acq tree 0.062 mW less and the spare flops
+0.006 mW. The sign-off's power check counts its clock group on activity of
+its own and without the register clock pins (13.144 and 15.021 mW under
+load, runs signoff-15 and signoff-16), and its figures were not split.
+
+Release 1.5
+~~~~~~~~~~~
+
+The layout of release 1.5 is not built yet. Its figures will come from its
+own run of the power ratio on its own routed layout, and none of the figures
+of release 1.4 above carries over to it.
+
 Regenerating
 ------------
 
