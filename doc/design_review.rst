@@ -389,10 +389,10 @@ Q3      a multicycle exception makes    minor     the exception is used only if 
         differ from release 1.4's,
         which the integration notes
         denied
-Q4      the case "0, then 255, then a   minor     the 255-pair frame is followed at once by a short frame,    the level's bench runs and the hand changes
-        255-pair frame" cannot tell a             and another frame starts right after a frame that left the  of the patch (hold blocking the load)
-        hold that also blocks the                 count at 255
-        frame-start load of 1
+Q4      the case "0, then 255, then a   minor     the 255-pair frame is followed at once by a short frame,    the case ``unlimited_hold`` and the hand
+        255-pair frame" cannot tell a             and another frame starts while a frame without a limit      changes of the patch (hold blocking the
+        hold that also blocks the                 holds the count at 255 (a close by the count clears it, so  load), run eco2-bench-1
+        frame-start load of 1                     only that start loads the count from 255)
 Q5      "met1 and above" lets the       minor     the stage routes on met1 to met4 only                       sign-off frozen check (via4 and met5)
         scratch router use met5, a
         frozen layer

@@ -906,10 +906,11 @@ bench's new cases are: a frame with no limit of more than 255 pairs ended
 by a first-of-frame trace, whose pairs field holds at 255; a frame with no
 limit ended by a register write; a write of 0 and then of 255 in
 mid-stream followed by a 255-pair frame, in which the count reaches 255 and
-the close acts on the same pair, and then at once by a short frame, whose
-first pair must load the count from 255; a frame that starts right after a
-frame left the count held at 255; a write of 0x100, which sets no limit;
-and ``rst_core_n`` in a long frame, followed by a frame that closes at 136
-under the reset value. They join existing runs, since the bench allows
+the close acts on the same pair, and then at once by a short frame; a frame
+that starts while a frame without a limit holds the count at 255, so that
+its first pair loads the count from 255; limits of 32, 64 and 128, which
+each set one bit that the zero test must see; a write of 0x100, which sets
+no limit; and ``rst_core_n`` in a long frame, followed by a frame that
+closes at 136 under the reset value. They join existing runs, since the bench allows
 twelve runs and the grade has twelve, and every case of the base and the
 grade keeps its expected output.

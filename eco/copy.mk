@@ -3,7 +3,7 @@
 
 ECO1_DIR = $(BUILD)/eco1
 ECO1_SRC = $(ECO1_DIR)/src
-ECO1_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch)
+ECO1_PATCHES = $(addprefix eco/,rtl.patch model.patch bench.patch cases.patch)
 ECO1_DESIGN = designs/tiree_gwi_eco1.json
 ECO1_COPIED = rtl model tb tests/cases tests/model
 HASH_eco1_src = $(ECO1_PATCHES) $(ECO1_DESIGN) $(shell find $(ECO1_COPIED) -type f | sort)
@@ -13,6 +13,9 @@ HASH_eco1_src = $(ECO1_PATCHES) $(ECO1_DESIGN) $(shell find $(ECO1_COPIED) -type
 eco1-src: $(ECO1_SRC)/copied
 
 $(ECO1_SRC)/copied: $(BUILD)/hash/eco1_src.sha
+	@for patch in $(ECO1_PATCHES); do \
+		test -f $$patch || { echo "$$patch is missing"; exit 1; }; \
+	done
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)/tests
 	@cp -r rtl model tb $(ECO1_SRC)/

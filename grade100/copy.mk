@@ -14,6 +14,9 @@ HASH_g100_src = $(G100_PATCHES) $(G100_DESIGN) grade100/copy.mk
 g100-src: $(G100_SRC)/copied
 
 $(G100_SRC)/copied: $(BUILD)/hash/g100_src.sha $(ECO1_SRC)/copied
+	@for patch in $(G100_PATCHES); do \
+		test -f $$patch || { echo "$$patch is missing"; exit 1; }; \
+	done
 	@rm -rf $(G100_SRC)
 	@mkdir -p $(G100_SRC)
 	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(G100_SRC)/
