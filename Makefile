@@ -23,6 +23,9 @@ include tools/eco1.mk
 include flow/eco1.mk
 include grade100/copy.mk
 include flow/grade100.mk
+include eco/eco2.mk
+include flow/eco2.mk
+include tools/eco2_patch.mk
 
 SIGNOFF_CONFIG = signoff/tiree_gwi.toml
 # extra options of the whole run, for example --record to write runs/signoff.csv
@@ -30,7 +33,8 @@ SIGNOFF_FLAGS ?=
 
 # the checks of every landing: model, bench with coverage and mutants, the bench with its
 # internal checks, the flow through placement with its own gates, the early sign-off on the
-# placed layout and the equivalence of the placed netlist with the RTL
+# placed layout and the equivalence of the placed netlist with the RTL, then the same of each
+# later level as its own target lists
 check:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
@@ -40,6 +44,7 @@ check:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_RESULTS)/6_detail_place.v EQ_DIR=$(PNR_DIR)/equivalence
 	$(MAKE) --no-print-directory check-eco1
 	$(MAKE) --no-print-directory check-g100
+	$(MAKE) --no-print-directory check-eco2
 
 # the release 1.2 level: its patched copy's model tests and bench, and the early sign-off on its
 # synthesized netlist
