@@ -1364,7 +1364,7 @@ def configurations(cells):
         function = eval(f"lambda {','.join(f'a{i}' for i in range(len(pins)))}: {expr}", {"M": 1})
         for width in (1, 2, 3):
             for choice in product(list(range(width)) + ["HI", "LO"], repeat=len(pins)):
-                used = sorted(c for c in choice if isinstance(c, int))
+                used = sorted(set(c for c in choice if isinstance(c, int)))
                 if used != list(range(width)):
                     continue
                 truth = 0
@@ -1376,7 +1376,7 @@ def configurations(cells):
 
 
 class Layout:
-    def __init__(self, old, cells, positions, masters, def_names):
+    def __init__(self, old, cells, positions, masters, def_names, bound=None):
         self.old = old
         self.cells = cells
         self.positions = positions
@@ -1396,6 +1396,25 @@ class Layout:
                                    sum(p[1] for p in points) / len(points))
         self.free = {group: Counter(members.values()) for group, members in self.groups.items()}
         self.configurations = configurations(cells)
+        # A spare whose two inputs land closer than the met1 spacing keeps them on one net, so
+        # its group offers only the configurations that give both pins the same input.
+        self.bound = defaultdict(list)
+        for inst, pin_a, pin_b in bound or ():
+            match = re.match(r"spare_(x\d+y\d+)_\w+$", inst)
+            if match and inst in self.groups[match.group(1)]:
+                self.bound[match.group(1)].append((self.groups[match.group(1)][inst], pin_a, pin_b))
+
+    def table(self, group):
+        if not self.bound.get(group):
+            return self.configurations
+        table = {}
+        for key, entries in self.configurations.items():
+            kept = [(kind, config) for kind, config in entries
+                    if all(kind != bound_kind or config.get(pin_a) == config.get(pin_b)
+                           for bound_kind, pin_a, pin_b in self.bound[group])]
+            if kept:
+                table[key] = kept
+        return table
 
     def is_free(self, name):
         master, pins = self.old.insts[name]
@@ -1449,9 +1468,10 @@ class Layout:
     def nearest_group(self, point):
         return min(self.centres, key=lambda g: manhattan(self.centres[g], point))
 
-    def bind(self, old, alternative, loads, prefix, say):
+    def bind(self, old, alternative, loads, prefix, say, commit=True):
         """choose a group for each block and cover its gates with that group's free spares"""
         free = {group: Counter(counts) for group, counts in self.free.items()}
+        self.last_cost = 0.0
         blocks = alternative["blocks"]
         groups = {}
         covers = {}
@@ -1463,13 +1483,14 @@ class Layout:
                 points += loads
             anchor = median(points)
             for group in sorted(self.centres, key=lambda g: manhattan(self.centres[g], anchor))[:4]:
-                found = cover_block(self.cells, self.configurations, block["gates"], free[group])
+                found = cover_block(self.cells, self.table(group), block["gates"], free[group])
                 if found is not None:
                     break
             else:
                 return None
             for gate in found:
                 free[group][gate["kind"]] -= 1
+            self.last_cost += manhattan(self.centres[group], anchor)
             groups[index] = group
             covers[index] = found
         # nets and names
@@ -1534,7 +1555,8 @@ class Layout:
                         f"{gate['kind']} {gate['pins']}")
         for gate in buffers:
             say(f"  buffer {gate['name']}: buf_8 in group {gate['group']}")
-        self.free = free
+        if commit:
+            self.free = free
         return gates + buffers
 
 
@@ -1589,16 +1611,42 @@ def cover_block(cells, table, gates, inventory):
                         if out is not None:
                             value ^= 1
                         truth |= value << minterm
-                    options.append({"covered": frozenset(covered), "sources": sources, "truth": truth,
-                                    "out": info[out]["out"] if out is not None else item["out"],
-                                    "was": item["gate"]["master"],
-                                    "covers": [info[k]["gate"]["master"] for k in sorted(covered)]})
+                    # Any subset of the sources may also come through an inverter added from
+                    # the inventory, which lets a gate whose type is used up take another.
+                    for flipped_size in range(len(sources) + 1):
+                        for flipped in combinations(range(len(sources)), flipped_size):
+                            flipped_truth = 0
+                            for minterm in range(1 << len(sources)):
+                                turned = minterm
+                                for k in flipped:
+                                    turned ^= 1 << k
+                                flipped_truth |= (truth >> turned & 1) << minterm
+                            options.append({"covered": frozenset(covered), "sources": sources,
+                                            "truth": flipped_truth, "flipped": flipped,
+                                            "out": info[out]["out"] if out is not None else item["out"],
+                                            "was": item["gate"]["master"],
+                                            "covers": [info[k]["gate"]["master"] for k in sorted(covered)]})
     by_gate = defaultdict(list)
     for option in options:
         for number in option["covered"]:
             by_gate[number].append(option)
 
     best = [None, None]
+    inverters = table.get((1, 1), ())
+
+    def place_inverters(needed, counts, found, start=0):
+        if needed == 0:
+            yield [inverters[i] for i in found]
+            return
+        for index in range(start, len(inverters)):
+            kind = inverters[index][0]
+            if counts[kind] >= inventory.get(kind, 0):
+                continue
+            counts[kind] += 1
+            found.append(index)
+            yield from place_inverters(needed - 1, counts, found, index)
+            found.pop()
+            counts[kind] -= 1
 
     def search(covered, chosen, counts, cost):
         if best[0] is not None and cost >= best[0]:
@@ -1616,20 +1664,31 @@ def cover_block(cells, table, gates, inventory):
                 ties = sum(1 for c in config.values() if not isinstance(c, int))
                 changed = int(PREFIX + kind != option["was"])
                 counts[kind] += 1
-                chosen.append((option, kind, config))
-                search(covered | option["covered"], chosen, counts,
-                       (cost[0] + changed, cost[1] + 1, cost[2] + ties))
-                chosen.pop()
+                for added in place_inverters(len(option["flipped"]), counts, []):
+                    extra_ties = sum(1 for _, c in added for v in c.values() if not isinstance(v, int))
+                    chosen.append((option, kind, config, added))
+                    search(covered | option["covered"], chosen, counts,
+                           (cost[0] + changed + len(added), cost[1] + 1 + len(added), cost[2] + ties + extra_ties))
+                    chosen.pop()
                 counts[kind] -= 1
 
     search(frozenset(), [], Counter(), (0, 0, 0))
     if best[1] is None:
         return None
     result = []
-    for option, kind, config in best[1]:
+    for number, (option, kind, config, added) in enumerate(best[1]):
+        sources = list(option["sources"])
+        for position, (inverter_kind, inverter_config) in zip(option["flipped"], added):
+            cell = cells[PREFIX + inverter_kind]
+            out = [p for p in cell.functions if cell.pins.get(p) == "output"][0]
+            token = f"_inverted_{number}_{position}_"
+            pins = {pin: sources[position] if isinstance(c, int) else f"@{c}" for pin, c in inverter_config.items()}
+            pins[out] = token
+            result.append({"kind": inverter_kind, "pins": pins, "was": PREFIX + "inv_2", "covers": [PREFIX + "inv_2"]})
+            sources[position] = token
         cell = cells[PREFIX + kind]
         out = [p for p in cell.functions if cell.pins.get(p) == "output"][0]
-        pins = {pin: option["sources"][c] if isinstance(c, int) else f"@{c}" for pin, c in config.items()}
+        pins = {pin: sources[c] if isinstance(c, int) else f"@{c}" for pin, c in config.items()}
         pins[out] = option["out"]
         result.append({"kind": kind, "pins": pins, "was": option["was"], "covers": option["covers"]})
     return result
@@ -1691,7 +1750,19 @@ def run(args):
 
     lef_sizes = read_lef_sizes(args.lef)
     positions, masters, def_names = read_def(args.def_file, lef_sizes)
-    layout = Layout(old, cells, positions, masters, def_names)
+    bound = []
+    if args.bound_pins:
+        with open(args.bound_pins) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 4:
+                    fail(f"bound pins: unread line {line.strip()!r}")
+                if fields[0] != fields[2]:
+                    fail(f"bound pins: {fields[0]}/{fields[1]} and {fields[2]}/{fields[3]} are of two cells, "
+                         "which the binding does not handle")
+                bound.append((fields[0], fields[1], fields[3]))
+        say(f"bound pins: {len(bound)} spares whose two inputs must share a net")
+    layout = Layout(old, cells, positions, masters, def_names, bound)
     deriver.layout = layout
 
     # rectification, one point a stage
@@ -1724,16 +1795,23 @@ def run(args):
         else:
             moves = [(candidate[2], candidate[3], output_net)]
         loads = [layout.positions[m[0]] for m in moves if m[0] in layout.positions]
-        gates = None
+        # Every form of the logic is bound, and the one whose blocks sit nearest their inputs is
+        # kept, since a form that fits only in farther groups leaves the next stage short.
+        bindings = []
         for alternative in result["alternatives"]:
             say(f"  binding {alternative['expression']}")
-            gates = layout.bind(old, alternative, loads, prefix, say)
-            if gates is not None:
-                result["expression"] = alternative["expression"]
-                break
-            say("  no group holds it")
-        if gates is None:
+            gates = layout.bind(old, alternative, loads, prefix, say, commit=False)
+            if gates is None:
+                say("  no group holds it")
+                continue
+            say(f"  blocks {layout.last_cost:.0f} um from their inputs")
+            bindings.append((layout.last_cost, len(gates), len(bindings), alternative))
+        if not bindings:
             fail(f"stage {stage_number}: no grouping of the spares holds the patch")
+        alternative = min(bindings)[3]
+        say(f"  kept {alternative['expression']}")
+        gates = layout.bind(old, alternative, loads, prefix, lambda text: None)
+        result["expression"] = alternative["expression"]
         point_name = old.net_names[candidate[1]]
         apply_patch(old, gates, moves, prefix)
         old.simulate(patterns, mask)
@@ -2104,6 +2182,7 @@ def main():
     parser.add_argument("--shortlist", type=int, default=40)
     parser.add_argument("--cone-limit", type=int, default=4000)
     parser.add_argument("--verify-plan", help="only verify this plan against the netlists")
+    parser.add_argument("--bound-pins", help="spare inputs that must share a net, from flow/eco2/bound_pins.tcl")
     args = parser.parse_args()
     if args.verify_plan:
         cells = read_liberty([args.liberty] + args.macro_liberty)
