@@ -14,7 +14,7 @@ KIT_LEF = $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 eco2-derive:
 	taskset -c $(ECO2_CPUS) python3 flow/eco2/derive_patch.py --old $(ECO2_OLD) --new $(ECO2_NEW) \
 		--def $(ECO2_START).def --lef $(KIT_LEF) --liberty $(CELL_LIB) --macro-liberty $(MEMORY_LIBS) \
-		--map-command '$(ECO2_MAP)' --work $(ECO2_WORK)
+		--map-command '$(ECO2_MAP)' --bound-pins $(ECO2_WORK)/bound_pins.txt --work $(ECO2_WORK)
 
 eco2-verify-plan:
 	taskset -c $(ECO2_CPUS) python3 flow/eco2/derive_patch.py --old $(ECO2_OLD) --new $(ECO2_NEW) \
