@@ -24,8 +24,8 @@ include flow/eco1.mk
 include grade100/copy.mk
 include flow/grade100.mk
 include eco/eco2.mk
-include flow/eco2.mk
 include tools/eco2_patch.mk
+include flow/eco2.mk
 
 SIGNOFF_CONFIG = signoff/tiree_gwi.toml
 # extra options of the whole run, for example --record to write runs/signoff.csv

@@ -839,9 +839,9 @@ wiring does not stop it. The new connections are therefore routed in a
 scratch session from the DEF, in which every other net, the clock nets
 included, is held as special wiring, and their wiring is spliced into the
 patched DEF. Every net that the stage does not touch keeps its wiring
-exactly. The scratch session also keeps the new wiring one track away from
-every clock wire, so that no clock net gains coupling from it, and the
-clock report must equal that of release 1.4.
+exactly. The scratch session also keeps the new wiring three tracks away
+from every clock wire on its layer, so that no clock net gains coupling from
+it, and the clock report must equal that of release 1.4.
 
 The patch is found by logic rather than copied by cone, because a group of
 14 spares cannot hold a cone. The stage simulates the routed netlist and

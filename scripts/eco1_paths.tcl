@@ -35,7 +35,8 @@ proc measure {mode corner netlist spef_prefix endpoints} {
     }
     read_verilog $netlist
     link_design tiree_gwi
-    read_sdc constraints/$mode.sdc
+    set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+    read_sdc $constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef_prefix.$corner.spef
     foreach name $endpoints {
@@ -74,6 +75,8 @@ foreach line [split [read $handle] \n] {
         lappend endpoints "$name/D"
     } elseif {[regexp {^eco scan: \S+ joins chain \d+ after \S+, \d+ registers now; next (\S+)$} $line -> name]} {
         lappend endpoints "$name/SCD"
+    } elseif {[regexp {^changed endpoint (\S+)$} $line -> name]} {
+        lappend endpoints $name
     }
 }
 close $handle

@@ -4,7 +4,7 @@ design = "designs/tiree_gwi_100_eco2.json"
 # release 1.5: the metal-only ECO stage on the grade's final layout of release 1.4, with the
 # patched RTL synthesized by the grade's settings as the reference of the equivalence check
 [vars]
-stage = "12_eco2"
+stage = "11_eco2"
 
 [files]
 synth = "build/eco2/synth/tiree_gwi.v"
@@ -113,8 +113,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["li1", "mcon", "via4", "met5"]
 reason = "release 1.5 is made from spare cells of release 1.4 in met1 to met4 and their vias alone, so that the masks below met1 and the grid stay"
 
-# the ECO's own targets: no cell added, removed, resized or moved, and only the nets that the
-# stage touches rerouted (its own count, from the plan of run eco2-route-1)
+# the ECO's own targets: no cell added, removed, resized or moved, and exactly the nets that the
+# stage touches rerouted (its own count of 32, from its plan and compare report, run eco2-route-1)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -130,3 +130,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 32
+max = 32

@@ -5,6 +5,20 @@ set placement [expr {$stage eq "6_detail_place"}]
 set routed [expr {![regexp {^(6|7|8_1)_} $stage]}]
 set spare_faults $faults
 
+# spares used by a metal-only fix, from its plan written as Tcl (SPARE_PLAN): their used inputs
+# are cut from the tie nets and their outputs drive logic, so the rules below hold for the unused
+# pins and the free spares, and the reach of free spares is reported without failing, as the
+# figure for the next fix
+set spare_used {}
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    source $::env(SPARE_PLAN)
+    foreach cell $plan_cells {
+        dict set spare_used [dict get $cell spare] [concat [dict keys [dict get $cell inputs]] \
+            [dict get $cell output pin]]
+    }
+}
+set spare_reach_fails [expr {[dict size $spare_used] == 0}]
+
 # The first misses of each kind are named and the rest counted.
 set misses {}
 proc miss {kind message} {
@@ -94,6 +108,9 @@ dict for {key members} $groups {
                 continue
             }
             set where [$inst getName]/$pin
+            if {[dict exists $spare_used [$inst getName]] && $pin in [dict get $spare_used [$inst getName]]} {
+                continue
+            }
             if {![$iterm isOutputSignal]} {
                 set want [expr {$pin in $spare_high_pins ? "HI" : "LO"}]
                 set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -157,6 +174,24 @@ dict for {key members} $groups {
 }
 puts [format "check spares: %d inputs tied to their group's tie cell, %d outputs open%s" $tied $open \
     [expr {$routed ? ", $stubs with their met1 stub" : ""}]]
+dict for {name pins} $spare_used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fault "used spare $name is not in the block"
+        continue
+    }
+    set connections {}
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} {
+            fault "used spare pin $name/$pin is not connected"
+            continue
+        }
+        lappend connections "$pin=[$net getName]"
+    }
+    puts "check spares: used [[$inst getMaster] getName] $name [join $connections { }]"
+}
 
 # kept cells
 # The flops stay free at placement, since a kept register stops the tree builder.
@@ -240,6 +275,9 @@ set core [$block getCoreArea]
 set places {}
 dict for {key members} $groups {
     dict for {name inst} $members {
+        if {[dict exists $spare_used [$inst getName]]} {
+            continue
+        }
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -308,9 +346,10 @@ if {[lindex $later 0] > 0} {
 }
 dict for {cell item} $farthest {
     lassign $item distance name
-    puts [format "check spares: farthest logic cell from a %s spare %.1f um (limit %.0f um), %s" $cell \
-        [expr {double($distance) / $dbu}] $spare_reach $name]
-    if {$distance > $spare_reach * $dbu} {
+    puts [format "check spares: farthest logic cell from a %s%s spare %.1f um (limit %.0f um%s), %s" \
+        [expr {$spare_reach_fails ? "" : "free "}] $cell [expr {double($distance) / $dbu}] $spare_reach \
+        [expr {$spare_reach_fails ? "" : ", reported only"}] $name]
+    if {$spare_reach_fails && $distance > $spare_reach * $dbu} {
         fault "$name lies [format %.1f [expr {double($distance) / $dbu}]] um from the nearest $cell spare"
     }
 }
