@@ -73,7 +73,8 @@ signoff: gds
 	status=$$?; $(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory g100-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory g100-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; exit $$status
 
 # Hand-off views of a level's final layout. Every Liberty view is made in a session of its
 # own, one mode and one corner, from that mode's written SDC. eco1-views runs the same
