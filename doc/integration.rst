@@ -386,8 +386,10 @@ registers, and Frames and images). A controller that never writes a value
 whose bits 7:0 are all 0 (0x100 is one) sees release 1.4's behaviour. The ports, pin shapes, pin order, outline, supply
 straps, clock insertion and arrival, and the timing at every pin are those
 of release 1.4, because no cell moves and only met1 to met4 and their vias
-change. The chip takes the level's views from its own make target, and
-they hold the same ports, constraints and clocks as release 1.4's.
+change. The chip takes the level's views from ``make eco2-views``, and they
+hold the same ports, constraints and clocks as release 1.4's. No timing
+exception is added: the new paths from the limit register meet 10 ns with
+the single-cycle constraints (run eco2-plan-1 and the level's sign-off).
 
 Estimates
 ---------

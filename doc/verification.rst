@@ -1471,3 +1471,89 @@ Limits of the release 1.4 runs
   connected to a used spare in metal was not tried, since no fix has been
   made on this layout.
 
+
+Release 1.5
+-----------
+
+Release 1.5 (level ``tiree_gwi_100_eco2``) is the grade's copy with the
+patches of release 1.5, and its layout is a metal-only ECO of release 1.4's.
+
+===================  ==================================================================
+Patch                Change
+===================  ==================================================================
+``eco2_model.patch``  the model's count close needs a nonzero limit, and the pairs count
+                     holds at 255; the model's tests of both
+``eco2_rtl.patch``    the same in the sequencer (``count_reached``, and the increment
+                     held at 255)
+``eco2_cases.patch``  the cases ``unlimited_hold``, ``unlimited_writes``,
+                     ``unlimited_reset`` and ``unlimited_bits``
+===================  ==================================================================
+
+The bench is the grade's, unchanged. The new cases join existing runs, so
+the level has twelve runs as the grade has:
+
+================  =====  =========================================================================
+Case              Pairs  Covers
+================  =====  =========================================================================
+unlimited_hold    277    more than 255 pairs without a limit (field 255), a frame started while
+                         the count holds 255, a write of 0x100, a close by the count after it
+unlimited_writes  269    a write of 0 in mid-frame, a frame without a limit ended by a write of
+                         255, a 255-pair frame closed on its 255th pair and a frame at once after
+unlimited_reset   274    rst_core_n in a frame without a limit, then a frame closed at 136
+unlimited_bits    229    limits of 32, 64 and 128, each with one bit that the zero test must see
+================  =====  =========================================================================
+
+Every case of the grade keeps its expected output with the patched model,
+which ``make eco2-src`` checks at every copy. The model's tests of the
+change failed on the model of release 1.4 (nine of them) and pass on the
+patched one. The hand changes of the RTL patch and the bench time are in run
+eco2-bench-1.
+
+Checks of the ECO
+^^^^^^^^^^^^^^^^^
+
+==========================  ===========================================================  ====================================
+Check                       Measure                                                      Limit
+==========================  ===========================================================  ====================================
+start hashes                sha256 of release 1.4's DEF, and of its GDS with the         the values of signoff-16
+(``make eco2-start``)       stream's dates cleared
+patch verification          every register's next state and every clock gate enable of   no point differs
+(``derive_patch.py``)       the routed netlist with the plan applied, against the
+                            patched synthesis, on 131,072 uniform and 131,072 biased
+                            patterns
+DEF comparison              li1, mcon, via4 and met5 shapes, components, and the nets    no frozen shape or untouched net
+(``compare_def.py``)        whose wiring or pins changed, against the stage's touched    changes
+                            nets
+clock report against        every figure of the own clock report, clk_core and clk_acq,  equal
+release 1.4                 against release 1.4's
+(``compare_clock_reports``)
+new and changed paths       setup and hold into each endpoint whose fan-in the patch     not negative
+(``make eco2-paths``)       changed (289), each mode and corner
+pool check with the used    the used spares listed with their connections, the unused    every rule but reach; reach
+spares                      ones held to every rule, the reach of free spares reported   reported
+==========================  ===========================================================  ====================================
+
+Each was seen to fail on a bad input: the start hash on a changed DEF
+hash, the patch verification on a plan with one tie of the zero test
+dropped (177 points differ, run eco2-plan-1), the DEF comparison on a copy
+with an li1 via moved and one with a met2 wire changed on an untouched net,
+and the clock comparison on a report with one insertion changed by 1 ps. The
+own checks of the grade (reset-X, rate change, scan flush of all eight
+chains, power ratio, floorplan and scan gates) run on the level as on the
+grade.
+
+Limits of the release 1.5 runs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The routed netlist is proved equal to the patched RTL and to its synthesis
+  by the sign-off's equiv and rtl checks. The project's own equivalence
+  checker, run on the routed ECO netlist (``make eco2-equivalence``), is
+  recorded in run eco2-route-1.
+- The patch verification is random simulation of the combinational next
+  state; it stands before the proofs, not in place of them.
+- The clock keep-out is a preference of the router: a new wire that must
+  reach a pin landing inside it enters it (16 such entries), and the
+  sign-off's routing and drc checks judge those spots.
+- Three o21ai spares of the pool have their A1 and A2 landings closer than
+  the met1 spacing, so they can serve only with both pins on one net; a
+  later fix meets the same rule, which ``flow/eco2/bound_pins.tcl`` finds.
