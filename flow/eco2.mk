@@ -111,9 +111,10 @@ eco2-rate-switch: $(ECO2_SRC)/copied
 	$(MAKE) --no-print-directory rate-switch BENCH_RTL="$(ECO2_RTL)" SIM_BUILD=$(BUILD_REAL)/eco2/sim \
 		CLK_HI_PERIOD=10.0 RATE_ARGS=+sweep_hi_phase
 
+# the chains are those of the grade, so their report and order are read from the grade's stitched layout
 eco2-scan-shift:
 	$(MAKE) --no-print-directory scan-shift CHECK_PNR=$(ECO2_PNR) SCAN_DEF=$(ECO2_RESULTS)/$(ECO2_STAGE).def \
-		CHECKS_BUILD=$(ECO2_CHECKS)
+		SCAN_ORDER_DEF=$(G100_RESULTS)/5_scan_stitch.def SCAN_REPORT=$(G100_REPORTS)/scan_chains.rpt CHECKS_BUILD=$(ECO2_CHECKS)
 
 # The clock report of the ECO layout must equal release 1.4's in every figure, the mean clk_acq
 # arrival against release 1.2's included.
