@@ -380,10 +380,10 @@ Q1      a write of 0x100 sets bits 7:0  minor     the specification, the interfa
         to 0, so a stream that never              speak of a write whose bits 7:0 are all 0
         writes the value 0 still loses
         its count limit
-Q2      a new wire beside a clock wire  minor     the scratch session keeps new wiring one track away from    the own clock report of the ECO layout
-        adds coupling and moves the               every clock wire; the clock report must still equal        against release 1.4's
-        clock report by a picosecond,             release 1.4's, and any difference is stated in the run
-        though no clock wire changed              record
+Q2      a new wire beside a clock wire  minor     the scratch session keeps new wiring three tracks away      the own clock report of the ECO layout
+        adds coupling and moves the               from every clock wire on its layer (one track left 1 ps     against release 1.4's, all 84 figures
+        clock report by a picosecond,             at ss); the result is written into the start's database,    equal (run eco2-route-1)
+        though no clock wire changed              since a DEF read back extracts apart
 Q3      a multicycle exception makes    minor     the exception is used only if the dry run shows the need,   the dry run's record and the level's hand-off
         the hand-off constraints                  and the integration notes then state it                     views
         differ from release 1.4's,

@@ -1437,8 +1437,8 @@ pool check               groups by type and count against the bins that held log
                          gate or to clk_acq, the largest Manhattan distance from a logic
                          cell to a spare of each type
 floorplan gate           the spare flops counted and off every chain                         none on a chain
-clk_acq structure        the mean clk_acq arrival, over every clk_acq register clock pin, of  30 ps at each corner
-(``make                  the grade's RTL and of the release 1.2 RTL, each through the
+clk_acq structure        the mean clk_acq arrival, over every clk_acq register clock pin,     30 ps at each corner
+(``make                  of the grade's RTL and of the release 1.2 RTL, each through the
 g100-acq-proof``)        grade's flow to the trial route of the clock tree stage
 =======================  ==================================================================  ===============================
 
@@ -1478,16 +1478,16 @@ Release 1.5
 Release 1.5 (level ``tiree_gwi_100_eco2``) is the grade's copy with the
 patches of release 1.5, and its layout is a metal-only ECO of release 1.4's.
 
-===================  ==================================================================
-Patch                Change
-===================  ==================================================================
+====================  ==================================================================
+Patch                 Change
+====================  ==================================================================
 ``eco2_model.patch``  the model's count close needs a nonzero limit, and the pairs count
-                     holds at 255; the model's tests of both
+                      holds at 255; the model's tests of both
 ``eco2_rtl.patch``    the same in the sequencer (``count_reached``, and the increment
-                     held at 255)
+                      held at 255)
 ``eco2_cases.patch``  the cases ``unlimited_hold``, ``unlimited_writes``,
-                     ``unlimited_reset`` and ``unlimited_bits``
-===================  ==================================================================
+                      ``unlimited_reset`` and ``unlimited_bits``
+====================  ==================================================================
 
 The bench is the grade's, unchanged. The new cases join existing runs, so
 the level has twelve runs as the grade has:

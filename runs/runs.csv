@@ -70,3 +70,4 @@ release-5,2026-12-24,13d4eaf,10_eco,0.899,0.000,0.131,,0,307814,14970,"signoff r
 g100-review-1,2026-12-25,009b610,10_eco,1.827,0.000,0.082,,not run,,,"release 1.3 rebuilt from 009b610 against signoff-16: figures are of the rebuild (equal to release-4); full-mode setup 1.827 to 0.899 ns from the sizing of u_fft_fwd middle_sum at global placement (7 fa_2 against 8 fa_1, same synthesized ripple), back with both half-period bounds at 6.0 ns; monitor and shift 2.739 to 1.796 ns on rst_acq_n under the 5.0 ns bound; clock network +2.000 mW under load at tt (clk_core trunk and taps +1.882, spare flops +0.152, clk_acq -0.031)"
 eco2-plan-1,2026-12-25,ebffba2,10_eco (dry run),1.391,0.000,0.997,,not run,,,"patch of release 1.5 derived by signatures on release 1.4: 2 points (count compare u_sequencer._0054_, increment select _0208_), 17 spares in groups x3y3 and x3y4, 0 of 5460 points differ on 262,144 patterns; dry run at ss with 5% OCV: setup 1.391 ns, hold 0.997 ns, one estimated slew of 0.528 ns (_0019_), no multicycle needed"
 eco2-bench-1,2026-12-25,a17bf81,RTL,,,,,not run,,,"bench of tiree_gwi_100_eco2 on RTL: 12 runs pass, four new cases (1,049 pairs) joined to existing runs, runs summed 66 s for the grade and 110 s for the level on the same cores; 10 hand changes of the patch each caught, unchanged RTL passes"
+eco2-route-1,2026-12-25,faae299,11_eco2,1.453,0.000,0.265,,0,,,"metal-only ECO stage of release 1.5 on the build of signoff-16: a met1 spacing fault on landings 0.12 um apart (spare pins bound to one net), a min-width sliver of a kept patch (kept only between two pads), clock report 23 then 6 figures off (start database and a 3-track clock keep-out), then all 84 equal; 32 nets rerouted, frozen layers unchanged, own checks pass; the own equivalence check INCONCLUSIVE"
