@@ -1438,8 +1438,8 @@ pool check               groups by type and count against the bins that held log
                          cell to a spare of each type
 floorplan gate           the spare flops counted and off every chain                         none on a chain
 clk_acq structure        the mean clk_acq arrival, over every clk_acq register clock pin,     30 ps at each corner
-(``make                  of the grade's RTL and of the release 1.2 RTL, each through the
-g100-acq-proof``)        grade's flow to the trial route of the clock tree stage
+(make                    of the grade's RTL and of the release 1.2 RTL, each through the
+``g100-acq-proof``)      grade's flow to the trial route of the clock tree stage
 =======================  ==================================================================  ===============================
 
 Each was seen to fail on a bad input. The pool check failed with 12
@@ -1526,7 +1526,6 @@ DEF comparison              li1, mcon, via4 and met5 shapes, components, and the
                             nets
 clock report against        every figure of the own clock report, clk_core and clk_acq,  equal
 release 1.4                 against release 1.4's
-(``compare_clock_reports``)
 new and changed paths       setup and hold into each endpoint whose fan-in the patch     not negative
 (``make eco2-paths``)       changed (289), each mode and corner
 pool check with the used    the used spares listed with their connections, the unused    every rule but reach; reach
