@@ -307,9 +307,15 @@ load, runs signoff-15 and signoff-16), and its figures were not split.
 Release 1.5
 ~~~~~~~~~~~
 
-The layout of release 1.5 is not built yet. Its figures will come from its
-own run of the power ratio on its own routed layout, and none of the figures
-of release 1.4 above carries over to it.
+Release 1.5 (``tiree_gwi_100_eco2``) uses 17 spares of the pool on release
+1.4's layout. By its own power ratio on its routed layout (``make
+eco2-power-ratio``, run eco2-route-1, with the same two bench runs and
+windows), the standard cells take 3.391 mW at idle and 35.882 mW under load
+at the typical corner, 9.4 % (10.2 % at ss), against 3.390 and 35.882 mW in
+release 1.4, 0.001 mW more at idle and the same under load. The used
+spares switch only with the limit register and the pair count, which change
+a few times a frame. The clock network is unchanged at 3.388 and 23.311 mW, since no clock cell
+or wire moved (the own clock report equals release 1.4's in every figure).
 
 Regenerating
 ------------
