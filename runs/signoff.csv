@@ -35,6 +35,24 @@ tiree_gwi_100,setup_slack_ns,0.898869
 tiree_gwi_100,synth_cells,14970
 tiree_gwi_100,timed_endpoints,37545
 tiree_gwi_100,wire_length_um,1.89466e+06
+tiree_gwi_100_eco2,bench_idle_end_ns,243533
+tiree_gwi_100_eco2,bench_idle_start_ns,43533
+tiree_gwi_100_eco2,bench_pair_cycles,4625
+tiree_gwi_100_eco2,bench_steady_end_ns,505608
+tiree_gwi_100_eco2,bench_steady_start_ns,89533
+tiree_gwi_100_eco2,cell_area_um2,307814
+tiree_gwi_100_eco2,core_area_um2,6.65321e+06
+tiree_gwi_100_eco2,die_area_um2,6.76507e+06
+tiree_gwi_100_eco2,excepted_endpoints,556
+tiree_gwi_100_eco2,exceptions,17
+tiree_gwi_100_eco2,hold_slack_ns,0.131494
+tiree_gwi_100_eco2,max_delays_ns,11
+tiree_gwi_100_eco2,period_ns,10
+tiree_gwi_100_eco2,power_mw,117.648
+tiree_gwi_100_eco2,setup_slack_ns,0.898869
+tiree_gwi_100_eco2,synth_cells,15001
+tiree_gwi_100_eco2,timed_endpoints,37545
+tiree_gwi_100_eco2,wire_length_um,1.89597e+06
 tiree_gwi_eco1,bench_idle_end_ns,245183
 tiree_gwi_eco1,bench_idle_start_ns,45183
 tiree_gwi_eco1,bench_pair_cycles,4623
