@@ -72,3 +72,4 @@ eco2-plan-1,2026-12-25,ebffba2,10_eco (dry run),1.391,0.000,0.997,,not run,,,"pa
 eco2-bench-1,2026-12-25,a17bf81,RTL,,,,,not run,,,"bench of tiree_gwi_100_eco2 on RTL: 12 runs pass, four new cases (1,049 pairs) joined to existing runs, runs summed 66 s for the grade and 110 s for the level on the same cores; 10 hand changes of the patch each caught, unchanged RTL passes"
 eco2-route-1,2026-12-25,faae299,11_eco2,1.453,0.000,0.265,,0,,,"metal-only ECO stage of release 1.5 on the build of signoff-16: a met1 spacing fault on landings 0.12 um apart (spare pins bound to one net), a min-width sliver of a kept patch (kept only between two pads), clock report 23 then 6 figures off (start database and a 3-track clock keep-out), then all 84 equal; 32 nets rerouted, frozen layers unchanged, own checks pass; the own equivalence check INCONCLUSIVE"
 signoff-17,2026-12-25,a17bf81,11_eco2,0.899,0.000,0.131,,0,307814,15001,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 138 min: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30), tiree_gwi_100 (30) and tiree_gwi_100_eco2 (30); release 1.4 rebuilt bit for bit (start hashes equal); own checks pass but the scan flush of release 1.5, which passed with the fix of a47f737 on the same build; 18 new rows of tiree_gwi_100_eco2 in runs/signoff.csv; release 1.5"
+release-6,2026-12-25,70b1b27,11_eco2,0.899,0.000,0.131,,0,307814,15001,"signoff run --release on each level of the signoff-17 build: SIGNOFF PASS on tiree_gwi_100_eco2 (31 checks), tiree_gwi_100 (31), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.5"

@@ -86,6 +86,6 @@ length.
 Not run
 -------
 
-The release runs (``signoff run --release``) are run release-6. The own
+The release runs (``signoff run --release``) of all four levels passed (run release-6). The own
 equivalence check of the routed ECO netlist is not part of ``make signoff``
 (run eco2-route-1, ``signoff/pending``).
