@@ -8,9 +8,13 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_RTL ?= $(or $(RTL_FILES),$(wildcard rtl/*.sv))
 BENCH_LIBS = $(wildcard tb/models/*.v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 BENCH_DEFINES = -DFUNCTIONAL -DUNIT_DELAY=
-BENCH_SOURCES = tb/tiree_gwi_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
+# a level's copy names its own bench files and case folder
+BENCH_TB ?= tb/tiree_gwi_tb.sv
+INTERNAL_TB ?= tb/tiree_gwi_internal_tb.sv
+BENCH_ARGS ?=
+BENCH_SOURCES = $(BENCH_TB) $(BENCH_RTL) $(BENCH_LIBS)
 RATE_SOURCES = tests/rate_switch/tiree_gwi_rate_tb.sv $(BENCH_RTL) $(BENCH_LIBS)
-INTERNAL_SOURCES = tb/tiree_gwi_internal_tb.sv $(BENCH_SOURCES)
+INTERNAL_SOURCES = $(INTERNAL_TB) $(BENCH_SOURCES)
 
 BENCH_RUNS = workload frame monitor rate_switch config stalls malformed idle reset_core reset_acq reset_sweep reset_backlog
 RUN_ARGS_stalls = +seed=1
@@ -66,7 +70,7 @@ internal-sim-%:
 	@mkdir -p $(SIM_BUILD)/poppy
 	poppy sim $(BENCH_DEFINES) --timescale 1ns/1ps --top tiree_gwi_internal_tb --threads $(SIM_THREADS) \
 	    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(INTERNAL_SOURCES) \
-	    +test=$* $(RUN_ARGS_$*) +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/poppy/internal-$*.log 2>&1; \
+	    +test=$* $(RUN_ARGS_$*) $(BENCH_ARGS) +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/poppy/internal-$*.log 2>&1; \
 	    echo $$? > $(SIM_BUILD)/poppy/internal-$*.log.status
 	$(call internal_verdict,$(SIM_BUILD)/poppy/internal-$*.log)
 
@@ -85,7 +89,7 @@ internal-bench: $(addprefix internal-bench-,$(BENCH_RUNS))
 
 internal-bench-%: $(VERILATOR_INTERNAL)
 	$(VERILATOR_INTERNAL) +verilator+rand+reset+2 +verilator+seed+$$(( $$(echo $* $(INTERNAL_SEED) | cksum | cut -d ' ' -f 1) % 65536 + 1 )) +test=$* $(RUN_ARGS_$*) \
-	    +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/verilator/internal-$*.log 2>&1; \
+	    $(BENCH_ARGS) +period_ns=$(CLK_HI_PERIOD) > $(SIM_BUILD)/verilator/internal-$*.log 2>&1; \
 	    echo $$? > $(SIM_BUILD)/verilator/internal-$*.log.status
 	$(call internal_verdict,$(SIM_BUILD)/verilator/internal-$*.log)
 
