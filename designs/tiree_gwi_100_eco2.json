@@ -84,8 +84,8 @@
       "+test=idle +cases=build/eco2/src/tests/cases/",
       "+test=reset_core,unlimited_reset +cases=build/eco2/src/tests/cases/",
       "+test=reset_acq,saturation_resets +cases=build/eco2/src/tests/cases/",
-      "+test=reset_sweep +cases=build/eco2/src/tests/cases/",
-      "+test=reset_backlog +cases=build/eco2/src/tests/cases/"
+      "+test=reset_sweep,flush_write,flush_load +cases=build/eco2/src/tests/cases/",
+      "+test=reset_backlog,flush_lost +cases=build/eco2/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,10 +1,10 @@
-# Release 1.5 (level tiree_gwi_100_eco2): the grade's copy with the patches of release 1.5.
+# Releases 1.5 and 1.6 (level tiree_gwi_100_eco2): the grade's copy with the patches of both.
 # Neither the grade's copy nor its patches change; every patch applies in order to a fresh copy
 # of the grade's source under build/, and a patch that is missing or does not apply stops it.
 
 ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
-ECO2_PATCHES = $(addprefix eco/,eco2_model.patch eco2_rtl.patch eco2_cases.patch)
+ECO2_PATCHES = $(addprefix eco/,eco2_model.patch eco2_rtl.patch eco2_cases.patch eco2_flush_rtl.patch eco2_flush_bench.patch eco2_flush_cases.patch)
 ECO2_DESIGN = designs/tiree_gwi_100_eco2.json
 ECO2_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(ECO2_DESIGN)'))['files']))" 2>/dev/null)
 HASH_eco2_src = $(ECO2_PATCHES) $(ECO2_DESIGN) eco/eco2.mk
@@ -35,5 +35,5 @@ $(ECO2_SRC)/copied: $(BUILD)/hash/eco2_src.sha $(G100_SRC)/copied
 	@if [ -s $(ECO2_SRC)/changed_cases.txt ]; then \
 		echo "cases of the grade whose expected output changes: $$(tr '\n' ' ' < $(ECO2_SRC)/changed_cases.txt)"; exit 1; \
 	fi
-	@echo "release 1.5 copy in $(ECO2_SRC), patches: $(notdir $(ECO2_PATCHES)); no case of the grade changes"
+	@echo "release 1.6 copy in $(ECO2_SRC), patches: $(notdir $(ECO2_PATCHES)); no case of the grade changes"
 	@touch $@

@@ -26,6 +26,21 @@ check-eco2: $(ECO2_SRC)/copied
 eco2-hand-mutants: $(ECO2_SRC)/copied
 	ECO2_HAND_CPUS=$(PNR_CPUS) ECO2_HAND_JOBS=4 tests/eco2/hand_mutants.sh $(ECO2_SRC) $(ECO2_DIR)/hand_mutants
 
+# hand changes of the release 1.6 patch, caught by the runs that hold its cases
+.PHONY: eco2-flush-mutants
+eco2-flush-mutants: $(ECO2_SRC)/copied
+	ECO2_HAND_CPUS=$(PNR_CPUS) ECO2_HAND_JOBS=4 tests/eco2/flush_mutants.sh $(ECO2_SRC) $(ECO2_DIR)/flush_mutants
+
+# the internal checks beside the bench on the level's copy, for the cases of release 1.6 and the
+# reset runs, in full mode at the level's clk_hi period
+ECO2_INTERNAL_RUNS = flush_write flush_load flush_lost reset_acq reset_sweep reset_backlog reset_core
+
+.PHONY: eco2-internal
+eco2-internal: $(ECO2_SRC)/copied
+	$(MAKE) --no-print-directory -j 4 $(addprefix internal-sim-,$(ECO2_INTERNAL_RUNS)) BENCH_RTL="$(ECO2_RTL)" \
+		BENCH_TB=$(ECO2_SRC)/tb/tiree_gwi_tb.sv INTERNAL_TB=$(ECO2_SRC)/tb/tiree_gwi_internal_tb.sv \
+		BENCH_ARGS=+cases=$(ECO2_SRC)/tests/cases/ SIM_BUILD=$(BUILD_REAL)/eco2/internal CLK_HI_PERIOD=10.0
+
 # The metal-only ECO stage on the grade's final layout of release 1.4. It stops unless that
 # layout's DEF and GDS hash to the values recorded for release 1.4.
 ECO2_PNR = $(ECO2_DIR)/pnr
@@ -101,7 +116,7 @@ eco2-views:
 		VIEW_DIR=$(ECO2_DIR)/views VIEW_WORK=$(ECO2_DIR)/views_work VIEW_LOGS=$(ECO2_LOGS)
 
 eco2-own-checks: eco2-reset-x eco2-rate-switch eco2-scan-shift eco2-clock-report eco2-power-ratio eco2-check-layout \
-	eco2-paths
+	eco2-paths eco2-internal
 
 eco2-reset-x: $(ECO2_SRC)/copied
 	$(MAKE) --no-print-directory reset-x CHECK_RTL="$(ECO2_RTL)" CHECK_SYNTH_NETLIST=$(ECO2_RESULTS)/$(ECO2_STAGE).v \
