@@ -1,7 +1,7 @@
 include = "signoff/tiree_gwi_100_eco2.limits.toml"
 design = "designs/tiree_gwi_100_eco2.json"
 
-# release 1.5: the metal-only ECO stage on the grade's final layout of release 1.4, with the
+# releases 1.5 and 1.6: the metal-only ECO stage on the grade's final layout of release 1.4, with the
 # patched RTL synthesized by the grade's settings as the reference of the equivalence check
 [vars]
 stage = "11_eco2"
@@ -111,10 +111,10 @@ reason = "scan flops and chains are added in the layout flow"
 start = "build/grade100/pnr/results/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["li1", "mcon", "via4", "met5"]
-reason = "release 1.5 is made from spare cells of release 1.4 in met1 to met4 and their vias alone, so that the masks below met1 and the grid stay"
+reason = "releases 1.5 and 1.6 are made from spare cells and pins of release 1.4 in met1 to met4 and their vias alone, so that the masks below met1 and the grid stay"
 
 # the ECO's own targets: no cell added, removed, resized or moved, and exactly the nets that the
-# stage touches rerouted (its own count of 32, from its plan and compare report, run eco2-route-1)
+# stage touches rerouted (its own count of 36, from its plan and compare report, run eco2-route-2)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -133,5 +133,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 32
-max = 32
+min = 36
+max = 36

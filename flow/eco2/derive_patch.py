@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Derive the metal-only patch of release 1.5 from the routed netlist and the synthesized
-netlist of the patched RTL, map it to the spare types, place it on spares and verify it."""
+"""Derive the metal-only patch of the level tiree_gwi_100_eco2 from the routed netlist and the
+synthesized netlist of the patched RTL: pins joined to the net of another input of their own cell,
+then logic mapped to the spare types and placed on spares, and verify it."""
 
 import argparse
 import json
@@ -19,6 +20,7 @@ SPARE_TYPES = {
     "a21oi_1": ["aoi"], "o21ai_1": ["oai"], "xnor2_1": ["xnor"], "mux2_1": ["mux"], "buf_8": ["buf"],
 }
 PREFIX = "sky130_fd_sc_hd__"
+SCAN_PINS = ("SCD", "SCE")
 HOP_LIMIT = 300.0
 BUFFER_HOP = 150.0
 WEAK_DRIVE = 0.05
@@ -1248,6 +1250,66 @@ class Deriver:
         return f"pin {candidate[2]}/{candidate[3]} of {old.net_names[candidate[1]]}"
 
 
+def find_join(old, new, pairs, diff, mask):
+    """the move of one input pin onto the net of another input of its own cell that mends the
+    most differing points and breaks no pattern of any point"""
+    new_values = {key: new.values[pairs[key][1]] for key in pairs}
+    point_of = {net: key for key, net in old.points.items()}
+    support = old.fanin([old.points[key] for key in diff])
+    by_inst = defaultdict(list)
+    for number, gate in enumerate(old.gates):
+        by_inst[gate["inst"]].append(number)
+    tried = set()
+    best = None
+    for gate in old.gates:
+        if gate["out"] not in support:
+            continue
+        inst = gate["inst"]
+        nets = {pin: net for pin, net in zip(gate["pins"], gate["ins"]) if pin != "@state"}
+        for pin, net in nets.items():
+            if pin in SCAN_PINS:
+                continue
+            for other in nets.values():
+                if other == net or other < 2 or old.net_names[other].startswith("@"):
+                    continue
+                if (inst, pin, other) in tried:
+                    continue
+                tried.add((inst, pin, other))
+                numbers = {n for n in by_inst[inst] if pin in old.gates[n]["pins"]}
+                cone = old.cone(gates=numbers)
+
+                # the comparison holds the scan enable off, so a join must not reach a scan input
+                changed = {old.gates[n]["out"] for n in cone}
+                if any(old.gates[n]["kind"] == "point" and p in SCAN_PINS and i in changed
+                       for n in cone for p, i in zip(old.gates[n]["pins"], old.gates[n]["ins"])):
+                    continue
+                overlay = old.forced(cone, pin_value=(numbers, pin, old.values[other]))
+                before = after = mended = 0
+                broken = False
+                for number in cone:
+                    if old.gates[number]["kind"] != "point":
+                        continue
+                    point = old.gates[number]["out"]
+                    key = point_of[point]
+                    if key not in pairs:
+                        continue
+                    was = (old.values[point] ^ new_values[key]) & mask
+                    now = (overlay[point] ^ new_values[key]) & mask
+                    if now & ~was:
+                        broken = True
+                        break
+                    before += popcount(was)
+                    after += popcount(now)
+                    if was and not now:
+                        mended += 1
+                if broken or after >= before:
+                    continue
+                score = (mended, before - after)
+                if best is None or score > best[0]:
+                    best = (score, inst, pin, old.net_names[net], old.net_names[other])
+    return best
+
+
 def apply_patch(old, patch_gates, moves, prefix):
     """add mapped gates as new cells and move load pins; returns the output net names"""
     for gate in patch_gates:
@@ -1765,8 +1827,33 @@ def run(args):
     layout = Layout(old, cells, positions, masters, def_names, bound)
     deriver.layout = layout
 
-    # rectification, one point a stage
+    # Joins come first, because they cost no spare: a pin moved onto the net of another input of
+    # its own cell, kept only where it mends patterns and breaks none.
     stages = []
+    joins = 0
+    while diff:
+        bad = 0
+        for delta in diff.values():
+            bad |= delta
+        join_patterns = Neighbours(patterns, bad, 256, args.seed + 100 + joins)
+        old.simulate(join_patterns, join_patterns.mask)
+        new.simulate(join_patterns, join_patterns.mask)
+        join_diff = differences(old, new, pairs, join_patterns.mask)
+        found_join = find_join(old, new, pairs, join_diff, join_patterns.mask)
+        if found_join is None:
+            break
+        (mended, fixed), inst, pin, source, target = found_join
+        joins += 1
+        apply_patch(old, [], [(inst, pin, target)], "")
+        old.simulate(patterns, mask)
+        new.simulate(patterns, mask)
+        diff = differences(old, new, pairs, mask)
+        say(f"join {joins}: {inst}/{pin} from {source} to {target}, the net of another input of its cell; "
+            f"{mended} points mended, {fixed} patterns fixed; {len(diff)} points still differ")
+        stages.append({"label": f"join{joins}", "point": source, "kind": "join", "gates": [],
+                       "moves": [(inst, pin, source, target)], "inputs": [target], "expression": "d0"})
+
+    # rectification, one point a stage
     for stage_number in range(1, args.max_points + 1):
         if not diff:
             break
@@ -2027,7 +2114,7 @@ def place(old, stages, layout, say):
     for stage in stages:
         for inst, pin, source, target in stage["moves"]:
             plan["moves"].append({"inst": def_name(inst), "pin": pin, "from": def_name(source),
-                                  "to": def_name(stub[target])})
+                                  "to": def_name(stub.get(target, target))})
 
     say("spares used:")
     for _, gate in gates:
