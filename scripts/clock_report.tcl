@@ -42,15 +42,22 @@ proc measure {mode corner netlist spef_prefix} {
             if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
                 error "no rising arrival of $clock at [get_full_name $pin]"
             }
+            with_output_to_variable text [list report_arrival -digits 6 $pin]
+            if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> _ fine]} {
+                error "no rising arrival of $clock at [get_full_name $pin]"
+            }
             if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
                 incr memories
             }
-            lappend arrivals [list $late [get_full_name $pin]]
+            lappend arrivals [list $fine $late [get_full_name $pin]]
             set middle [expr {$middle + ($early + $late) / 2.0}]
         }
+
+        # The figures stay in the 1 ps of the reports. The extremes are ordered on six digits,
+        # so that a tie in the third does not name an arbitrary sink.
         set arrivals [lsort -real -index 0 $arrivals]
-        lassign [lindex $arrivals 0] first first_pin
-        lassign [lindex $arrivals end] last last_pin
+        lassign [lindex $arrivals 0] _ first first_pin
+        lassign [lindex $arrivals end] _ last last_pin
         puts [format "figure %s %s %s sinks=%d memories=%d insertion=%.3f skew=%.3f mean=%.3f earliest=%s latest=%s" \
             $mode $corner $name [llength $pins] $memories $last [expr {$last - $first}] \
             [expr {$middle / [llength $pins]}] $first_pin $last_pin]
