@@ -34,7 +34,8 @@ Port               Dir    Width   Clock      Function
 =================  =====  ======  =========  ==================================================
 
 A beat is transferred at a rising edge of clk_acq at which valid and ready
-are both high. ``in_valid``, ``in_data``, ``in_last``, ``in_ready``,
+are both high. ``in_valid`` may fall, and ``in_data`` and ``in_last`` may
+change, before a beat is taken. Only a transfer counts. ``in_valid``, ``in_data``, ``in_last``, ``in_ready``,
 ``out_valid``, ``out_data`` and ``out_last`` are registered at the pins.
 ``out_ready`` is not: it enables the output registers in the same cycle, so
 that a beat is never repeated or lost whatever the receiver does. A valid
@@ -118,7 +119,8 @@ Up to release 1.4 a value of 0 acts as 1, and a frame ends after its first
 pair.
 
 Value bits above a register's width are ignored, and a write to any other
-address is accepted and has no effect. The registers are reset by
+address changes no register, but ends the open frame like any register
+write. The registers are reset by
 ``rst_core_n`` and cannot be read back. The three tables are held in SRAM,
 are not reset, and hold unknown values until loaded. The twiddle table must
 be loaded before the first trace, and the dispersion and path-length tables
@@ -250,6 +252,7 @@ write of a nonzero PAIRS_PER_FRAME after 0    as any register write: it ends the
 pair count of a frame without a limit         the count holds at 255 from the 255th pair on; the frame still ends only by a first-of-frame trace, a configuration packet or ``rst_core_n``
 long frame against SATURATED                  every clamp of any pair of the frame sets the flag, as for a short frame; the flag and the count are taken together when the readout starts
 clamped write against the end of its frame    the clamp counts in the frame of its pair, even when the next frame has begun; that frame's status beat is sent only after its last pair is summed
+configuration packet against ``rst_acq_n``    a register write already made, or a table load whose ``in_last`` the core has taken, takes effect and ends the open frame (from release 1.6; see Resets); any other is lost, and the frame stays open with the old configuration
 ``rst_core_n`` alone                          see Resets below
 ``rst_acq_n`` alone                           see Resets below
 rate change against traffic                   no beat is lost or repeated; processing pauses during the hand-over
@@ -259,7 +262,8 @@ Resets
 ------
 
 Both resets are asynchronous, active low, and must be held low for at
-least 400 ns (10 clk_lo periods). Within 3 rising edges of clk_acq after
+least 400 ns (10 clk_lo periods). A reset may be asserted again at any time
+after its release, and each assertion is held for 400 ns. Within 3 rising edges of clk_acq after
 either reset is asserted, ``in_ready`` and ``out_valid`` are low. They
 change only on clk_acq edges, and stay low while either reset is held.
 Beats accepted on the input in that window are discarded.
@@ -274,7 +278,10 @@ rst_core_n    Resets the core: registers to their reset values, all pairs in fli
 rst_acq_n     Resets the stream side: both clock-crossing FIFOs are emptied, the packet being received
               is lost, a readout in progress stops and its remaining beats are lost. Pairs whose
               trace the core has taken whole, and the open frame, continue and keep their SATURATED
-              flag. The registers keep their values.
+              flag. The registers keep their values. A register write not yet made, or a table
+              load whose ``in_last`` the core has not taken, is lost, so the controller sends it
+              again. A table load whose ``in_last`` the core has taken is copied, and a packet ends
+              the open frame when it takes effect, as usual.
 both          As ``rst_core_n``.
 ============  ==========================================================================================
 
@@ -283,14 +290,31 @@ buffer to the table in 512 cycles or fewer. ``rst_acq_n`` does not stop the
 copy, but ``rst_core_n`` does, and that table is then partly written and
 must be loaded again.
 
+A configuration packet takes effect when its register is written or its
+table copy ends. From release 1.6 such a packet ends the open frame even
+when the flush of ``rst_acq_n`` reaches the core in the cycle after the
+register write, or at any time during a table copy, including a copy that
+ends while the reset is held. Up to release 1.5 it can leave the frame open
+in those cases, until a first-of-frame trace, a later configuration packet
+or the count ends it, with the new configuration already in use.
+
 The flush that ``rst_acq_n`` sends into the core arrives up to 3 clk_core
 cycles after the reset is asserted, or up to 320 ns in monitor mode during a
 rate change. A trace whose last beat the core takes before the flush
 arrives is a pair of its frame, and one still in the input FIFO is lost. A
 readout that starts in that window is cut, and that image is lost whole
-with its status beat and SATURATED flag. Which of these happens depends on
-where the reset falls in that window, so either outcome is correct, and
-the pairs field of the next status beat shows which pairs were summed.
+with its status beat and SATURATED flag. The start of a readout is not seen
+at the ports. When no beat of the previous image is waiting and
+``out_ready`` is high, the image's first beat is on ``out_valid`` within 9
+clk_core cycles plus 5 clk_acq cycles of the start of the clk_core cycle in
+which its readout starts. Such an image can therefore be lost whole only if
+its first beat would have come within that delay plus the flush delay
+after ``rst_acq_n`` is asserted. An image that waits behind beats of the
+previous image, or whose first beat is not taken, is lost whole whenever
+none of its beats has been transferred before the reset. Which of these
+happens depends on where the reset falls in that window, so either outcome
+is correct, and the pairs field of the next status beat shows which pairs
+were summed.
 
 After either reset the parser waits for the first ``in_last`` (see Start-up
 after a reset), and traces are discarded until the next first-of-frame

@@ -15,8 +15,9 @@ arithmetic, the structure and the physical plan.
 Data flow
 ---------
 
-A frame is up to 136 pairs (tx <= rx over 16 ring elements, by
-reciprocity). A trace is 512 real samples. Every pair passes through the
+A full capture is 136 pairs (tx <= rx over 16 ring elements, by
+reciprocity). A frame may hold any tx and rx, in any order and repeated. A
+trace is 512 real samples. Every pair passes through the
 units below in order.
 
 =================  ===============  ==============================================================  ===================
@@ -914,3 +915,82 @@ no limit; and ``rst_core_n`` in a long frame, followed by a frame that
 closes at 136 under the reset value. They join existing runs, since the bench allows
 twelve runs and the grade has twelve, and every case of the base and the
 grade keeps its expected output.
+
+Release 1.6: configuration packets against ``rst_acq_n``
+--------------------------------------------------------
+
+A configuration packet takes effect when its register is written or its
+table copy ends, and a packet that takes effect ends the open frame. The
+parser reports a packet to the sequencer with ``cfg_done``, one cycle after
+a register write or in the cycle that a copy ends. Up to release 1.5 the
+parser also raised ``cfg_done`` for a packet that a flush drops, and the
+sequencer therefore ignored every ``cfg_done`` that came while the flush of
+``rst_acq_n`` was high. A register write whose flush arrives in the cycle
+after the write, or a table copy that ends while ``rst_acq_n`` is held,
+then changed the configuration and left the frame open. That frame ended
+only when a first-of-frame trace, a later configuration packet or the count
+ended it, with the errors of later packets in its status beat, and its
+later pairs were computed under the new configuration. Release 1.6 mends both in the level ``tiree_gwi_100_eco2``,
+together with the change of release 1.5, as a metal-only ECO on the same
+layout of release 1.4.
+
+Function
+^^^^^^^^
+
+The parser raises ``cfg_done`` for a register write and for a completed
+table copy, and, with ``err_inc``, for a table load dropped for its length.
+A flush withdraws a packet that has not taken effect without ``cfg_done``.
+The sequencer ends the open frame on every ``cfg_done`` without
+``err_inc``, whatever the flush. After ``rst_acq_n`` a configuration packet
+has therefore either been applied and ended its frame, or been lost with
+the FIFO, and then the frame is still open with the old configuration.
+Under the flush ``beat_valid`` is low, so a register write is never made in
+a cycle in which the flush is high, and a table copy runs to its end
+through the flush as before. Nothing else changes, and a stream without
+``rst_acq_n`` gets every image and status beat of release 1.5.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+Each half of the mend is one input of an existing cell. In the routed
+netlist of release 1.4 the report of a dropped packet enters the
+next-state gate of ``cfg_done`` (an o2111ai) through its input B1, and the
+inverted flush enters the gate that ends a frame on ``cfg_done`` (an a31oi,
+whose other AND inputs carry ``cfg_done`` and the inverted ``err_inc``)
+through its input A3. Each of these inputs is moved onto the net of
+another input of the same AND, which then drops out of the function: B1
+of the o2111ai joins C1, and A3 of the a31oi joins A1. Neither needs a
+spare or a tie cell. The nand2_1 that drove B1 (``u_input._1026_``) then
+drives nothing, and stays in place with its inputs connected.
+
+The derivation looks for such joins before it maps any logic to spares. It
+tries every input of every cell in the fan-in of the differing registers
+on the net of each other input of that cell, keeps the join that mends the
+most patterns and breaks none, and repeats until no join helps. A join whose
+fan-out reaches a scan input of a register is not taken, since the
+comparison holds the scan enable off. The change
+of release 1.5 then derives as before, on the same 17 spares, and the
+stage, its frozen layers and its clock keep-out are those of release 1.5.
+The stage reroutes 36 nets: the 32 of release 1.5 and the two nets that
+each join takes a pin from and gives it to.
+
+Targets of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^
+
+The limits and the [frozen] table are those of release 1.5, and so are the
+ECO's goals, with 36 nets rerouted. The clock report must equal that of
+release 1.4 in every figure.
+
+The bench's new cases each run in full mode with PAIRS_PER_FRAME at 0 and
+one-pair frames: a register write whose flush reaches the core in its
+``cfg_done`` cycle, a path-length load whose copy ends while ``rst_acq_n``
+is held, and four configuration packets lost to a flush (a write and a
+partial load waiting behind a pair in flight, a partial load in its data,
+and a write in its apply cycle), which must leave the frame open under the
+old configuration. Each reset of the first and last kind is timed in
+clk_hi cycles from the clk_acq edge that writes the last beat into the
+input FIFO, since every latency from there to the parser, and from
+``rst_acq_n`` to the flush, is a fixed number of clk_core cycles in full
+mode. The internal checks hold every register write and completed copy to
+the end of its open frame, under a flush or not, and count the ends made
+under a flush, so that a run that misses its window shows.
