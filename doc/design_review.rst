@@ -406,3 +406,77 @@ nor2, four nand2, an o21ai and two inverters in at least two groups), a
 hop of 300 um at about 50 fF, hold at ff (the new paths only gain delay),
 antennas on met1 to met4 with jumpers, scan and the clock tree, and the
 start hash with the GDS dates cleared.
+
+
+Release 1.6: configuration packets against ``rst_acq_n``
+--------------------------------------------------------
+
+The fault (F1, F2) came from a stream that asserted ``rst_acq_n`` just after
+a configuration packet took effect. F3 is the case that the mend must not
+break. The mend, its section of the specification and the changed interface
+text were then reviewed by a review given only the requirements, those
+sections and the level's RTL and plan (R1 to R7). No fault of the design
+was found; R1 to R5 and R7 are fixes of the documents, R6 of the
+derivation.
+
+======  ==============================  ========  ==========================================================  ============================================
+ID      Failing case                    Severity  Fix                                                         Covered by
+======  ==============================  ========  ==========================================================  ============================================
+F1      a register write is made, and   serious   the sequencer ends the frame on every cfg_done without      case flush_write (fails on release 1.5), the
+        the flush of rst_acq_n reaches            err_inc, whatever the flush; the parser no longer raises    internal frame-end check, hand mutants (run
+        the core in its cfg_done                  cfg_done for a packet that the flush drops; in the layout,  eco2-bench-2)
+        cycle: INV_SCALE changes but              two pin joins
+        frame F stays open, so F's
+        image comes after the next
+        frame's first trace with that
+        trace's error (0x00010001)
+F2      a table copy ends while         serious   as F1                                                       case flush_load, the internal frame-end
+        rst_acq_n is held: the table                                                                          check
+        changes and F stays open
+F3      with the sequencer's half       serious   the parser withdraws such a packet without cfg_done         case flush_lost, the internal check of
+        alone, a packet that the flush                                                                        packets lost to a flush, hand mutants
+        drops (waiting for its grant,
+        in its data, in its apply
+        cycle) would end the frame
+R1      the Resets row and the          minor     both rows name what has reached the core: a write not yet   case flush_load
+        ordering row called a load                made or a load whose in_last the core has not taken is
+        whose copy runs still lost,               lost; a taken load is copied and ends the frame
+        though it is copied and ends
+        the frame
+R2      "the flush reaches the core in  minor     the interface names the cycle after the write, or any time  case flush_lost (fourth reset,
+        the same cycle" reads as the              during a copy                                               REGISTER_APPLY)
+        write cycle, in which the
+        write is lost
+R3      an image that waits behind      minor     the interface gives the delay only for a free output and    the interface text; no new case
+        beats of the previous image               states the loss of an image of which no beat was
+        can be lost whole though its              transferred
+        readout began long before the
+        reset
+R4      the bound of 9 clk_core plus 4  minor     the bound is 9 clk_core plus 5 clk_acq cycles from the      a probe of both RTLs, outside the repository
+        clk_acq cycles to the first               start of the cycle in which the readout starts              (8 and 9 clk_core cycles plus 4 clk_acq
+        beat can be passed by a                                                                               edges)
+        clk_acq edge that just misses
+        the synchronizer's setup
+R5      "the frame ends only at the     minor     the specification and the interface name all three          the documents
+        next first-of-frame trace" is
+        too strong for release 1.5,
+        where the count or a later
+        packet can end it
+R6      the joins are chosen and        minor     a join that reaches a scan input is refused; the sign-      sign-off equiv and rtl, own scan flush (run
+        verified by random simulation             off's equiv and rtl checks prove the routed netlist; the    signoff-18)
+        only, and the compare points              project's own equivalence run stays listed while it is
+        hold the scan enable off                  inconclusive
+R7      the nand2_1 that drove the      minor     stated in the specification and the run record              run eco2-route-2
+        joined B1 drives nothing after
+        the ECO
+======  ==============================  ========  ==========================================================  ============================================
+
+Checked and found sound in that review: under the flush ``beat_valid`` is
+low in every parser state that waits for or applies a packet, a copy runs
+to its end and raises ``cfg_done``, ``cfg_done`` with ``err_inc`` still
+closes nothing, ``cfg_done`` never meets an accepted trace, a close pushed
+under the flush waits for the readout and is sent whole after it, the
+close queue holds at most one entry when a configuration closes a frame,
+both joined gates are off every scan shift path, and the interface's
+sentences on ``in_valid``, on a write to an unused address and on
+re-asserting a reset.

@@ -391,6 +391,19 @@ hold the same ports, constraints and clocks as release 1.4's. No timing
 exception is added: the new paths from the limit register meet 10 ns with
 the single-cycle constraints (run eco2-plan-1 and the level's sign-off).
 
+Release 1.6
+-----------
+
+Release 1.6 is the level ``tiree_gwi_100_eco2`` with the mend of
+configuration packets against ``rst_acq_n``, made in metal on the same
+layout of release 1.4. A register write whose flush reaches the core in
+the cycle after the write, or a table copy that ends while ``rst_acq_n`` is
+held, now ends the open frame, and a packet that has not taken effect is
+lost with the frame left open (Tiree-GWI interface, Resets). A controller
+that never asserts ``rst_acq_n`` sees release 1.5's behaviour. The ports,
+pins, outline, supply straps, clock report and views are those of release
+1.5, and no timing exception is added.
+
 Estimates
 ---------
 

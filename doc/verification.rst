@@ -1556,3 +1556,49 @@ Limits of the release 1.5 runs
 - Three o21ai spares of the pool have their A1 and A2 landings closer than
   the met1 spacing, so they can serve only with both pins on one net; a
   later fix meets the same rule, which ``flow/eco2/bound_pins.tcl`` finds.
+
+Release 1.6
+-----------
+
+Release 1.6 adds three patches to the copy of the level
+``tiree_gwi_100_eco2``, after those of release 1.5:
+
+==========================  ==================================================================
+Patch                       Change
+==========================  ==================================================================
+``eco2_flush_rtl.patch``    the parser withdraws a packet lost to a flush without ``cfg_done``,
+                            and the sequencer ends the frame on ``cfg_done`` whatever the flush
+``eco2_flush_bench.patch``  reset plans timed in clk_hi cycles, packets that the bench sends
+                            before a reset without the model, the plans of the three cases, and
+                            the internal checks of configuration frame ends
+``eco2_flush_cases.patch``  the cases ``flush_write``, ``flush_load`` and ``flush_lost``
+==========================  ==================================================================
+
+The model needs no change, since it applies a packet when its last beat
+arrives and a reset between beats. The cases join the runs
+``reset_sweep`` and ``reset_backlog``, so the level keeps twelve runs:
+
+============  ============================================================================
+Case          Covers
+============  ============================================================================
+flush_write   a register write whose flush reaches the core in its ``cfg_done`` cycle; the
+              write applies and ends its frame
+flush_load    a table copy that ends while ``rst_acq_n`` is held; the load applies and ends
+              its frame
+flush_lost    four packets lost to a flush, waiting behind a pair (a write, a partial
+              load), in LOAD_DATA and in REGISTER_APPLY; the frame stays open with the old
+              configuration
+============  ============================================================================
+
+``flush_write`` and ``flush_load`` fail on release 1.5's copy and pass on
+the mended one. ``make eco2-internal`` runs the internal checks on the
+level's copy (the three cases and the four reset runs), in which every
+register write and completed copy must end its open frame and a packet lost
+to a flush must end none, with counts of the ends made under a flush. ``make
+eco2-flush-mutants`` runs 13 hand changes of the mend, each caught. The
+figures and the weaknesses of these runs are in run eco2-bench-2.
+
+The patch of release 1.6's layout is two pin joins, found by the
+derivation's join search and verified like the spares of release 1.5 (run
+eco2-route-2); the checks of the ECO above apply unchanged, with 290
+endpoints of new and changed paths.

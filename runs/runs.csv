@@ -73,3 +73,5 @@ eco2-bench-1,2026-12-25,a17bf81,RTL,,,,,not run,,,"bench of tiree_gwi_100_eco2 o
 eco2-route-1,2026-12-25,faae299,11_eco2,1.453,0.000,0.265,,0,,,"metal-only ECO stage of release 1.5 on the build of signoff-16: a met1 spacing fault on landings 0.12 um apart (spare pins bound to one net), a min-width sliver of a kept patch (kept only between two pads), clock report 23 then 6 figures off (start database and a 3-track clock keep-out), then all 84 equal; 32 nets rerouted, frozen layers unchanged, own checks pass; the own equivalence check INCONCLUSIVE"
 signoff-17,2026-12-25,a17bf81,11_eco2,0.899,0.000,0.131,,0,307814,15001,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 138 min: SIGNOFF PASS on tiree_gwi (29 checks), tiree_gwi_eco1 (30), tiree_gwi_100 (30) and tiree_gwi_100_eco2 (30); release 1.4 rebuilt bit for bit (start hashes equal); own checks pass but the scan flush of release 1.5, which passed with the fix of a47f737 on the same build; 18 new rows of tiree_gwi_100_eco2 in runs/signoff.csv; release 1.5"
 release-6,2026-12-25,70b1b27,11_eco2,0.899,0.000,0.131,,0,307814,15001,"signoff run --release on each level of the signoff-17 build: SIGNOFF PASS on tiree_gwi_100_eco2 (31 checks), tiree_gwi_100 (31), tiree_gwi (30) and tiree_gwi_eco1 (31), lock and record among them; release 1.5"
+eco2-route-2,2026-12-25,365bf72,11_eco2,0.899,0.000,0.131,,not run,,,"metal-only ECO of release 1.6 on release 1.4's layout: the derivation without joins mapped the parser's half to two spares and then found no group for release 1.5's count compare; with the join search, two pin joins (o2111ai B1 onto C1, a31oi A3 onto A1) and release 1.5's 17 spares, 0 of 5460 points differ on 262,144 patterns; 36 nets rerouted, frozen layers unchanged; clock report 1 of 84 figures off (name of the latest sink among equal arrivals), all equal once the sinks were ordered on six digits; sign-off frozen, electrical and slack pass; new paths 1.248 ns setup at ss, 0.265 ns hold at ff (290 endpoints)"
+eco2-bench-2,2026-12-25,a2696ad,RTL,,,,,not run,,,"bench of release 1.6 on RTL: flush_write and flush_load fail on release 1.5's copy (F 0x00010001, G 0x00000001) and pass on the mended one, flush_lost passes on both; 12 runs pass on Verilator, the new runs on both simulators at 10.0 and 12.12 ns; internal checks pass with the windows hit (1 write, 1 copy under a flush, 4 packets lost); 13 hand mutants caught; about 1.3 s of Verilator time added"
