@@ -214,6 +214,8 @@ dict for {name keys} $final {
     }
 }
 set spacing [$met1 getSpacing]
+set dbu [$block getDbUnitsPerMicron]
+set dbu_area [expr {$dbu * $dbu}]
 set kept_wires {}
 foreach item $segments {
     lassign $item patch segment
@@ -290,6 +292,68 @@ foreach kept $kept_wires {
     lappend wire_pads [list [lindex $joined 0] $segment]
 }
 
+# stubs
+# A net that the patch leaves with its driver alone keeps only its landing, whose met1 pad is
+# under the minimum area. It keeps a met1 stub of its start wire from the pad, 0.5 um long, and
+# the stub is an obstruction of this session, so that no new wiring comes near it. The start
+# wire was clear of every other net, so the stub is too.
+# the database gives the minimum area in square database units, or in um2 from older LEF readers
+set min_area [$met1 getArea]
+if {$min_area < 1.0} {
+    set min_area [expr {$min_area * $dbu_area}]
+}
+set stubs {}
+dict for {name keys} $final {
+    if {[llength $keys] != 1 || ![dict exists $landings [lindex $keys 0]]} {
+        continue
+    }
+    lassign [lindex [dict get $landings [lindex $keys 0]] 0] via_name x y px0 py0 px1 py1
+    set stub {}
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+        $walker begin [$net getWire]
+        while {[$walker next $shape] && $stub eq ""} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1" || [$walker isPatch]} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {![inside $box $x $y]} {
+                continue
+            }
+            lassign $box x0 y0 x1 y1
+            set width [$met1 getWidth]
+            set length [expr {round(0.5 * $dbu)}]
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set far [expr {$x - $x0 > $x1 - $x ? $x0 + $width / 2 : $x1 - $width / 2}]
+                set step [expr {min($length, abs($far - $x))}]
+                set end [expr {$far < $x ? $x - $step : $x + $step}]
+                set stub [list $x $y $end $y]
+            } else {
+                set far [expr {$y - $y0 > $y1 - $y ? $y0 + $width / 2 : $y1 - $width / 2}]
+                set step [expr {min($length, abs($far - $y))}]
+                set end [expr {$far < $y ? $y - $step : $y + $step}]
+                set stub [list $x $y $x $end]
+            }
+        }
+    }
+    if {$stub eq ""} {
+        error "route eco: $name keeps its driver alone, and no met1 wire of the start leaves its landing"
+    }
+    lassign $stub sx0 sy0 sx1 sy1
+    set half [expr {[$met1 getWidth] / 2}]
+    set rect [list [expr {min($sx0, $sx1) - $half}] [expr {min($sy0, $sy1) - $half}] \
+        [expr {max($sx0, $sx1) + $half}] [expr {max($sy0, $sy1) + $half}]]
+    lassign $rect rx0 ry0 rx1 ry1
+    set pad_area [expr {($px1 - $px0) * ($py1 - $py0)}]
+    set overlap [expr {max(0, min($rx1, $px1) - max($rx0, $px0)) * max(0, min($ry1, $py1) - max($ry0, $py0))}]
+    set area [expr {$pad_area + ($rx1 - $rx0) * ($ry1 - $ry0) - $overlap}]
+    if {$area < $min_area} {
+        error "route eco: the stub of $name gives [expr {double($area) / $dbu_area}] um2 of met1, under the minimum area"
+    }
+    odb::dbObstruction_create $block $met1 $rx0 $ry0 $rx1 $ry1
+    lappend stubs [list $name $stub]
+}
+
 set handle [open $work/landings.txt w]
 foreach item $pads {
     lassign $item name key via_name x y
@@ -299,8 +363,12 @@ foreach kept $kept_wires {
     lassign $kept name segment
     puts $handle "wire $name met1 [join $segment]"
 }
+foreach item $stubs {
+    lassign $item name stub
+    puts $handle "stub $name met1 [join $stub]"
+}
 close $handle
-puts "route eco: [llength $pads] landings, [llength $kept_wires] met1 wires kept between them"
+puts "route eco: [llength $pads] landings, [llength $kept_wires] met1 wires kept between them, [llength $stubs] stubs of nets left with their driver alone"
 
 # held nets
 # Every other signal and clock net becomes special, its wire copied shape by shape, so that

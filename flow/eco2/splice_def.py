@@ -23,6 +23,7 @@ def path_box(element, half):
 def read_landings(path):
     pins = []
     wires = []
+    stubs = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -33,9 +34,11 @@ def read_landings(path):
                 pins.append((net, instance, pin, via, int(x), int(y)))
             elif fields[0] == "wire" and fields[2] == "met1":
                 wires.append((fields[1], tuple(map(int, fields[3:7]))))
+            elif fields[0] == "stub" and fields[2] == "met1":
+                stubs.append((fields[1], tuple(map(int, fields[3:7]))))
             else:
                 sys.exit(f"splice: unread line in {path}: {line.strip()}")
-    return pins, wires
+    return pins, wires, stubs
 
 
 def main():
@@ -50,7 +53,7 @@ def main():
     start = Def(args.start)
     routed = Def(args.routed)
     joins, leaves = plan_connectivity(load_plan(args.plan))
-    landing_pins, landing_wires = read_landings(args.landings)
+    landing_pins, landing_wires, landing_stubs = read_landings(args.landings)
 
     # start nets
     nets = {}
@@ -143,6 +146,11 @@ def main():
             sys.exit(f"splice: no met1 piece {box} in the start wiring of the touched nets")
         pieces.remove(found[0])
         wiring[net].append(found[0])
+    # a net left with its driver alone keeps a met1 stub of its start wire, for the minimum area
+    for net, (x0, y0, x1, y1) in landing_stubs:
+        if len(final.get(net, [])) != 1 or routed_elements[net]:
+            sys.exit(f"splice: stub of {net}, which has more than its driver")
+        wiring[net].append("met1 ( %d %d ) ( %s %s )" % (x0, y0, "*" if x1 == x0 else x1, "*" if y1 == y0 else y1))
     for name in touched:
         wiring[name].extend(routed_elements[name])
 
