@@ -961,7 +961,10 @@ through its input A3. Each of these inputs is moved onto the net of
 another input of the same AND, which then drops out of the function: B1
 of the o2111ai joins C1, and A3 of the a31oi joins A1. Neither needs a
 spare or a tie cell. The nand2_1 that drove B1 (``u_input._1026_``) then
-drives nothing, and stays in place with its inputs connected.
+drives nothing, and stays in place with its inputs connected. Its output
+net keeps its landing and 0.5 um of its start wire as a met1 stub, since
+the landing's pad alone is under met1's minimum area; the stub is an
+obstruction of the scratch session, so no new wiring comes near it.
 
 The derivation looks for such joins before it maps any logic to spares. It
 tries every input of every cell in the fan-in of the differing registers
