@@ -45,6 +45,8 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_WALL_S ?= 3600
 EQ_THREADS ?= 4
+# further job keys of a run, as key=value words (cloned_gates=allow, unset_registers=...)
+EQ_OPTIONS ?=
 
 # tool-neutral names for the Makefile and the records
 equivalence: eqcheck
@@ -63,5 +65,6 @@ eqcheck:
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e "s|@MEMORY_LIBS@|$(MEMORY_LIST)|" \
 		-e 's|@WALL_S@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	$(foreach option,$(EQ_OPTIONS),echo "$(subst =,: ,$(option))" >> $(EQ_DIR)/job.yaml;)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 		status=$$?; grep -h "Verdict" eqcheck.log | tail -n 1; exit $$status
