@@ -104,7 +104,7 @@ eco2: $(ECO2_RESULTS)/$(ECO2_STAGE).gds
 ECO2_CHECKS = $(BUILD_REAL)/eco2/checks
 
 .PHONY: eco2-signoff eco2-views eco2-own-checks eco2-reset-x eco2-rate-switch eco2-scan-shift eco2-clock-report \
-	eco2-power-ratio eco2-check-layout eco2-paths eco2-equivalence eco2-picture
+	eco2-references eco2-power-ratio eco2-check-layout eco2-paths eco2-equivalence eco2-picture
 
 eco2-signoff: eco2
 	signoff run $(ECO2_SIGNOFF_CONFIG) -D stage=$(ECO2_STAGE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/eco2_final; \
@@ -133,7 +133,16 @@ eco2-scan-shift:
 
 # The clock report of the ECO layout must equal release 1.4's in every figure, the mean clk_acq
 # arrival against release 1.2's included.
-eco2-clock-report:
+# Its references, release 1.2's layout and release 1.4's report, are built as make signoff builds
+# them when the level is signed off alone.
+eco2-references:
+	$(MAKE) --no-print-directory gds
+	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef -a -f $(ECO_PARASITICS)/ff_n40C_1v95.spef || \
+		signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/tiree_gwi
+	$(MAKE) --no-print-directory eco1
+	test -f $(G100_REPORTS)/$(G100_STAGE).clocks.rpt || $(MAKE) --no-print-directory g100-clock-report
+
+eco2-clock-report: eco2-references
 	CONSTRAINTS_DIR=constraints/grade100 CLOCK_ACQ_REFERENCE="$(ECO1_RESULTS)/$(ECO1_STAGE).v $(ECO1_RESULTS)/$(ECO1_STAGE)" \
 		MACRO_VIEWS=$(G100_PNR)/views taskset -c $(PNR_CPUS) tclsh scripts/clock_report.tcl \
 		$(ECO2_RESULTS)/$(ECO2_STAGE).v $(ECO2_RESULTS)/$(ECO2_STAGE) $(ECO2_REPORTS)/$(ECO2_STAGE).clocks.rpt $(CLOCK_LIMITS)
