@@ -317,6 +317,14 @@ spares switch only with the limit register and the pair count, which change
 a few times a frame. The clock network is unchanged at 3.388 and 23.311 mW, since no clock cell
 or wire moved (the own clock report equals release 1.4's in every figure).
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 adds two pin joins to the same spares and moves no clock cell
+or wire. Its own power ratio on its routed layout (run signoff-19) gives
+3.390 mW at idle (3.391 mW in release 1.5) and 35.882 mW under load at the
+typical corner, 9.4 % (2.978 and 29.250 mW, 10.2 %, at ss).
+
 Regenerating
 ------------
 

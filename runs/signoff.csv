@@ -50,9 +50,9 @@ tiree_gwi_100_eco2,max_delays_ns,11
 tiree_gwi_100_eco2,period_ns,10
 tiree_gwi_100_eco2,power_mw,117.648
 tiree_gwi_100_eco2,setup_slack_ns,0.898869
-tiree_gwi_100_eco2,synth_cells,15001
+tiree_gwi_100_eco2,synth_cells,14969
 tiree_gwi_100_eco2,timed_endpoints,37545
-tiree_gwi_100_eco2,wire_length_um,1.89597e+06
+tiree_gwi_100_eco2,wire_length_um,1.89602e+06
 tiree_gwi_eco1,bench_idle_end_ns,245183
 tiree_gwi_eco1,bench_idle_start_ns,45183
 tiree_gwi_eco1,bench_pair_cycles,4623
