@@ -78,3 +78,4 @@ eco2-bench-2,2026-12-25,a2696ad,RTL,,,,,not run,,,"bench of release 1.6 on RTL: 
 signoff-18,2026-12-25,ff06d22,11_eco2,0.899,0.000,0.131,,1,307814,14969,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, 160 min: SIGNOFF PASS on tiree_gwi, tiree_gwi_eco1 and tiree_gwi_100 with the figures of signoff-12, signoff-14 and signoff-16, release 1.4 rebuilt bit for bit; SIGNOFF FAIL on tiree_gwi_100_eco2 in routing and drc, one met1 pad under the minimum area on u_input._0144_, the net that a join leaves with its driver alone (fixed by the met1 stub of 307a93a); own checks pass; control survivors 90, 92, 99, 104, 108"
 signoff-19,2026-12-25,20b9d0b,11_eco2,0.899,0.000,0.131,,0,307814,14969,"grade built to 10_eco from a clean checkout (DEF and GDS equal release 1.4's), then make eco2-signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS on tiree_gwi_100_eco2 (30 checks), 18 rows of runs/signoff.csv (cells 14969, wire 1.89602e+06 um changed); own checks pass but the clock report, which lacked release 1.2's layout in this checkout and passed once it was built (all 84 figures equal release 1.4's); power ratio 9.4 % tt; new paths 1.248 ns setup, 0.265 ns hold; release 1.6"
 release-7,2026-12-25,60c337f,11_eco2,0.899,0.000,0.131,,0,307814,14969,"signoff run --release on tiree_gwi_100_eco2 on the build of signoff-19: SIGNOFF PASS (31 checks), lock and record among them; the other three levels not repeated (release-6); release 1.6"
+signoff-20,2026-12-25,5152c54,11_eco2,0.899,0.000,0.131,,0,307814,14969,"make signoff without --record from a clean checkout, 142 min: SIGNOFF PASS on tiree_gwi (30 checks), tiree_gwi_eco1 (31), tiree_gwi_100 (31) and tiree_gwi_100_eco2 (31), the record check of each comparing with the committed rows (20 of 20); release 1.4 rebuilt bit for bit; every own check passes; release 1.6 in one command"
