@@ -448,10 +448,10 @@ R2      "the flush reaches the core in  minor     the interface names the cycle 
         write cycle, in which the
         write is lost
 R3      an image that waits behind      minor     the interface gives the delay only for a free output and    the interface text; no new case
-        beats of the previous image               states the loss of an image of which no beat was
-        can be lost whole though its              transferred
-        readout began long before the
-        reset
+        beats of the previous image               states the loss of an image whose readout has begun and
+        can be lost whole though its              of which no beat was transferred; a readout begins only
+        readout began long before the             with at most 9 beats of the previous image left (the 8
+        reset                                     words of the output FIFO and the port register)
 R4      the bound of 9 clk_core plus 4  minor     the bound is 9 clk_core plus 5 clk_acq cycles from the      a probe of both RTLs, outside the repository
         clk_acq cycles to the first               start of the cycle in which the readout starts              (8 and 9 clk_core cycles plus 4 clk_acq
         beat can be passed by a                                                                               edges)

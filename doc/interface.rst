@@ -309,12 +309,14 @@ at the ports. When no beat of the previous image is waiting and
 clk_core cycles plus 5 clk_acq cycles of the start of the clk_core cycle in
 which its readout starts. Such an image can therefore be lost whole only if
 its first beat would have come within that delay plus the flush delay
-after ``rst_acq_n`` is asserted. An image that waits behind beats of the
-previous image, or whose first beat is not taken, is lost whole whenever
-none of its beats has been transferred before the reset. Which of these
-happens depends on where the reset falls in that window, so either outcome
-is correct, and the pairs field of the next status beat shows which pairs
-were summed.
+after ``rst_acq_n`` is asserted. An image whose readout has begun, and
+whose first beat waits behind beats of the previous image or is not taken,
+is lost whole whenever none of its beats has been transferred before the
+reset. A readout begins only when at most 9 beats of the previous image
+remain to be transferred: the 8 words of the output FIFO and the port
+register. Which of these happens depends on where the reset falls in that
+window, so either outcome is correct, and the pairs field of the next
+status beat shows which pairs were summed.
 
 After either reset the parser waits for the first ``in_last`` (see Start-up
 after a reset), and traces are discarded until the next first-of-frame
